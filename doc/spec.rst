@@ -1,0 +1,372 @@
+CAIMAN-DDC specification
+========================
+
+CAIMAN-DDC is one comparator slice of the image computer of a photomask inspection tool. Each slice takes one
+512-pixel tile column of the rendered mask database, predicts the transmitted and reflected images with a
+three-layer convolutional network, and scores the measured images against that prediction, one pixel every eight
+core cycles (184 Mpixel/s at 1.47 GHz). The slice is one hardened level, ``caiman_ddc``, on ASAP7, closed at
+680 ps at the SS corner (0.63 V, 100 C). Its ports and registers are in the CAIMAN-DDC interface document.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Note
+   * - ``COLUMNS`` (C)
+     - 8
+     - MAC columns of layer 2
+   * - P
+     - 8 cycles
+     - pixel interval, ceil(64 / C)
+   * - Line
+     - 512 pixels
+     - one tile column
+   * - Swath
+     - H lines, 3 to 65535
+     - ``SWATH_LINES`` at the request
+   * - Flush
+     - 1026 slots
+     - after the last line of a swath
+   * - Latency bound
+     - 8258 cycles
+     - 2 x 512 x P + 3P + 42, from a render transfer to its score
+
+C stays at 8. The throughput and latency goals of the specification are stated at C = 8, the weight banks
+(64 words = 8 model sets x 8 cycles) fit only that value, and the first synthesis at C = 8 lies near the planned
+82,000 cells (section "Sizes and margins").
+
+Arithmetic
+----------
+
+The model below is the reference, and the RTL gives the same bits for every input. Coverage ``cov[y][x]`` is the
+render pixel of line *y* (0 to H-1) and column *x* (0 to 511) of a swath.
+
+Padding is zero on all four edges for every layer. A tap at row -1 or H or at column -1 or 512 reads 0, both for
+coverage in layer 1 and for features in layer 2. The RTL forces these taps to 0 at the window multiplexers from
+the x and y counters, so stale or uninitialized line-buffer contents never reach a result.
+
+Requantization takes a signed accumulator *acc*, an unsigned 16-bit scale *m* and a shift *s* from 0 to 31, and a
+ceiling *top*:
+
+.. code-block:: text
+
+   p   = acc * m                          exact, signed
+   p   = p + 2^(s-1)   when s > 0          round half up
+   q   = floor(p / 2^s)                    arithmetic shift right
+   out = min(max(q, 0), top)               ReLU, then saturation
+
+For example, acc = -5, m = 3, s = 2 gives p = -15 + 2 = -13, q = -4 and out = 0; acc = 5 gives 17, q = 4.
+
+The three layers are, with taps numbered *t* = 3(dy+1) + (dx+1) for dy, dx in {-1, 0, 1}:
+
+.. code-block:: text
+
+   a1[k][y][x] = sum over t of  w1[k][t] * cov[y+dy][x+dx]                  k = 0..7
+   f1[k][y][x] = RQ(a1, L1 scale k, L1 shift k, 255)
+   a2[c][y][x] = sum over i = 0..7 and t of  w2[c][i][t] * f1[i][y+dy][x+dx]   c = 0..7
+   f2[c][y][x] = RQ(a2, L2 scale c, L2 shift c, 255)
+   a3[o][y][x] = sum over c of  w3[o][c] * f2[c][y][x]                       o = 0 (T), 1 (R)
+   p[o][y][x]  = RQ(a3, L3 scale o, L3 shift o, 1023)
+
+Weights are signed eight-bit values, activations unsigned eight-bit values. The sums fit easily in 32 bits: the
+largest layer-2 sum is 72 x 255 x 128 = 2,350,080. w2[c][i][t] is taken from the model set of the swath as the
+interface document gives it (bank word of set and input channel *i*, bits [72c + 8t +: 8]).
+
+The scorer compares the prediction with the measured pixel (T, R) of the same position, and takes *a*, *b*,
+*c*, *s* and the threshold from the coefficient entry of the pixel's region class:
+
+.. code-block:: text
+
+   dT    = T - p[0]                 signed, -1023..1023
+   dR    = R - p[1]
+   sum   = a*dT*dT + b*dR*dR + c*dT*dR    exact, signed
+   q     = floor(sum / 2^s)
+   score = min(max(q, 0), 65535)
+   flag  = score > threshold
+
+A negative sum gives a score of 0. A pixel whose measured pixel was dropped leaves with score 65535 and flag 1.
+The largest sum, 2 x 16383 x 1023\ :sup:`2` + 8192 x 1023\ :sup:`2`, needs 37 bits.
+
+Data flow and slot schedule
+---------------------------
+
+Every render transfer opens one slot of P = 8 cycles. Render pixel (x, y) completes the coverage window of
+layer 1 at (x-1, y-1) and the feature window of layer 2 at (x-2, y-2). In its slot the layer-1 unit computes
+the eight channels of feature (x-1, y-1), one channel a cycle, and the MAC array takes those channels as they
+appear, one input channel a cycle, for score (x-2, y-2). Layer 3 and the scorer follow.
+
+Each slot's work is a job, which carries its own valid bit, its position, its model set and its working-copy
+select down the pipeline. Stages after the MAC array run from the job's valid and never wait for the next slot,
+so a stalled render stream holds back no score that already has its inputs.
+
+A line of 512 pixels needs two more jobs than it has pixels, because feature (511, y-1) and scores (510, y-2)
+and (511, y-2) need no pixel of line y+1. We call them line-end jobs E1 (feature (511, y-1) and score
+(510, y-2)) and E2 (score (511, y-2)), and they exist for lines y of 1 and more (E1) and 2 and more (E2). Pixels
+0 and 1 of a line have no layer-2 work of their own, and pixel 0 no layer-1 work either, so the line-end jobs
+of the line before share their slots:
+
+* At a cycle where a slot can start and a render transfer takes place, the slot is the pixel's. Pixel 0 takes
+  the first waiting line-end job into its slot, and pixel 1 takes E2 if it is still waiting.
+* At a cycle where a slot can start, a line-end job is waiting, and no render transfer takes place, the next
+  line-end job takes the slot alone, and ``render_ready`` is low for that slot.
+
+In the sustained stream every line therefore costs exactly 512 slots. When the renderer or the sensor pauses
+after a line, both line-end jobs still run within two slots of the last pixel, and the scores of columns 510 and
+511 do not wait for the next line.
+
+After the last line of a swath the sequencer runs the flush: 1026 slots of its own (two lines of virtual pixels
+in rows H and H+1, and pixels 0 and 1 of row H+2, which carry the last line-end jobs), with ``render_ready`` low.
+Virtual pixels carry zero coverage, and the padding rule masks them in any case. The flush completes scores
+(x, H-2) and (x, H-1). The next swath starts when the flush ends, if a request is pending.
+
+Swaths, model sets and working copies
+-------------------------------------
+
+A swath is H lines (``SWATH_LINES``), scored with one model: the layer-2 weights of its model set, and its
+working copy of the layer-1 and layer-3 weights and the three requantizers' scales and shifts. A request
+copies the staging registers into the working copy of the requested swath. Two working copies are kept, and
+each job selects its own, so the first jobs of a new swath and the last jobs of the old one can be in the
+pipeline together, each stage using the copy of the job that it is working on. The layer-2 bank address is
+{model set, input channel} of the job. So a switch takes effect at each stage with the first job of the new
+swath, never mid-pixel.
+
+The busy mask on the ``hclk`` side keeps bank writes out of every model set that a pending or running swath
+holds, as the interface document gives it. The core's ``SETS_IN_USE`` is the reference for the mask. It holds
+the pending swath's set from the request on and the running swath's set until the last bank read of its last
+flush job. Whenever a bit of ``SETS_IN_USE`` clears, and at the release of the core reset, the core raises a
+release level. The ``hclk`` side sees it through a synchronizer, reads ``SETS_IN_USE`` through the bridge, and
+loads the mask from that read. The read clears the release level, unless another bit clears after it was
+taken. Because the bridge serves one operation at a time and in order, the read that frees a set always follows
+every request that holds it. After the fabric reset the mask is all busy and not valid until the first such
+read.
+
+The coefficient table is not part of a model. Each entry is written whole, and a score reads its entry once, so
+a rewrite while scores stream gives each score either the old entry or the new one.
+
+Measured stream
+---------------
+
+The sensor paces the slice. Render pixel *g* of the continuous stream is taken only once measured pixel *g* has
+been counted, so the renderer must run ahead of the sensor. Measured pixels wait in a two-entry skid buffer
+that stores each pixel with its index. At a render transfer the head of the skid buffer is compared with the
+render pixel's index: equal indices pair, and otherwise that measured pixel was dropped, and the job is marked
+to give score 65535 with flag 1. The measured values, the region class and the mark travel in the measured
+delay line beside the network and meet the prediction at the scorer.
+
+Dropped pixels are counted like stored ones, so an overrun never shifts the pairing of later pixels, and a swath
+always ends on time. This is the fix for a failing case in which one drop misaligned every later pixel and held
+back the end of the swath.
+
+Latency budget
+--------------
+
+Score (x, y) needs render pixels up to (x+2, y+2), which are transferred two lines and 2P after (x, y) in the
+sustained stream. The bound of 8258 cycles therefore leaves P + 42 = 50 cycles from that last transfer. The
+renderer may present a pixel up to P - 1 cycles before its transfer, so we keep the pipeline at 40 cycles, which
+holds the bound from presentation too (8248 + 7 = 8255). Line-end scores (510, y) and (511, y) finish one and two
+slots later than their neighbours, and their last needed pixel (511, y+2) arrives only two lines after them,
+which is the same 8248 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Ready at
+   * - Accept, coverage window
+     - 1
+     - 1
+   * - Layer 1, channel t: weight select, multiply, tree
+     - 3
+     - 4 + t
+   * - Layer-1 requantizer
+     - 3
+     - 7 + t
+   * - Feature window select and clone
+     - 2
+     - 9 + t
+   * - Layer-2 column: product, tree and accumulate
+     - 2
+     - 11 + t, last at 18
+   * - Holding register, layer-2 requantizer per channel
+     - 1 + 3
+     - 22 + c, last at 29
+   * - Layer 3 accumulate, last channel
+     - 1
+     - 30
+   * - Layer-3 requantizer
+     - 3
+     - 33
+   * - Scorer: residuals, squares, coefficients, sum, shift, saturate, compare
+     - 6
+     - 39
+   * - Output register
+     - 1
+     - 40
+
+The RTL may move a stage boundary where placed timing asks for it, and may add stages while the total from
+transfer to ``score_valid`` stays at 40 cycles or fewer. The testbench measures both figures.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Clocks
+     - Word
+   * - ``u_cov_buf/u_ram``
+     - ``fakeram7_256x32``
+     - ``clk``
+     - coverage of rows y-2 and y-1, two pixels a word
+   * - ``u_feat_buf/u_ram0``, ``u_ram1``
+     - ``fakeram_256x128``
+     - ``clk``
+     - one feature row each, two pixels of 8 x 8 bits a word
+   * - ``u_weights/u_bank0`` .. ``u_bank8``
+     - ``fakeregfile_64x64``
+     - read ``clk``, write ``hclk``
+     - layer-2 weights, 8 model sets x 8 input channels
+   * - ``u_meas_delay/u_ram0``, ``u_ram1``
+     - ``fakeram_256x64``
+     - ``clk``
+     - two measured pixels a word: T, R, region class and the drop mark
+   * - ``u_scorer/u_coef``
+     - ``fakeram_256x64``
+     - ``clk``
+     - coefficient entry by region class
+
+The single-port RAMs need one read and one write per pixel pair, so they fit in two slots with room to spare.
+Their read data is undefined in a cycle after ``ce_in`` was low, so each consumer uses read data only in the
+cycle after an enabled read. The kit's models of these macros are unusable (single-port writes OR new data into
+the old word, one model is empty, and the register file's model has the wrong ports), so the project has its own
+model of each, with the LEF's pins, a plain write, and X on read data after an idle cycle. They are used in every
+simulation and named for sign-off.
+
+The bank word is written in two 32-bit halves through ``wmask_in``, and the nine banks share one write-data bus
+from the AHB slave. The single-port RAMs' clocks and the banks' ``wclk`` are gated to access cycles, because the
+kit's Liberty charges 1.345 pJ on every clock edge, about 4 mW a macro at 1.47 GHz.
+
+The measured delay line holds each pixel from its render transfer until its score: 1026 slots plus the
+pipeline. Two 256x64 RAMs hold 1024 pixels, and a short register tail holds the rest.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 680 ps
+     - everything but the AHB side
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - AHB slave, bridge request side, bank write ports
+   * - scan shift
+     - ``clk``, ``hclk``
+     - 10 ns
+     - both, in mode ``shift``
+
+``clk`` and ``hclk`` are asynchronous. Each reset passes an asynchronous-assert, synchronous-release synchronizer
+whose output is registered once more, so every flip-flop of the domain sees assertion and release on the same
+edge. All other flip-flops reset synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+The synchronized reset is ORed into every clock-gate enable, so gated registers reset too.
+
+``render_ready`` is the one output gated directly by the asynchronously asserted core reset, so no render
+transfer is taken from the instant ``rst_n`` falls. The AHB answers come only from ``hclk`` registers, so they
+never change between ``hclk`` edges. A gated answer had been planned there too, but a core reset changing the
+answer just before an ``hclk`` edge could leave master and slave disagreeing on whether a transfer ended, so
+the slave uses the synchronized core-reset level instead.
+
+The crossings are these and no others:
+
+* The configuration bridge, a four-phase request and acknowledge. The ``hclk`` side holds the operation (kind,
+  address, 64-bit data) while the request is high, and the core samples it only after the synchronized request
+  rises, so the held fields are qualified data. They have no reset. The core's answer (read data and a refusal
+  bit) is held the same way while the acknowledge is high. Operations are a register write, a register read, a
+  whole coefficient entry, and the ``SETS_IN_USE`` read. Every one is idempotent, so a reset of either side in
+  mid-handshake repeats or drops an operation but never tears one.
+* Status from ``clk`` to ``hclk`` (core in reset, idle, overrun, release): two-flop synchronizers on single-bit
+  levels. The core-in-reset level is stretched so that the ``hclk`` side sees even the shortest core reset.
+* The bank write ports, inside the macros, guarded by the busy mask.
+
+Modes, scan and clock gating
+----------------------------
+
+Two modes, ``func`` and ``shift``. ``shift`` sets ``test_mode`` and ``scan_en`` to 1 and runs both clocks at
+10 ns. Every flip-flop but the four reset-synchronizer flip-flops is scanned, in 16 chains: 15 on ``clk`` and one
+on ``hclk``, so no chain crosses a domain, and no chain ends on a synchronizer's first stage. The chains are
+stitched by placement after the first global placement, and ``scan_en`` gets a buffer tree. ASAP7's scan
+flip-flop has only an inverted output, so chains invert, and the flow records each chain's inversion.
+
+Clock gates are ICG cells behind ``ddc_clock_gate``, with the test enable on ``scan_en``. Gated groups are the
+staging and working registers (on write), the coverage and feature windows (on slot start), the MAC pipeline
+(while a swath runs), the through-bus data (on valid), the measured tail and the scorer (on a job), and the
+SRAM clocks.
+
+Floorplan and clocking
+----------------------
+
+The core is a rectangle at 1.6:1 with the long side west to east, sized from the first synthesis at 62%
+utilization (cells, taps and macros over the core). Macros stand upright (R0, MY, MX or R180), because their pins
+are on M4 along one side edge, and they face the logic they serve.
+
+.. code-block:: text
+
+                            north: render_*
+      +----------------------------------------------------------------+
+      | FLB0  FLB1 | CLB | layer 1     | window select and clones       |
+      |            |     |-------------+------------------------------+ |
+      |            |     | MAC columns 0 .. 7, west to east           | | COEF, requant 2,
+      |            |     +--------------------------------------------+ | layer 3, scorer
+      |------------+  WB0 WB1 WB2 WB3 WB4 WB5 WB6 WB7 WB8                | MDL0 MDL1
+    W | bus stage 1 ==== through-bus band, M6 over the bank row ====> bus stage 2 | E
+      | measured input   AHB slave, bridge, configuration                 |
+      +----------------------------------------------------------------+
+               south: ahb_*, clk, hclk, rst_n, hresetn, scan_*, test_mode
+
+The bank row lies between the MAC columns and the AHB side. The banks stand MX or R180, which puts
+``rdata_out`` at the top toward the columns and the write pins and clocks at the bottom toward the AHB side.
+Bank *j* sits under columns 8j/9 to 8(j+1)/9, because the column-major packing gives each column its weights
+from at most two neighbouring banks. The through bus enters and leaves at the height of the bank row. Over the
+banks M1 to M4 are blocked and M5 to M7 idle, so the bus band there costs the MAC array no tracks. Stage 1 sits at
+the west edge, stage 2 just west of the east macros, and the full cycle between them covers the width. The
+measured input is registered at the west edge and carried east along the south band to the delay RAMs beside
+the scorer.
+
+The macro clock pins hang on the register tree, not on a tree of their own, so that a macro and the flip-flops
+that feed it are clocked together and hold costs few buffers.
+
+Power
+-----
+
+M1 and M2 rails, M5 and M6 stripes, M7 straps and M8 and M9 straps. Signal routing stays on M2 to M7. The IR limit
+is 3% per rail with 1.2 mW for each SRAM. The nine banks are read in every cycle of a swath, so the bank row carries
+the densest current, and its straps and feed points are denser than elsewhere. The grid is fed at points on M9
+that stand for the chip's bumps, at the pitch that the flow states, never at every strap.
+
+Sizes and margins
+-----------------
+
+The cell count comes from the first synthesis at C = 8, LVT and RVT only, at 680 ps; the core is sized from it at
+62% utilization. About 1,818 macro data inputs need about 50 ps of hold at FF, about five buffers each, so 3,000 to
+9,000 hold buffers (230 to 660 um\ :sup:`2`) are budgeted in the core area.
+
+Verification
+------------
+
+The reference model (``model/``) implements the arithmetic, the padding, the swath rules and the measured
+pairing above. The self-checking testbench compares every score and flag with it, bit for bit, and its runs are
+listed in the CAIMAN-DDC testbench plan (``tb/``).
