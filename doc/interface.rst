@@ -241,7 +241,7 @@ Register map
      - ``SETS_IN_USE``
      - R
      - clk
-     - [7:0] model sets that the core holds (active and pending swaths)
+     - [7:0] model sets that the core holds (active and pending swaths); a host read has no side effect
    * - 0x0200 to 0x0244
      - ``L1_WEIGHT[0..17]``
      - RW
@@ -307,7 +307,9 @@ of tap *t* in output channel *c* is bits [72\ *c* + 8\ *t* + 7 : 72\ *c* + 8\ *t
 
 The ``hclk`` side keeps the busy mask of model sets. A bank write to a busy set, or any bank write while the mask
 is not valid, is refused with an ERROR. A set becomes busy when a request for it is answered OKAY, so every bank
-write after that request is refused, including one whose address phase ran while the request was waiting. A set
+write after that request is refused, including one whose address phase ran while the request was waiting. A
+request that ends in ERROR because the core entered reset marks its set busy too, since the core may have taken
+it; the read that follows the core reset frees the set again if the core does not hold it. A set
 is freed only when the slice reads the core's ``SETS_IN_USE`` through the bridge and finds it clear there. The
 core clears a set after the last bank read of the last job of the swath that used it, unless the pending swath
 uses it too, and then asks the ``hclk`` side for that read through a synchronized level. After either reset the
@@ -347,7 +349,8 @@ Entry *r* holds the scorer coefficients of region class *r* as one 64-bit word, 
 An entry is written low half first. The low half waits on the ``hclk`` side together with its entry number. A
 high-half write to the same entry then sends the whole entry through the bridge in one request, and the core
 writes it to the table in one RAM cycle. A high half with no waiting low half, or with a low half of another
-entry, is refused, and a second low half replaces the first. An entry is therefore never torn, by either reset
+entry, is refused and leaves the low half waiting. A second low half replaces the first, and a high half that
+was sent uses up its low half, whatever the answer. An entry is therefore never torn, by either reset
 or by a write to another entry. Each score reads its entry once. Scores whose entry is read after the high
 half's OKAY use the new entry, those read before its first wait state use the old one, and those in between use
 one or the other whole. The table is not reset.
@@ -411,7 +414,8 @@ measured port and the through bus by ignoring their valid inputs, and the AHB sl
 ``hresetn`` is low. The first cycle after each reset ends takes a transfer normally: a render pixel (once a swath
 is requested), a measured pixel, a through-bus word, and an AHB transfer to an ``hclk`` register. A transfer to a
 ``clk`` register in the first ``hclk`` cycles after ``rst_n`` rises gets an ERROR until the synchronized core
-reset has cleared, at most three ``hclk`` cycles.
+reset has cleared, at most four ``hclk`` cycles. In the first ``hclk`` cycles after ``hresetn`` rises, a transfer
+to a ``clk`` register waits behind the read of ``SETS_IN_USE``.
 
 Test
 ----
