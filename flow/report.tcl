@@ -1,0 +1,36 @@
+# Timing and area report of a stage, by path class
+
+proc report_stage {stage} {
+    global report_dir
+    set file $report_dir/$stage.rpt
+    set block [ord::get_db_block]
+
+    # Path classes: ports, macros, then registers by unit
+    group_path -name inputs -from [all_inputs]
+    group_path -name outputs -to [all_outputs]
+    set macros [get_cells [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        $inst getName
+    }]]
+    if {[llength $macros]} {
+        group_path -name macro_to_reg -from $macros
+        group_path -name reg_to_macro -to $macros
+    }
+    set units {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(u_[a-z0-9_]+)\.} [$inst getName] -> unit]} { dict set units $unit 1 }
+    }
+    foreach unit [lsort [dict keys $units]] {
+        set registers [get_cells -quiet -filter "is_sequential" $unit.*]
+        if {[llength $registers]} { group_path -name $unit -to $registers }
+    }
+
+    report_worst_slack -max > $file
+    report_worst_slack -min >> $file
+    report_tns >> $file
+    report_wns >> $file
+    report_design_area >> $file
+    report_checks -path_delay max -group_path_count 1 -format end >> $file
+    report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}

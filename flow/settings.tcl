@@ -1,0 +1,122 @@
+# CAIMAN-DDC flow settings, read by synthesis and by every layout stage
+
+set design_top caiman_ddc
+set threads 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+
+# Threshold flavours in use, first one primary: R for RVT, L for LVT, SL for SLVT
+set vt_flavors {R L}
+
+proc flavor_libs {flavor corner} {
+    global lib_dir
+    set tag [expr {$flavor eq "SL" ? "SLVT" : "${flavor}VT"}]
+    list \
+        $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+}
+
+set cell_lefs {}
+foreach flavor $vt_flavors { lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+
+# SRAM macros
+set macro_masters {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+# Liberty by corner; macros last, since the first file sets the units
+foreach corner {SS TT FF} {
+    set corner_libs($corner) {}
+    foreach flavor $vt_flavors { lappend corner_libs($corner) {*}[flavor_libs $flavor $corner] }
+    lappend corner_libs($corner) {*}$macro_libs
+}
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 and DFFLQx4 have no scan twin, and the thin xp cells crowd the pins.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+# SLVT stays out until placed timing asks for it
+if {"SL" ni $vt_flavors} { lappend dont_use_cells *_ASAP7_75t_SL }
+
+# Synthesis keeps these modules apart; their cells carry the module path
+set synth_keep_modules {
+    ddc_sequencer ddc_cov_buffer ddc_layer1 ddc_requant ddc_feat_buffer ddc_weight_banks
+    ddc_mac_array ddc_mac_column ddc_layer3 ddc_meas_delay ddc_scorer ddc_thru_bus
+}
+
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set buffer_cell BUFx2_ASAP7_75t_R
+set tap_cell TAPCELL_ASAP7_75t_R
+set filler_cells {}
+foreach flavor $vt_flavors {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${base}_ASAP7_75t_$flavor
+    }
+}
+
+# Constraints by mode; the first mode drives the flow
+set sdc_modes {func shift}
+set sdc_file(func) constraints/func.sdc
+set sdc_file(shift) constraints/shift.sdc
+
+# Floorplan
+set core_utilization 0.62
+set core_aspect 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set macro_channel 10.0
+set min_row_beside_macro 14.0
+set tap_distance 25
+set south_band 16.0
+set north_band 14.0
+set fence_density 0.60
+set bus_stage_width 12.0
+# MAC column cells by name: the path up to the first level under u_mac that
+# holds the column number
+set mac_column_pattern {^(u_mac\.[^.]*?(\d+)[^.]*)\.}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top_layer M9
+
+# Power grid. Bumps of each rail stand 50 um apart on a square grid, the two
+# rails offset by half a pitch; a 16 um pad covers about two straps of its net.
+set bump_pitch 50.0
+set bump_pad 16.0
+set upper_strap_pitch 10.0
+
+# Scan
+set scan_chains_clk 15
+set scan_chains_hclk 1
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R DFFLQNx2_ASAP7_75t_R SDFLx2_ASAP7_75t_R
+    DFFLQNx3_ASAP7_75t_R SDFLx3_ASAP7_75t_R DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+
+# Placement
+set place_density 0.70
+set place_seed 1
+set max_broadcast_fanout 24
+set placed_utilization_limit 0.72
+set slvt_share_limit 0.32
+
+# Clock tree and repair
+set clock_max_skew 30
+set hold_margin 10
+
+# Routing
+set global_route_adjustment 0.25
+set detail_route_iterations 64
