@@ -31,4 +31,24 @@ package ddc_pkg;
     OP_SETS_READ  = 2'd3
   } bridge_op_t;
 
+  // Taps of a 3x3 window outside the swath, which read zero
+  typedef struct packed {
+    logic top;
+    logic bottom;
+    logic left;
+    logic right;
+  } edge_t;
+
+  // Work of one slot, carried beside each of its channels down the pipeline
+  typedef struct packed {
+    logic       copy;             // working copy of the swath
+    logic [2:0] set;              // model set of the swath
+    logic       feature;          // layer 1 computes feature (fx, fy)
+    logic [8:0] feature_x;        // fx
+    logic       feature_row_odd;  // fy is odd
+    logic       score;            // layer 2 computes score (sx, sy)
+    edge_t      score_edge;
+    logic       score_last;       // the last score of the swath
+  } job_t;
+
 endpackage
