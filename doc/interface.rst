@@ -290,7 +290,9 @@ may write them at any time, and they act on nothing until a request. A write to 
 next swath: it takes a copy of every staging register into the working copy of that swath, together with the
 model set, and the swath runs on that copy from its first job to its last, whatever is written later. At most
 one request can be pending. A second one, written before the pending swath has started, is refused. A swath
-starts when it is requested and no swath is running, or when the running swath's flush ends. No swath starts
+starts when it is requested and no swath is running, or, after a running swath, at the last bank read of that
+swath's last flush job, which comes in the fifth cycle of the next swath's first slot. From then on the new swath
+is the running one and a new request can be made. No swath starts
 until one is requested, so after a core reset the render port stays closed until the first request.
 
 The slice keeps two working copies, one for the running swath and one for the pending one. A request whose
