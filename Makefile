@@ -13,11 +13,11 @@ RTL_FILES = $(call design_list,files)
 RTL_INCLUDES = $(call design_list,inc)
 RTL_DEFINES = $(call design_list,defines)
 
-SETTINGS := flow/settings.tcl flow/common.tcl
+SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(OUT)/synth/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final checks clean FORCE
+.PHONY: all synth floorplan place cts route final views picture power_sources checks ci clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: its stamp holds their
@@ -61,7 +61,8 @@ LAYOUT_STAGES := \
     4_1_cts:flow/clock_tree.tcl+flow/report.tcl:$(OUT)/3_3_place.odb \
     5_1_global_route:flow/global_route.tcl+flow/report.tcl:$(OUT)/4_1_cts.odb \
     5_2_detail_route:flow/detail_route.tcl+flow/report.tcl:$(OUT)/5_1_global_route.odb \
-    6_1_fill:flow/fill.tcl:$(OUT)/5_2_detail_route.odb \
+    5_3_route_hold:flow/route_hold.tcl+flow/report.tcl:$(OUT)/5_2_detail_route.odb \
+    6_1_fill:flow/fill.tcl:$(OUT)/5_3_route_hold.odb \
     6_2_final:flow/final.tcl:$(OUT)/6_1_fill.odb
 
 define layout_stage
@@ -78,8 +79,40 @@ $(OUT)/2_1_floorplan.odb: export NETLIST := $(NETLIST)
 floorplan: $(OUT)/2_5_scan_swap.odb
 place: $(OUT)/3_3_place.odb
 cts: $(OUT)/4_1_cts.odb
-route: $(OUT)/5_2_detail_route.odb
-final: $(OUT)/6_2_final.odb
+route: $(OUT)/5_3_route_hold.odb
+final: $(OUT)/6_2_final.odb $(OUT)/6_2_final.gds
+
+# Netlists written beside their stage's database
+$(OUT)/5_3_route_hold.v: $(OUT)/5_3_route_hold.odb
+$(OUT)/final/$(TOP).v: $(OUT)/6_2_final.odb
+
+# GDS: the final DEF with the kit's cell layouts
+$(OUT)/6_2_final.gds: $(OUT)/6_2_final.odb flow/gds_merge.py
+	@echo gds
+	@$(LAYOUT_EDITOR) -r flow/gds_merge.py -rd def_file=$(OUT)/6_2_final.def -rd out_file=$@ \
+	    -rd sources=$(OUT)/final/gds_sources.txt -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    > $(OUT)/logs/6_3_gds.log 2>&1 || { tail -n 30 $(OUT)/logs/6_3_gds.log; exit 1; }
+
+# Timing views, one session a corner
+VIEW_CORNERS := SS TT FF
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(OUT)/final/$(TOP)_$(corner).lib)
+views: final $(VIEWS)
+$(OUT)/final/$(TOP)_%.lib: $(OUT)/6_2_final.odb flow/views.tcl
+	@echo views $*
+	@VIEW_CORNER=$* $(ROUTER) flow/views.tcl > $(OUT)/logs/6_4_views_$*.log 2>&1 || { tail -n 30 $(OUT)/logs/6_4_views_$*.log; exit 1; }
+
+# Layout picture for the README
+PICTURE_WIDTH := 480
+picture: $(OUT)/final/$(TOP).png
+$(OUT)/final/$(TOP).png: $(OUT)/6_2_final.odb flow/picture.tcl
+	@echo picture
+	@PICTURE_WIDTH=$(PICTURE_WIDTH) $(VIEWER) flow/picture.tcl > $(OUT)/logs/picture.log 2>&1 || { tail -n 30 $(OUT)/logs/picture.log; exit 1; }
+
+# Feed points for sign-off, kept beside its configuration; a check compares
+# them with the grid of the last run
+POWER_SOURCES := signoff/$(TOP).power.toml
+power_sources: $(OUT)/2_4_grid.odb
+	cp $(OUT)/grid/power_sources.toml $(POWER_SOURCES)
 
 # Own checks of the floorplan, scan and placement; each fails when it cannot
 # read its input
@@ -93,6 +126,21 @@ checks: $(OUT)/3_3_place.odb
 	    status=$$?; tail -n 3 $(OUT)/logs/$$(basename $$check).log; \
 	    [ $$status -eq 0 ] || { echo "FAILED $$check"; failed=1; }; \
 	done; exit $$failed
+
+include tools/equiv.mk
+
+# Continuous integration: sources and bench, the flow through detailed routing,
+# the own checks, the early sign-off on the placement and the equivalence of
+# the routed netlist. Any failure stops it.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+ci:
+	@start=$$(date +%s); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci -j 8 && \
+	$(MAKE) --no-print-directory route DESIGN_JSON=design.json && \
+	$(MAKE) --no-print-directory checks DESIGN_JSON=design.json && \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_3_place.def --out build/signoff/early -j 8 && \
+	$(MAKE) --no-print-directory equiv DESIGN_JSON=design.json EQUIV_NETLIST=$(OUT)/5_3_route_hold.v && \
+	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 clean:
 	rm -rf $(OUT)

@@ -88,11 +88,14 @@ set_output_delay {*}$fabric_clock -max [expr {0.20 * $hclk_period}] [get_ports {
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets (south)
-# Both resets are asynchronous and are bounded by the exceptions below. The zero
-# delays keep them timed as data in shift mode, where test_mode routes them past
-# the synchronizers.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$fabric_clock 0 [get_ports hresetn]
+# Both resets are asynchronous and are bounded by the exceptions below. They
+# still get a fifth of their clock as input delay, because in shift mode
+# test_mode routes them past the synchronizers as data, and the reset mux that
+# synthesis builds lets rst_n reach registers as data in func mode too.
+set_input_delay {*}$core_clock -max [expr {0.20 * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric_clock -max [expr {0.20 * $hclk_period}] [get_ports hresetn]
+set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
 
 # Reset assertion is asynchronous: bound the reset ports to the reset
 # synchronizers within one core cycle, and leave release timing to their stages.
@@ -101,8 +104,9 @@ set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_ports {rst_n 
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to [crossing_objects cells $reset_sync_stages]
 
 # The asynchronously asserted core reset gates render_ready, so that no transfer
-# is accepted from the moment rst_n falls; bound that path to one core cycle.
-set_max_delay $crossing_max_delay -from [get_ports rst_n] -to [get_ports render_ready]
+# is accepted from the moment rst_n falls. Bound that path to one cycle of the
+# mode's core clock, output budget included; the clock tree has no part in it.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports render_ready]
 
 # Level and handshake synchronizers: each first stage takes one foreign bit,
 # which must settle within one core cycle. The bound starts at the other

@@ -32,22 +32,22 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# The skew target (clock_max_skew) goes in by the router's own option
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_skew $clock_max_skew
+    {*}[router_options clock_tree_synthesis]
 
-# Leaf nets under a clock net: nets whose driver is a tree buffer and whose
-# loads include register clock pins
+# Leaf nets under a clock net: nets behind tree buffers alone, never behind a
+# clock gate, whose loads include register clock pins
 proc leaf_nets {net} {
     set leaves {}
     set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|CKBUF|ICG)} $master]} {
-            set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
-            lappend leaves {*}[leaf_nets [[$inst findITerm $output] getNet]]
-        } elseif {[[$inst getMaster] isSequential]} {
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|CKBUF)} [$master getName]]} {
+            lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
             incr registers
         }
     }
@@ -62,14 +62,20 @@ proc net_driver_place {net} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM clock pin joins the nearest leaf of the tree it left; a gate that
-# clocks only its SRAM has no leaves, and the pin goes back where it was
+# Each SRAM clock pin joins the nearest leaf of the tree it left that has no
+# SRAM yet; a gate that clocks only its SRAM has no leaves, and the pin goes
+# back where it was. The pin and its wire slowed a BUFx4 leaf by 90 ps (145 ps
+# of slew), so such a leaf takes the strongest tree buffer, and two SRAMs on
+# one leaf still left its flops at 71 ps of slew.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set macro_leaves {}
 foreach entry $macro_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] - pin_x pin_y
     set best $net
     set best_distance Inf
     foreach leaf [leaf_nets $net] {
+        if {$leaf in $macro_leaves} continue
         lassign [net_driver_place $leaf] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -78,21 +84,121 @@ foreach entry $macro_clocks {
         }
     }
     $iterm connect $best
+    if {$best ne $net} {
+        [[$best getFirstOutput] getInst] swapMaster $leaf_master
+        lappend macro_leaves $best
+    }
 }
+
+# Scan chains in the order of the tree: a shift between two branches of the
+# tree, most of all behind different clock gates, costs hold buffers, so each
+# chain keeps its flops and visits them leaf by leaf. The leaves follow where
+# the chain by placement first meets them, and within a leaf each next flop is
+# the nearest, so that the shifts stay short on the functional outputs.
+set chains {}
+set channel [open $out_dir/scan/chains.txt]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[lindex $line 0] eq "chain"} {
+        lappend chains [lrange $line 1 2] {}
+    } else {
+        lset chains end [concat [lindex $chains end] [list [string trim $line]]]
+    }
+}
+close $channel
+
+proc distance {from to} {
+    set a [$from getBBox]
+    set b [$to getBBox]
+    expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}
+}
+
+set by_name [dict create]
+foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
+set sync_first_stage {*sync_meta*}
+set chain_file [open $out_dir/scan/chains_cts.txt w]
+puts $chain_file "# chains as stitched again behind the clock tree, in the format of chains.txt"
+set shifts_between_leaves 0
+foreach {header names} $chains {
+    lassign $header index clock
+    set leaves [dict create]
+    foreach name $names {
+        if {![dict exists $by_name $name]} { error "chain $index: no flop $name" }
+        set inst [dict get $by_name $name]
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set flops {}
+    set previous [dict get $by_name [lindex $names 0]]
+    dict for {leaf members} $leaves {
+        while {[llength $members]} {
+            set nearest 0
+            set best Inf
+            set k 0
+            foreach member $members {
+                set step [distance $previous $member]
+                if {$step < $best} {
+                    set best $step
+                    set nearest $k
+                }
+                incr k
+            }
+            set previous [lindex $members $nearest]
+            lappend flops $previous
+            set members [lreplace $members $nearest $nearest]
+        }
+    }
+    if {[string match $sync_first_stage [[lindex $flops end] getName]]} {
+        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    }
+    incr shifts_between_leaves [expr {[dict size $leaves] - 1}]
+
+    # The old end leaves scan_out's buffer, and each SI takes its new source
+    set scan_out_buffer [[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput]
+    set buffer_input [[$scan_out_buffer getInst] findITerm A]
+    set source [[[dict get $by_name [lindex $names 0]] findITerm SI] getNet]
+    foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $source
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $block "scan_shift_[$flop getId]"] }
+        set source [$output getNet]
+    }
+    $buffer_input disconnect
+    $buffer_input connect $source
+
+    puts $chain_file "chain $index $clock [llength $flops] [expr {[llength $flops] % 2 ? "inverted" : "true"}]"
+    foreach flop $flops { puts $chain_file "  [string map {\\ {}} [$flop getName]]" }
+}
+close $chain_file
+
+# Chain nets that the new order left without a load
+foreach net [$block getNets] {
+    if {![regexp {^scan_(chain|shift)} [$net getName]]} continue
+    if {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} { odb::dbNet_destroy $net }
+}
+puts "scan chains: $shifts_between_leaves shifts between leaves"
 
 # Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-repair_design -case_ports
+# Hold at both corners. A hold buffer on a bank write-data net drives all nine
+# banks, so the slews are repaired once more behind it.
+set hold_before [count_hold_buffers]
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
+repair_design
+repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
+set hold_added [expr {[count_hold_buffers] - $hold_before}]
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_1_cts
 report_clock_skew >> $report_dir/4_1_cts.rpt
+report_hold_buffers 4_1_cts $hold_added
 
 save_stage 4_1_cts

@@ -1,4 +1,5 @@
-# Hand-off views: database, DEF, netlist, SPEF, SDC, GDS and LEF
+# Final database and the views that do not depend on a corner: DEF, netlist,
+# constraints and the LEF abstract
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -8,13 +9,13 @@ set final_dir $out_dir/final
 file mkdir $final_dir
 save_stage 6_2_final
 write_def $out_dir/6_2_final.def
-write_verilog $final_dir/$design_top.v
+write_verilog -remove_cells $physical_cells $final_dir/$design_top.v
 write_sdc $final_dir/$design_top.sdc
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$design_top.spef
-
-# The fakeram macros ship no layout and stay empty cells in the GDS
-set cell_gds [lmap flavor $vt_flavors { string cat $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds }]
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_gds -allow_empty {fake.*} $out_dir/6_2_final.gds
 write_abstract_lef $final_dir/$design_top.lef
+
+# Sources of the GDS merge
+set channel [open $final_dir/gds_sources.txt w]
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { puts $channel "lef $lef" }
+foreach gds $cell_gds { puts $channel "gds $gds" }
+foreach pattern $macro_without_gds { puts $channel "empty $pattern" }
+close $channel

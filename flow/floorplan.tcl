@@ -52,7 +52,7 @@ set sites [expr {int(round($core_width / $site_width))}]
 
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+router_step track_alignment
 
 set core [$block getCoreArea]
 set summary [open $report_dir/floorplan.rpt w]

@@ -29,8 +29,48 @@ proc report_stage {stage} {
     report_worst_slack -min >> $file
     report_tns >> $file
     report_wns >> $file
+    report_tns -min >> $file
+    report_wns -min >> $file
+    set channel [open $file a]
+    puts $channel "cells [count_cells]"
+    close $channel
     report_design_area >> $file
     report_checks -path_delay max -group_path_count 1 -format end >> $file
     report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Instances but fill and taps
+proc count_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} { incr count }
+    }
+    return $count
+}
+
+# The repair names its hold buffers hold<N>
+proc count_hold_buffers {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} { incr count }
+    }
+    return $count
+}
+
+proc report_hold_buffers {stage added} {
+    global report_dir
+    set file $report_dir/hold_buffers.rpt
+    set lines {}
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {[lindex $line 0] ne $stage} { lappend lines $line }
+        }
+        close $channel
+    }
+    lappend lines [format "%-18s added %6d  total %6d" $stage $added [count_hold_buffers]]
+    set channel [open $file w]
+    puts $channel [join [lsort $lines] \n]
+    close $channel
 }

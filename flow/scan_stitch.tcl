@@ -116,19 +116,65 @@ foreach entry $chains {
 close $chain_file
 
 # Port buffers. The command leaves out the clocks and the ports under case
-# analysis, so test_mode and scan_en get theirs here; scan_en's fanout tree was
-# built by the repair inside timing-driven placement.
+# analysis, so test_mode and scan_en get theirs here.
 buffer_ports -buffer_cell $buffer_cell
+
+# Loads of a net behind its buffers and inverters, each with the count of
+# inverters on its way; the repeaters go
+proc strip_repeaters {net inverted} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|CKBUF|HB|INV|CKINV)} $master]} {
+            lappend sinks [list $iterm $inverted]
+            continue
+        }
+        set output [$inst findITerm Y]
+        set branch [$output getNet]
+        if {$branch ne "NULL"} {
+            lappend sinks {*}[strip_repeaters $branch [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
+            odb::dbNet_destroy $branch
+        }
+        odb::dbInst_destroy $inst
+    }
+    return $sinks
+}
+
+# test_mode feeds logic through inverters of its own and keeps its loads.
+# scan_en reaches only scan and clock-gate enables, which the timing-driven
+# placement chains through up to 17 buffers, so its repeaters go and a tree
+# by place takes the enables instead.
 foreach port {test_mode scan_en} {
-    set net [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$port eq "scan_en"} {
+        set loads [strip_repeaters $net 0]
+    } else {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [list $iterm 0] : [continue]} }]
+    }
     set inner [odb::dbNet_create $block ${port}_buffered]
-    set loads [$net getITerms]
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] ${port}_port_buffer]
+    set master [expr {$port eq "scan_en" ? "BUFx12f_ASAP7_75t_R" : $buffer_cell}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${port}_port_buffer]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
-    foreach iterm $loads { $iterm disconnect; $iterm connect $inner }
-    $buffer setLocation [[[$block findBTerm $port] getBBox] xMin] [[[$block findBTerm $port] getBBox] yMax]
+    foreach load $loads {
+        lassign $load iterm inverted
+        if {$inverted} { error "[[$iterm getInst] getName] takes $port inverted" }
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    $buffer setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMax]
     $buffer setPlacementStatus PLACED
+}
+
+# The repair would take the tree of this constant net apart again, and sees
+# no slew on it, so its buffers and the port buffer driving it across the die
+# are kept as built
+set scan_enable_tree [build_buffer_tree [$block findNet scan_en_buffered] {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} 16 scan_en_tree]
+foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_(tree|port)_buffer} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 global_connect
 
@@ -139,6 +185,7 @@ foreach entry $chains {
     puts $summary [format "chain %2d  %-5s %5d flops" $index $clock [llength $flops]]
     incr index
 }
+puts $summary "scan_en tree  $scan_enable_tree buffers"
 close $summary
 
 save_stage 3_2_scan_stitch

@@ -25,12 +25,18 @@ proc flavor_libs {flavor corner} {
 }
 
 set cell_lefs {}
-foreach flavor $vt_flavors { lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+set cell_gds {}
+foreach flavor $vt_flavors {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
 
 # SRAM macros
 set macro_masters {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+# The kit draws no layout for them; they stay empty cells in the GDS
+set macro_without_gds {fake*}
 
 # Liberty by corner; macros last, since the first file sets the units
 foreach corner {SS TT FF} {
@@ -55,6 +61,8 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set buffer_cell BUFx2_ASAP7_75t_R
 set tap_cell TAPCELL_ASAP7_75t_R
+# Cells without logic, left out of the written netlists
+set physical_cells {TAPCELL* FILLER* DECAP*}
 set filler_cells {}
 foreach flavor $vt_flavors {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -97,6 +105,8 @@ set upper_strap_pitch 10.0
 # Scan
 set scan_chains_clk 15
 set scan_chains_hclk 1
+# The port buffer and a tree of fanout 16 over 11,000 enables
+set scan_enable_levels 6
 set scan_flop_map {
     DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
     DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -113,10 +123,14 @@ set max_broadcast_fanout 24
 set placed_utilization_limit 0.72
 set slvt_share_limit 0.32
 
-# Clock tree and repair
+# Clock tree and repair. The skew target leaves the registers on port paths
+# within 30 ps of the mean arrival. Hold slack already allows for the neighbours
+# that switch at sign-off, so the hold margin stays small.
 set clock_max_skew 30
-set hold_margin 10
+set hold_margin 2
 
-# Routing
+# Routing. The kit's LEF has no antenna rules and no diode cell, so the check
+# after global routing must find nothing to repair.
 set global_route_adjustment 0.25
 set detail_route_iterations 64
+set antenna_diode {}

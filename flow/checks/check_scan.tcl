@@ -134,6 +134,22 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $plain] != 4} { fail "[llength $plain] flops without scan, not the four of the reset synchronizers" }
+
+# scan_en reaches the enables through a buffer tree of a few levels
+proc enable_depth {net depth} {
+    set deepest $depth
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+            set deepest [expr {max($deepest, [enable_depth [[$inst findITerm Y] getNet] [expr {$depth + 1}]])}]
+        }
+    }
+    return $deepest
+}
+set depth [enable_depth [[$block findBTerm scan_en] getNet] 0]
+if {$depth > $scan_enable_levels} { fail "scan_en passes $depth buffers on its way to an enable, over $scan_enable_levels" }
+puts "scan_en tree: $depth levels"
 puts "chains: $clk_chains on clk ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops), $hclk_chains on hclk; [dict size $in_chains] flops scanned, [llength $plain] plain"
 
 finish check_scan
