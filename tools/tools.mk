@@ -12,3 +12,8 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # The router's own options and steps for the layout stages
 export ROUTER_HOOKS := tools/router_hooks.tcl
+
+# Four-state simulation of a file list on four threads, called as
+# $(call simulate,FILE_LIST,TOP). Netlists run with the cells' timing off.
+simulate = $(SIMULATOR) sim --threads 4 --build-threads 4 -f $(1) --top $(2)
+simulate_netlist = $(call simulate,$(1),$(2)) -nospecify
