@@ -128,6 +128,7 @@ checks: $(OUT)/3_3_place.odb
 	done; exit $$failed
 
 include tools/equiv.mk
+include tests/tests.mk
 
 # Continuous integration: sources and bench, the flow through detailed routing,
 # the own checks, the early sign-off on the placement and the equivalence of

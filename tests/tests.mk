@@ -1,0 +1,54 @@
+# Own simulations: scan shift through every chain of the layout netlist, and
+# four-state runs after reset of the RTL and the netlist
+
+TEST_OUT ?= build/tests
+TEST_NETLIST ?= $(OUT)/final/$(TOP).v
+SCAN_CHAINS ?= $(OUT)/scan/chains_cts.txt
+
+# Cell and macro models. The kit models only the RVT cells; the LVT cells
+# behave alike, so they get copies under their own names.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+    OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+LVT_MODELS := $(patsubst $(CELL_MODEL_DIR)/%,$(TEST_OUT)/cells/%,$(subst _RVT_,_LVT_,$(CELL_MODELS)))
+MACRO_MODELS = $(patsubst %,rtl/macros/%.sv,$(call design_list,macros))
+NETLIST_MODELS = $(CELL_MODELS) $(LVT_MODELS) $(MACRO_MODELS)
+
+# Runs a simulation into a log and shows its PASS and FAIL lines. It fails
+# unless the run ends cleanly with the given count of PASS lines and no FAIL.
+# Arguments: command, log, PASS lines, name
+define check_simulation
+	@$(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(2); \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(2) || [ $$(grep -c '^PASS' $(2)) -ne $(3) ]; then \
+	    grep -v -E '^(PASS|FAIL)' $(2) | tail -n 5; echo "$(4): FAILED (exit $$status), see $(2)"; exit 1; \
+	fi; \
+	echo "$(4): passed"
+endef
+
+.PHONY: scan_sim reset_x reset_x_netlist lvt_models
+
+lvt_models:
+	@mkdir -p $(TEST_OUT)/cells
+	@for model in $(CELL_MODELS); do \
+	    [ -f $$model ] || { echo "FAIL: no cell model $$model"; exit 1; }; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(TEST_OUT)/cells/$$(basename $${model/_RVT_/_LVT_}); \
+	done
+
+# Scan shift with test_mode and scan_en high, both clocks at 10 ns
+scan_sim: lvt_models
+	@python3 tests/scan/scan_bench.py $(TEST_NETLIST) $(SCAN_CHAINS) $(TEST_OUT)/scan $(NETLIST_MODELS) || \
+	    { echo "scan_sim: FAILED"; exit 1; }
+	$(call check_simulation,$(call simulate_netlist,$(TEST_OUT)/scan/files.f,scan_tb),$(TEST_OUT)/scan/sim.log,16,scan_sim)
+
+# Idle run through both resets in use mode, RTL with a model of the clock gate
+reset_x:
+	@mkdir -p $(TEST_OUT)/reset_x
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) tests/reset_x/icg_model.sv tests/reset_x/reset_x_tb.sv \
+	    > $(TEST_OUT)/reset_x/rtl.f
+	$(call check_simulation,$(call simulate,$(TEST_OUT)/reset_x/rtl.f,reset_x_tb),$(TEST_OUT)/reset_x/rtl.log,1,reset_x)
+
+reset_x_netlist: lvt_models
+	@mkdir -p $(TEST_OUT)/reset_x
+	@printf '%s\n' $(NETLIST_MODELS) $(TEST_NETLIST) tests/reset_x/reset_x_tb.sv > $(TEST_OUT)/reset_x/netlist.f
+	$(call check_simulation,$(call simulate_netlist,$(TEST_OUT)/reset_x/netlist.f,reset_x_tb),$(TEST_OUT)/reset_x/netlist.log,1,reset_x_netlist)
