@@ -107,7 +107,9 @@ module caiman_ddc
   logic          slot_pixel;
   logic          slot_render;
   logic          slot_odd;
+  logic [7:0]    slot_coverage;
   logic          push_drop;
+  logic [7:0]    push_class;
   logic [9:0]    push_trans;
   logic [9:0]    push_refl;
   logic          pixel_valid;
@@ -119,6 +121,7 @@ module caiman_ddc
   logic [2:0]    beat_channel;
   job_t          beat_job;
   logic [8:0]    beat_taps;
+  logic [8:0]    next_taps;
   logic [2:0]    next_channel;
   logic          next_copy;
 
@@ -128,7 +131,7 @@ module caiman_ddc
   logic [2:0]    l1_channel;
   job_t          l1_job;
   logic [19:0]   l1_acc;
-  logic [15:0]   l1_scale;
+  scale_digits_t l1_scale;
   logic [4:0]    l1_shift;
   logic          f1_valid;
   logic [2:0]    f1_channel;
@@ -147,8 +150,8 @@ module caiman_ddc
   logic          l2_first;
   logic          l2_last;
   job_t          l2_job;
-  logic [31:0]   l2_acc;
-  logic [15:0]   l2_scale;
+  logic [22:0]   l2_acc;
+  scale_digits_t l2_scale;
   logic [4:0]    l2_shift;
   logic          f2_valid;
   logic [2:0]    f2_channel;
@@ -156,13 +159,17 @@ module caiman_ddc
   logic          f2_last;
   job_t          f2_job;
   logic [7:0]    f2_value;
+  logic [2:0]    f2_next_channel;
+  logic          f2_next_first;
+  logic          f2_next_last;
+  job_t          f2_next_job;
 
   // Layer 3 and scorer
   logic          l3_valid;
   logic          l3_output;
   job_t          l3_job;
   logic [19:0]   l3_acc;
-  logic [15:0]   l3_scale;
+  scale_digits_t l3_scale;
   logic [4:0]    l3_shift;
   logic          pred_valid;
   logic          pred_output;
@@ -297,43 +304,48 @@ module caiman_ddc
 
   // Sequencer
   ddc_sequencer u_seq (
-    .clk           (clk),
-    .rst           (rst),
-    .render_valid  (render_valid),
-    .ready         (ready),
-    .meas_valid    (meas_valid),
-    .meas_trans    (meas_trans),
-    .meas_refl     (meas_refl),
-    .req_pending   (req_pending),
-    .req_set       (req_set),
-    .req_copy      (req_copy),
-    .req_lines     (req_lines),
-    .req_take      (req_take),
-    .active_valid  (active_valid),
-    .active_set    (active_set),
-    .core_idle     (core_idle),
-    .flushing      (flushing),
-    .render_line   (render_line),
-    .drop_event    (drop_event),
-    .slot_start    (slot_start),
-    .slot_shift    (slot_shift),
-    .slot_pixel    (slot_pixel),
-    .slot_render   (slot_render),
-    .slot_odd      (slot_odd),
-    .push_drop     (push_drop),
-    .push_trans    (push_trans),
-    .push_refl     (push_refl),
-    .pixel_valid   (pixel_valid),
-    .pixel_render  (pixel_render),
-    .pixel_x       (pixel_x),
-    .pixel_row_odd (pixel_row_odd),
-    .pixel_read    (pixel_read),
-    .beat_valid    (beat_valid),
-    .beat_channel  (beat_channel),
-    .beat_job      (beat_job),
-    .beat_taps     (beat_taps),
-    .next_channel  (next_channel),
-    .next_copy     (next_copy)
+    .clk             (clk),
+    .rst             (rst),
+    .render_valid    (render_valid),
+    .ready           (ready),
+    .render_coverage (render_coverage),
+    .render_class    (render_class),
+    .meas_valid      (meas_valid),
+    .meas_trans      (meas_trans),
+    .meas_refl       (meas_refl),
+    .req_pending     (req_pending),
+    .req_set         (req_set),
+    .req_copy        (req_copy),
+    .req_lines       (req_lines),
+    .req_take        (req_take),
+    .active_valid    (active_valid),
+    .active_set      (active_set),
+    .core_idle       (core_idle),
+    .flushing        (flushing),
+    .render_line     (render_line),
+    .drop_event      (drop_event),
+    .slot_start      (slot_start),
+    .slot_shift      (slot_shift),
+    .slot_pixel      (slot_pixel),
+    .slot_render     (slot_render),
+    .slot_odd        (slot_odd),
+    .slot_coverage   (slot_coverage),
+    .push_drop       (push_drop),
+    .push_class      (push_class),
+    .push_trans      (push_trans),
+    .push_refl       (push_refl),
+    .pixel_valid     (pixel_valid),
+    .pixel_render    (pixel_render),
+    .pixel_x         (pixel_x),
+    .pixel_row_odd   (pixel_row_odd),
+    .pixel_read      (pixel_read),
+    .beat_valid      (beat_valid),
+    .beat_channel    (beat_channel),
+    .beat_job        (beat_job),
+    .beat_taps       (beat_taps),
+    .next_taps       (next_taps),
+    .next_channel    (next_channel),
+    .next_copy       (next_copy)
   );
 
   // The core reset port closes the render port at once, before the synchronized reset arrives
@@ -349,7 +361,7 @@ module caiman_ddc
     .slot_pixel      (slot_pixel),
     .slot_render     (slot_render),
     .slot_odd        (slot_odd),
-    .render_coverage (render_coverage),
+    .slot_coverage   (slot_coverage),
     .pixel_valid     (pixel_valid),
     .pixel_x         (pixel_x),
     .window          (cov_window)
@@ -363,6 +375,7 @@ module caiman_ddc
     .beat_channel (beat_channel),
     .beat_job     (beat_job),
     .beat_taps    (beat_taps),
+    .next_taps    (next_taps),
     .next_channel (next_channel),
     .next_copy    (next_copy),
     .work_params0 (work_params0),
@@ -389,7 +402,8 @@ module caiman_ddc
     .shift     (l1_shift),
     .out_valid (f1_valid),
     .out_tag   ({f1_channel, f1_job}),
-    .value     (f1_value)
+    .value     (f1_value),
+    .next_tag  ()
   );
 
   // Layer 2
@@ -423,7 +437,9 @@ module caiman_ddc
     .bank_wmask   (bank_wmask)
   );
 
-  ddc_mac_array u_mac (
+  ddc_mac_array #(
+    .ACC_WIDTH (23)
+  ) u_mac (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -446,7 +462,7 @@ module caiman_ddc
   );
 
   ddc_requant #(
-    .ACC_WIDTH (32),
+    .ACC_WIDTH (23),
     .OUT_WIDTH (8),
     .TAG_WIDTH (5 + $bits(job_t))
   ) u_rq2 (
@@ -459,7 +475,8 @@ module caiman_ddc
     .shift     (l2_shift),
     .out_valid (f2_valid),
     .out_tag   ({f2_channel, f2_first, f2_last, f2_job}),
-    .value     (f2_value)
+    .value     (f2_value),
+    .next_tag  ({f2_next_channel, f2_next_first, f2_next_last, f2_next_job})
   );
 
   // Layer 3
@@ -467,11 +484,12 @@ module caiman_ddc
     .clk          (clk),
     .rst          (rst),
     .in_valid     (f2_valid),
-    .in_channel   (f2_channel),
     .in_first     (f2_first),
     .in_last      (f2_last),
     .in_job       (f2_job),
     .feature      (f2_value),
+    .next_channel (f2_next_channel),
+    .next_copy    (f2_next_job.copy),
     .work_params0 (work_params0),
     .work_params1 (work_params1),
     .out_valid    (l3_valid),
@@ -496,7 +514,8 @@ module caiman_ddc
     .shift     (l3_shift),
     .out_valid (pred_valid),
     .out_tag   ({pred_output, pred_job}),
-    .value     (pred_value)
+    .value     (pred_value),
+    .next_tag  ()
   );
 
   // Measured delay and scorer
@@ -508,7 +527,7 @@ module caiman_ddc
     .push_drop     (push_drop),
     .push_trans    (push_trans),
     .push_refl     (push_refl),
-    .push_class    (render_class),
+    .push_class    (push_class),
     .slot_start    (slot_start),
     .pixel_valid   (pixel_valid),
     .pixel_render  (pixel_render),

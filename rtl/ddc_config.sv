@@ -76,6 +76,10 @@ module ddc_config
   logic          lines_refused;
   logic          request_accept;
   logic          refused;
+  logic [31:0]   read_weights;
+  logic [31:0]   read_settings;
+  logic [31:0]   read_weights_q;
+  logic [31:0]   read_settings_q;
   logic [31:0]   read_value;
   logic [31:0]   write_word;
   logic [63:0]   coef_word;
@@ -147,27 +151,38 @@ module ddc_config
                                         | (select_request & req_pending))));
 
   // Read mux
+  // The staging words change only by an operation of their own, and the address is held from before
+  // op_valid, so their share of the mux is registered every cycle and answers one cycle old.
   always_comb begin
-    read_value = 32'd0;
-    read_value |= {32{select_lines}} & {16'd0, stage_lines};
+    read_weights = 32'd0;
+    for (int n = 0; n < 18; n++) begin
+      read_weights |= {32{select_l1_weight[n]}} & stage_l1_weight[n];
+    end
+    for (int n = 0; n < 4; n++) begin
+      read_weights |= {32{select_l3_weight[n]}} & stage_l3_weight[n];
+    end
+    read_settings = {32{select_lines}} & {16'd0, stage_lines};
+    for (int n = 0; n < 8; n++) begin
+      read_settings |= {32{select_l1_requant[n]}} & {11'd0, stage_l1_requant[n]};
+      read_settings |= {32{select_l2_requant[n]}} & {11'd0, stage_l2_requant[n]};
+    end
+    for (int n = 0; n < 2; n++) begin
+      read_settings |= {32{select_l3_requant[n]}} & {11'd0, stage_l3_requant[n]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_weights_q <= read_weights;
+    read_settings_q <= read_settings;
+  end
+
+  always_comb begin
+    read_value = read_weights_q | read_settings_q;
     read_value |= {32{select_request}} & {23'd0, req_pending, 5'd0, req_set};
     read_value |= {32{select_core_status}} & {render_line, 6'd0, flushing, core_idle, req_pending, req_set,
                                               active_valid, active_set};
     read_value |= {32{select_error_status}} & {drop_count, 15'd0, overrun_level};
     read_value |= {32{select_sets}} & {24'd0, sets_q};
-    for (int n = 0; n < 18; n++) begin
-      read_value |= {32{select_l1_weight[n]}} & stage_l1_weight[n];
-    end
-    for (int n = 0; n < 4; n++) begin
-      read_value |= {32{select_l3_weight[n]}} & stage_l3_weight[n];
-    end
-    for (int n = 0; n < 8; n++) begin
-      read_value |= {32{select_l1_requant[n]}} & {11'd0, stage_l1_requant[n]};
-      read_value |= {32{select_l2_requant[n]}} & {11'd0, stage_l2_requant[n]};
-    end
-    for (int n = 0; n < 2; n++) begin
-      read_value |= {32{select_l3_requant[n]}} & {11'd0, stage_l3_requant[n]};
-    end
   end
 
   // Answer

@@ -13,7 +13,7 @@ module ddc_cov_buffer (
   input  logic            slot_pixel,
   input  logic            slot_render,
   input  logic            slot_odd,
-  input  logic [7:0]      render_coverage,
+  input  logic [7:0]      slot_coverage,
 
   // Pixel of the running slot (from cycle 1)
   input  logic            pixel_valid,
@@ -43,7 +43,7 @@ module ddc_cov_buffer (
   always_comb begin
     column_in[0] = slot_odd ? ahead_q[15:8] : ahead_q[7:0];
     column_in[1] = slot_odd ? ahead_q[31:24] : ahead_q[23:16];
-    column_in[2] = slot_render ? render_coverage : 8'd0;
+    column_in[2] = slot_render ? slot_coverage : 8'd0;
     if (!slot_pixel) begin
       column_in = '0;
     end

@@ -1,6 +1,6 @@
 // Layer 1: the eight feature channels of one pixel from the 3x3 coverage window, one channel a cycle.
 // The weights of the next channel are selected a cycle ahead, so the nine products are formed while the
-// window still holds. Taps outside the swath are forced to zero at the multiplier inputs.
+// window still holds. Taps outside the swath get weight zero in that select.
 module ddc_layer1
   import ddc_pkg::*;
 (
@@ -14,6 +14,7 @@ module ddc_layer1
   input  logic [2:0]      beat_channel,
   input  job_t            beat_job,
   input  logic [8:0]      beat_taps,
+  input  logic [8:0]      next_taps,
   input  logic [2:0]      next_channel,
   input  logic            next_copy,
 
@@ -25,65 +26,66 @@ module ddc_layer1
   output logic [2:0]      out_channel,
   output job_t            out_job,
   output logic [19:0]     out_acc,
-  output logic [15:0]     out_scale,
+  output scale_digits_t   out_scale,
   output logic [4:0]      out_shift
 );
 
   logic [8:0][7:0]   weight_q;
-  logic [8:0][7:0]   tap;
+  logic [8:0]        weight_mask;
   logic [8:0][15:0]  product_q;
   logic [8:0][19:0]  operand;
   logic [19:0]       tree_sum;
-  logic [19:0]       tree_carry;
   logic              valid_p;
   logic [2:0]        channel_p;
   job_t              job_p;
   requant_t          setting;
 
   // Weight select for the next beat
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 9; index++) begin
-      weight_q[index] <= next_copy ? work_params1.l1_weight[9 * next_channel + index]
-                                   : work_params0.l1_weight[9 * next_channel + index];
-    end
-  end
-
-  // Padding and products
-  always_comb begin
-    for (int index = 0; index < 9; index++) begin
-      tap[index] = beat_taps[index] ? window[index] : 8'd0;
-    end
-  end
+  // A tap outside the swath gets weight 0, so the products need no padding of their own. The first beat's
+  // weights load at the slot start, with the mask of the slot that starts.
+  assign weight_mask = (next_channel == 3'd0) ? next_taps : beat_taps;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 9; index++) begin
-      product_q[index] <= 16'($signed(weight_q[index]) * $signed({1'b0, tap[index]}));
+      weight_q[index] <= ~weight_mask[index] ? 8'd0
+                         : next_copy ? work_params1.l1_weight[9 * next_channel + index]
+                                     : work_params0.l1_weight[9 * next_channel + index];
+    end
+  end
+
+  // Products
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 9; index++) begin
+      product_q[index] <= 16'($signed(weight_q[index]) * $signed({1'b0, window[index]}));
     end
     channel_p <= beat_channel;
     job_p <= beat_job;
   end
 
   // Sum of the nine products
+  // Products 1 to 8 enter with their sign bit inverted, which adds 2^15 each, and product 0 sign-extended
+  // with those 8 x 2^15 taken off its top bits, so no operand carries a long sign extension.
   always_comb begin
-    for (int index = 0; index < 9; index++) begin
-      operand[index] = 20'($signed(product_q[index]));
+    operand[0] = {1'b1, ~product_q[0][15], {2{product_q[0][15]}}, product_q[0]};
+    for (int index = 1; index < 9; index++) begin
+      operand[index] = {4'd0, ~product_q[index][15], product_q[index][14:0]};
     end
   end
 
   ddc_csa_tree #(
     .OPERANDS (9),
+    .RESULTS  (1),
     .WIDTH    (20)
   ) u_tree (
     .operand (operand),
-    .sum     (tree_sum),
-    .carry   (tree_carry)
+    .result  (tree_sum)
   );
 
   assign setting = job_p.copy ? work_params1.l1_requant[channel_p] : work_params0.l1_requant[channel_p];
 
   always_ff @(posedge clk) begin
-    out_acc <= tree_sum + tree_carry;
-    out_scale <= setting.scale;
+    out_acc <= tree_sum;
+    out_scale <= recode_scale(setting.scale);
     out_shift <= setting.shift;
     out_channel <= channel_p;
     out_job <= job_p;

@@ -2,9 +2,12 @@
 // Every column takes the same window of one input channel a cycle and its own 72 weight bits of the
 // bank word. When the last channel is in, the holding registers shift toward column 0, which hands the
 // layer-2 requantizer one output channel a cycle; that channel's scale and shift are selected a cycle ahead.
+// The sums are kept in 23 bits, which hold the largest layer-2 sum of either sign (72 x 255 x 128).
 module ddc_mac_array
   import ddc_pkg::*;
-(
+#(
+  parameter int ACC_WIDTH = 23
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -28,12 +31,12 @@ module ddc_mac_array
   output logic                 out_first,
   output logic                 out_last,
   output job_t                 out_job,
-  output logic [31:0]          out_acc,
-  output logic [15:0]          out_scale,
+  output logic [ACC_WIDTH-1:0] out_acc,
+  output scale_digits_t        out_scale,
   output logic [4:0]           out_shift
 );
 
-  logic [COLUMNS-1:0][31:0] hold;
+  logic [COLUMNS-1:0][ACC_WIDTH-1:0] hold;
 
   logic                     last_w;
   logic                     last_p;
@@ -42,11 +45,15 @@ module ddc_mac_array
   job_t                     drain_job;
   logic                     drain_active;
   logic [2:0]               drain_channel;
-  requant_t                 setting_q;
+  requant_t                 setting_next;
+  scale_digits_t            scale_q;
+  logic [4:0]               shift_q;
 
   // Columns
   for (genvar column = 0; column < COLUMNS; column++) begin : g_col
-    ddc_mac_column u_col (
+    ddc_mac_column #(
+      .ACC_WIDTH (ACC_WIDTH)
+    ) u_col (
       .clk      (clk),
       .rst      (rst),
       .scan_en  (scan_en),
@@ -94,13 +101,22 @@ module ddc_mac_array
     end
   end
 
+  always_comb begin
+    if (last_a) begin
+      setting_next = slot_job.copy ? work_params1.l2_requant[0] : work_params0.l2_requant[0];
+    end else begin
+      setting_next = drain_job.copy ? work_params1.l2_requant[drain_channel + 3'd1]
+                                    : work_params0.l2_requant[drain_channel + 3'd1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (last_a) begin
       drain_job <= slot_job;
-      setting_q <= slot_job.copy ? work_params1.l2_requant[0] : work_params0.l2_requant[0];
-    end else if (drain_active) begin
-      setting_q <= drain_job.copy ? work_params1.l2_requant[drain_channel + 3'd1]
-                                  : work_params0.l2_requant[drain_channel + 3'd1];
+    end
+    if (last_a | drain_active) begin
+      scale_q <= recode_scale(setting_next.scale);
+      shift_q <= setting_next.shift;
     end
   end
 
@@ -110,7 +126,7 @@ module ddc_mac_array
   assign out_last = drain_channel == 3'd7;
   assign out_job = drain_job;
   assign out_acc = hold[0];
-  assign out_scale = setting_q.scale;
-  assign out_shift = setting_q.shift;
+  assign out_scale = scale_q;
+  assign out_shift = shift_q;
 
 endmodule

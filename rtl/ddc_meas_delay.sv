@@ -41,8 +41,11 @@ module ddc_meas_delay (
   logic                        start_d1;
   logic                        start_d2;
   logic                        pair_done;
+  logic                        read_next;
+  logic                        write_next;
   logic                        ram_read;
   logic                        ram_write;
+  logic [1:0]                  ram_enable;
   logic                        queue_push;
   logic [1:0][63:0]            ram_rdata;
   logic [63:0]                 read_word;
@@ -87,16 +90,30 @@ module ddc_meas_delay (
     even_q <= entry_q;
   end
 
-  // RAM schedule: read line y-2 at cycle 1, write line y in the same word at cycle 2
+  // RAM schedule: read line y-2 at cycle 2, write line y in the same word at cycle 3
+  // The RAMs stand far from the slot logic, so their enables are decided a cycle ahead and come
+  // straight from registers.
   assign pair_done = pixel_valid & pixel_x[0];
-  assign ram_read = start_d1 & pair_done & pixel_read;
-  assign ram_write = start_d2 & pair_done & pixel_render;
+  assign read_next = start_d1 & pair_done & pixel_read;
+  assign write_next = start_d2 & pair_done & pixel_render;
   assign write_word = {6'd0, entry_q, even_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_read <= 1'b0;
+      ram_write <= 1'b0;
+      ram_enable <= 2'b00;
+    end else begin
+      ram_read <= read_next;
+      ram_write <= write_next;
+      ram_enable <= {read_next | write_next, read_next | write_next} & {pixel_row_odd, ~pixel_row_odd};
+    end
+  end
 
   ddc_sram_256x64 u_ram0 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  ((ram_read | ram_write) & ~pixel_row_odd),
+    .enable  (ram_enable[0]),
     .write   (ram_write),
     .addr    (pixel_x[8:1]),
     .wdata   (write_word),
@@ -106,7 +123,7 @@ module ddc_meas_delay (
   ddc_sram_256x64 u_ram1 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  ((ram_read | ram_write) & pixel_row_odd),
+    .enable  (ram_enable[1]),
     .write   (ram_write),
     .addr    (pixel_x[8:1]),
     .wdata   (write_word),

@@ -39,6 +39,36 @@ package ddc_pkg;
     logic right;
   } edge_t;
 
+  // Radix-4 Booth digit: -2, -1, 0, +1 or +2
+  // A negative digit stands for the complement of its row, and the row's missing +1 is added apart.
+  typedef struct packed {
+    logic negative;
+    logic one;
+    logic two;
+  } booth_t;
+
+  // Digit from multiplier bits {2i+1, 2i, 2i-1}
+  function automatic booth_t booth_digit(logic [2:0] bits);
+    booth_t digit;
+    digit.negative = bits[2];
+    digit.one = bits[1] ^ bits[0];
+    digit.two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return digit;
+  endfunction
+
+  // Digits of an unsigned 16-bit requantizer scale; the top digit is 0 or +1
+  typedef booth_t [8:0] scale_digits_t;
+
+  function automatic scale_digits_t recode_scale(logic [15:0] scale);
+    logic [18:0]   bits;
+    scale_digits_t digits;
+    bits = {2'b00, scale, 1'b0};
+    for (int digit = 0; digit < 9; digit++) begin
+      digits[digit] = booth_digit(bits[2 * digit +: 3]);
+    end
+    return digits;
+  endfunction
+
   // Work of one slot, carried beside each of its channels down the pipeline
   typedef struct packed {
     logic       copy;             // working copy of the swath

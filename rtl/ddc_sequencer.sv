@@ -3,6 +3,8 @@
 // takes place; slots are at least eight cycles apart. At its start the slot's job (which feature,
 // which score, which model) is fixed and then handed down the pipeline with each of its eight channels.
 // Measured pixels wait in a two-entry skid buffer with their indices until their render pixel is taken.
+// Both ports are registered before any logic, so everything here runs one cycle behind them. Only
+// render_ready is computed a cycle ahead, and the two valid inputs also enter its register directly.
 module ddc_sequencer
   import ddc_pkg::*;
 (
@@ -12,6 +14,8 @@ module ddc_sequencer
   // Render and measured inputs
   input  logic        render_valid,
   output logic        ready,
+  input  logic [7:0]  render_coverage,
+  input  logic [7:0]  render_class,
   input  logic        meas_valid,
   input  logic [9:0]  meas_trans,
   input  logic [9:0]  meas_refl,
@@ -35,7 +39,9 @@ module ddc_sequencer
   output logic        slot_pixel,
   output logic        slot_render,
   output logic        slot_odd,
+  output logic [7:0]  slot_coverage,
   output logic        push_drop,
+  output logic [7:0]  push_class,
   output logic [9:0]  push_trans,
   output logic [9:0]  push_refl,
 
@@ -51,6 +57,7 @@ module ddc_sequencer
   output logic [2:0]  beat_channel,
   output job_t        beat_job,
   output logic [8:0]  beat_taps,
+  output logic [8:0]  next_taps,
   output logic [2:0]  next_channel,
   output logic        next_copy
 );
@@ -83,7 +90,17 @@ module ddc_sequencer
   logic        handover_q;
   logic        active_q;
   logic [2:0]  active_set_q;
-  logic        ready_q;
+  logic        ready_n_q;
+  logic        ready_next;
+  logic        end1_next;
+  logic        end2_next;
+
+  logic        transfer_q;
+  logic        meas_valid_q;
+  logic [9:0]  meas_trans_q;
+  logic [9:0]  meas_refl_q;
+  logic [7:0]  coverage_q;
+  logic [7:0]  class_q;
 
   logic        can_start;
   logic        transfer;
@@ -125,6 +142,30 @@ module ddc_sequencer
   logic        store;
   logic        waiting_next_nonzero;
 
+  // Port registers
+  // A render transfer is the port's handshake, render_valid with render_ready, and reaches the slot
+  // logic a cycle later, as a measured arrival does. The coverage and class are taken every cycle, so
+  // they hold the transferred pixel in the cycle of its slot start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transfer_q <= 1'b0;
+      meas_valid_q <= 1'b0;
+    end else begin
+      transfer_q <= render_valid & ready;
+      meas_valid_q <= meas_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coverage_q <= render_coverage;
+    class_q <= render_class;
+    meas_trans_q <= meas_trans;
+    meas_refl_q <= meas_refl;
+  end
+
+  assign slot_coverage = coverage_q;
+  assign push_class = class_q;
+
   // Line flags, a cycle behind the line counter
   // No slot starts in the cycle after a line ends, because a line ends with a slot. A swath start sets
   // the flags of line 0 directly, since its first slot may follow at once.
@@ -160,7 +201,7 @@ module ddc_sequencer
 
   // Slot start
   assign can_start = since_q >= 6'd8;
-  assign transfer = render_valid & ready_q;
+  assign transfer = transfer_q;
   assign flush_slot = (mode_q == MODE_FLUSH) & can_start;
   assign alone = (mode_q == MODE_RUN) & can_start & (end1_q | end2_q) & ~transfer;
   assign slot_pixel = transfer | flush_slot;
@@ -190,18 +231,15 @@ module ddc_sequencer
     job_next = '0;
     job_next.copy = copy_q;
     job_next.set = set_q;
-    feature_edge = '0;
 
     if (carries_end1) begin
       job_next.feature = 1'b1;
       job_next.feature_x = 9'd511;
       job_next.feature_row_odd = y_q[0];
-      feature_edge = '{top: y_is_2, bottom: y_is_h_plus_1, left: 1'b0, right: 1'b1};
     end else if (slot_pixel & (x_q != 9'd0)) begin
       job_next.feature = y_at_least_1;
       job_next.feature_x = x_q - 9'd1;
       job_next.feature_row_odd = ~y_q[0];
-      feature_edge = '{top: y_is_1, bottom: y_is_h, left: x_q == 9'd1, right: 1'b0};
     end
 
     if (carries_end1) begin
@@ -217,12 +255,22 @@ module ddc_sequencer
     end
   end
 
-  // Coverage taps inside the swath, kept as a mask so that layer 1 spends one gate on padding
+  // Coverage taps inside the swath, as a mask for the layer-1 weights
+  // Only pixel 0 or a line-end job alone can carry E1, and both find x at 0, so the padding of the next
+  // slot's feature follows from registered state alone and is ready a slot ahead. Where the slot has no
+  // feature the mask is not used.
+  assign feature_edge = (x_q == 9'd0) ? '{top: y_is_2, bottom: y_is_h_plus_1, left: 1'b0, right: 1'b1}
+                                      : '{top: y_is_1, bottom: y_is_h, left: x_q == 9'd1, right: 1'b0};
+
   always_comb begin
     for (int tap = 0; tap < 9; tap++) begin
       feature_taps[tap] = ~((tap < 3 && feature_edge.top) || (tap > 5 && feature_edge.bottom)
                             || (tap % 3 == 0 && feature_edge.left) || (tap % 3 == 2 && feature_edge.right));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    next_taps <= feature_taps;
   end
 
   always_ff @(posedge clk) begin
@@ -245,6 +293,19 @@ module ddc_sequencer
       mode_next = MODE_FLUSH;
     end else if (flush_end) begin
       mode_next = MODE_IDLE;
+    end
+  end
+
+  // Line-end jobs: both wait after the last pixel of a line, and leave with the slot that carries them
+  always_comb begin
+    end1_next = end1_q & ~carries_end1;
+    end2_next = end2_q & ~carries_end2;
+    if (start) begin
+      end1_next = 1'b0;
+      end2_next = 1'b0;
+    end else if (slot_pixel & (x_q == 9'd511)) begin
+      end1_next = y_at_least_1;
+      end2_next = y_at_least_2;
     end
   end
 
@@ -313,17 +374,8 @@ module ddc_sequencer
             x_q <= x_q + 9'd1;
           end
         end
-        if (slot_pixel & (x_q == 9'd511)) begin
-          end1_q <= y_at_least_1;
-          end2_q <= y_at_least_2;
-        end else begin
-          if (carries_end1) begin
-            end1_q <= 1'b0;
-          end
-          if (carries_end2) begin
-            end2_q <= 1'b0;
-          end
-        end
+        end1_q <= end1_next;
+        end2_q <= end2_next;
       end
     end
   end
@@ -344,8 +396,8 @@ module ddc_sequencer
   assign head_match = (skid_count_q != 2'd0) & (skid_index_q[0] == render_count_q);
   assign pop = transfer & head_match;
   assign count_after_pop = skid_count_q - 2'(pop);
-  assign drop = meas_valid & (count_after_pop == 2'd2);
-  assign store = meas_valid & ~drop;
+  assign drop = meas_valid_q & (count_after_pop == 2'd2);
+  assign store = meas_valid_q & ~drop;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -355,8 +407,8 @@ module ddc_sequencer
     end
     if (store) begin
       skid_index_q[count_after_pop[0]] <= meas_count_q;
-      skid_trans_q[count_after_pop[0]] <= meas_trans;
-      skid_refl_q[count_after_pop[0]] <= meas_refl;
+      skid_trans_q[count_after_pop[0]] <= meas_trans_q;
+      skid_refl_q[count_after_pop[0]] <= meas_refl_q;
     end
   end
 
@@ -372,12 +424,12 @@ module ddc_sequencer
       if (transfer) begin
         render_count_q <= render_count_q + 32'd1;
       end
-      if (meas_valid) begin
+      if (meas_valid_q) begin
         meas_count_q <= meas_count_q + 32'd1;
       end
-      if (meas_valid & ~transfer) begin
+      if (meas_valid_q & ~transfer) begin
         waiting_q <= waiting_q + 32'd1;
-      end else if (transfer & ~meas_valid) begin
+      end else if (transfer & ~meas_valid_q) begin
         waiting_q <= waiting_q - 32'd1;
       end
       drop_event <= drop;
@@ -388,26 +440,36 @@ module ddc_sequencer
   assign push_trans = head_match ? skid_trans_q[0] : 10'd0;
   assign push_refl = head_match ? skid_refl_q[0] : 10'd0;
 
-  // Render ready, from registered state only
-  // The next cycle's count of waiting measured pixels is nonzero unless a transfer takes the last one.
+  // Render ready, a cycle ahead
+  // The next state is what the sequencer will hold while this cycle's port transfer reaches it, so ready
+  // follows from it as the state after would be with no transfer: shut for a line-end job that would
+  // start alone, open once a pending swath would start. A transfer in this cycle shuts the port for its
+  // slot. A measured arrival in this cycle counts at once, so that a sensor just in time does not hold
+  // the port back a cycle.
   always_comb begin
-    if (meas_valid & ~transfer) begin
+    if (meas_valid_q & ~transfer) begin
       waiting_next_nonzero = 1'b1;
-    end else if (meas_valid == transfer) begin
+    end else if (meas_valid_q == transfer) begin
       waiting_next_nonzero = waiting_q != 32'd0;
     end else begin
       waiting_next_nonzero = |waiting_q[31:1];
     end
   end
 
+  assign ready_next = (since_next >= 6'd7)
+                    & (((mode_next == MODE_RUN) & ~((since_next >= 6'd8) & (end1_next | end2_next)))
+                       | ((mode_next == MODE_IDLE) & req_pending));
+
+  // The register holds ready inverted, because the kit's flip-flops have only an inverted output: the
+  // port then needs no inverter before its gate with rst_n.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
+      ready_n_q <= 1'b1;
     end else begin
-      ready_q <= (mode_next == MODE_RUN) & (since_next >= 6'd8) & waiting_next_nonzero;
+      ready_n_q <= ~(ready_next & (waiting_next_nonzero | meas_valid) & ~(render_valid & ready));
     end
   end
 
-  assign ready = ready_q;
+  assign ready = ~ready_n_q;
 
 endmodule
