@@ -29,24 +29,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.68, "target_ns": 0.68},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "caiman_ddc_tb",
-    "files": ["model/ddc_model.sv", "tb/ddc_bench_pkg.sv", "tb/caiman_ddc_tb.sv"],
+    "files": [
+      "model/ddc_model.sv",
+      "tb/ddc_bench_pkg.sv",
+      "tb/caiman_ddc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=switch",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=extremes",
+      "+test=edges",
+      "+test=overrun",
+      "+test=coef_rewrite",
+      "+test=line_pause"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ddc_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

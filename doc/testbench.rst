@@ -1,0 +1,236 @@
+CAIMAN-DDC testbench plan
+=========================
+
+The testbench ``caiman_ddc_tb`` drives the slice at its ports from both clocks and checks every output in every
+cycle. Scores are compared bit for bit with the reference model, which computes them from the configuration
+that the bench wrote over AHB and from the two pixel streams. One run is chosen with ``+test=NAME``; twelve
+runs cover the specification and the design review, and together they take about 11 seconds in Verilator
+(0.5 to 1.5 seconds each, after a build of about 45 seconds on four threads).
+
+The bench writes no files, overrides no parameter and reaches nothing inside ``dut``. Each run ends with
+``BENCH PASS`` as its last line only when every check held, and otherwise with ``BENCH FAIL``.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/ddc_model.sv``
+     - Reference model: requantizer, the three layers with zero padding, scorer
+   * - ``model/ddc_model_test.sv``
+     - Hand-worked cases for the model (top ``ddc_model_test``, prints ``MODEL PASS``)
+   * - ``tb/ddc_bench_pkg.sv``
+     - Register map, AHB transfer and swath records, coefficient history, stimulus and register images
+   * - ``tb/caiman_ddc_tb.sv``
+     - Clocks, drivers, monitors, the runs
+
+The package files come first, in the order above. The helpers in ``bench_lib`` are static class methods
+because Verilator inlines every module task and function at each call, and the inlined runs made one
+coroutine of about 120,000 lines that took ten minutes to compile.
+
+Stimulus
+--------
+
+``clk`` runs at ``+period_ns`` (0.680 ns) and ``hclk`` at 2.5 ns with an unrelated phase. ``test_mode``,
+``scan_en`` and ``scan_in`` stay 0.
+
+The render driver presents pixels in raster order, one swath after the other, from the list of swaths whose
+requests were answered OKAY. Depending on the run it presents ahead of ``render_ready``, leaves random gaps,
+withdraws a pixel before its transfer, or pauses after each line. Coverage and region class of every pixel are
+drawn when the swath is requested. Lines are random, block, sparse full-scale, full-scale or gradient.
+
+The measured driver paces like a sensor: one pixel every eight cycles with late and early jitter, random pauses
+and line pauses. It sends at most two pixels ahead of the render transfers, unless a run asks for an overrun
+burst or a rare random burst. Measured values are the model's prediction plus noise (0 to 8), uniform random,
+or the extreme corner T = 1023, R = 0.
+
+The through bus gets a random word with random valid in every cycle, and a valid word in every cycle while the
+core is in reset or leaving it.
+
+The AHB master runs transfers back to back with the address phase of the next transfer in the data phase of the
+current one. It handles wait states and both cycles of an ERROR. A second slave on the same bus takes transfers
+with ``ahb_hsel`` low and inserts zero to three wait states, so the slice sees ``ahb_hready`` low with its own
+address phase waiting.
+
+Reference model and expected scores
+-----------------------------------
+
+At a request the bench copies its image of the staging registers, the bank words of the requested set and the
+drawn coverage into a swath record, and the model predicts T and R for every pixel of that swath. A staging
+write after the request changes only the bench image, so the swath keeps its working copy. Bank words are
+taken into the image only when a bank write is answered OKAY.
+
+Random models would give predictions that are mostly 0 or mostly saturated. The bench therefore chooses every
+requantizer shift from the swath's own sums, layer by layer, so that about a tenth of the positive values
+saturate. Each swath prints the share of predictions at 0 and at 1023.
+
+Measured pixels are numbered from the core reset on. The monitor keeps the skid buffer as the interface document
+gives it: at a render transfer the head pairs if its index equals the render pixel's, and a measured pixel that
+arrives while two wait, after any transfer of that cycle, is dropped and counted. A score whose measured pixel
+was dropped must be 65535 with flag 1.
+
+Every coefficient entry has a history of changes. A change may be read from the address phase of its high half
+on and must be read from its OKAY on. A score may have read its entry up to 60 cycles before it leaves, so each
+score is compared with every entry that its read window allows. A high half that a reset cut short leaves
+the old and the new entry both possible, until the first score that tells them apart settles it for all
+later scores.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output or event
+     - Rule checked
+   * - ``score_valid``
+     - Scores in raster order, 512 x H per swath, swaths in request order, none extra
+   * - ``score_value``, ``score_flag``
+     - Equal to the model, and 0 in every cycle without ``score_valid``
+   * - Score timing
+     - No score before its last render pixel is taken; every score within 50 cycles of its completing slot
+   * - ``render_ready``
+     - Low in reset (also 1 ps after ``rst_n`` falls), during the flush, within eight cycles of a transfer,
+       before the measured pixel of the same index, and with no swath requested
+   * - Swath start
+     - First transfer of a swath no earlier than 1027 slots after the previous swath's last transfer
+   * - ``bus_out_*``
+     - Each word exactly two cycles later, data held while not valid, nothing valid in reset
+   * - AHB answer
+     - ERROR in two cycles, OKAY with no wait when the slice has no transfer of its own, ready and OKAY during
+       ``hresetn``, no change of ``ahb_hreadyout``, ``ahb_hresp`` or ``ahb_hrdata`` between ``hclk`` edges
+   * - Register reads
+     - Staging read-back, unused bits 0, ``SWATH_REQUEST``, ``CORE_STATUS``, ``SETS_IN_USE``,
+       ``ERROR_STATUS``, ``HSTATUS``
+   * - Busy mask
+     - Bank writes and ``HSTATUS`` bits against the sets that requested or running swaths hold
+   * - Outputs in four states
+     - No X or Z on core and AHB outputs once reset has acted
+
+The latency bound of the specification counts from a render transfer to its score in a stream without stalls.
+With stalls the bench checks the same bound from the slot that completes the score: the transfer of pixel
+(x+2, y+2), the line-end slot one or two slots after pixel (511, y+2), or the flush slot that follows the
+swath's last pixel by the same number of slots. That slot lies exactly 1026 slots after the score's own
+pixel in a sustained stream, so the check is the 8258-cycle bound there and stays meaningful when the render
+stream stalls.
+
+A set is held from the OKAY of its request until the last flush slot can have read it, 1026 slots after the
+swath's last pixel. It must be free within 200 ``hclk`` cycles after the swath's last score. Between those
+times either answer is accepted and an OKAY write is taken into the image. After ``hresetn`` every bank
+write is refused until ``HSTATUS`` shows the mask valid, and a mask that is not valid must read all busy.
+
+After ``rst_n`` rises the core must take inputs from the second to the fourth ``clk`` edge. The bench finds that
+edge from the first word on the through bus and counts the measured pixels from it. Those pixels were sent in
+the first cycles after the reset. A synchronizer of two stages whose output is registered once more takes its
+first input at the fourth edge.
+
+Runs
+----
+
+DR-1 to DR-19 are the findings of the CAIMAN-DDC design review. The bench runs all use H = 3 to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 16
+
+   * - Run
+     - What it checks
+     - Findings
+   * - ``+test=workload``
+     - Two back-to-back swaths of six lines on two sets, sustained streams presented seven cycles ahead.
+       Prints the figures below and fails above 8.0 cycles a pixel or 8258 cycles of latency.
+     - DR-2, DR-11
+   * - ``+test=random +seed=1``
+     - Three random swaths on three sets, with random stalls, withdrawals, jitter and pauses. Also rare
+       random drops, staging rewrites after each request and coefficient rewrites. Twelve region classes.
+     - DR-2, DR-18
+   * - ``+test=random +seed=2``
+     - As above with all 256 region classes and the whole coefficient table written
+     - DR-2, DR-18
+   * - ``+test=switch``
+     - Back-to-back swaths on three sets. During the switch, writes to the active, requested and idle sets
+       (ERROR, ERROR, OKAY), the idle set loaded, ``CORE_STATUS`` in the flush and ``SETS_IN_USE``. A request
+       as soon as the second swath starts, new staging after each request, release of the first set.
+     - DR-2, DR-3, DR-18
+   * - ``+test=core_reset``
+     - Core reset in mid-traffic while a bridge read waits, clk registers refused in reset and for at most
+       four ``hclk`` cycles after it. Bank writes kept apart by the mask, staging back to reset values.
+       Coefficient low half before a reset and high half after it (new entry), a reset while the high
+       half waits (old or new entry). A request lost in a reset, a reset while a free set loads, a 0.15 ns
+       reset glitch. Each release offers a measured pixel and a through-bus word in its first cycles.
+     - DR-3, DR-8, DR-15, DR-17
+   * - ``+test=fabric_reset``
+     - Fabric reset while a staging write waits (landed whole or not at all) and while a set is read.
+       A request offered during the reset is ignored. Bank writes from the first ``hclk`` cycle after it are
+       refused until the mask is valid, the running set stays refused and the others are loaded.
+       A low half is lost with a second reset. The core's swath and a back-to-back swath on a set
+       loaded after the reset.
+     - DR-8, DR-14, DR-17
+   * - ``+test=ahb``
+     - IDLE and BUSY, every bad size, unaligned, unmapped, write-only and read-only address, ``SWATH_LINES``
+       under 3, high half without or with another low half, a replaced low half, a refused third request.
+       Read-back with every bit written, pipelined mixes with the second slave, status registers while
+       running, in the flush and idle.
+     - DR-3, DR-10
+   * - ``+test=extremes``
+     - Smallest swaths (H = 3), back to back. Shift 0 and 31, scale 0, round half up, ReLU, saturation of
+       every layer, the largest layer-2 sums (+127 and -128 on all 72 products), and the largest scorer sum
+       with shifts 0, 20 and 31. Also a negative scorer sum and thresholds equal to the score.
+     - DR-1
+   * - ``+test=edges``
+     - Full-scale coverage on the first and last two rows and columns. Layer-1 and layer-2 weights only on
+       edge taps, one tap a channel, then random weights with the centre tap 0, in two back-to-back swaths.
+     - DR-4
+   * - ``+test=overrun``
+     - Bursts that drop one measured pixel at column 300, at column 510, at the first pixel of a line and at the
+       swath's last pixel, and three in a row. Checks 65535 with flag 1, later pairing, the swath end on time,
+       ``ERROR_STATUS`` and its clear, and a clean next swath.
+     - DR-16
+   * - ``+test=coef_rewrite``
+     - Forty rewrites of the four entries in use while scores stream. Each rewrite changes both halves, so a
+       torn entry matches neither side.
+     - DR-10
+   * - ``+test=line_pause``
+     - A pause of 1000 cycles after every line in both streams, then measured pixels up to 20 cycles late and
+       render gaps up to 30 cycles. Every score is held to the bound from its completing slot.
+     - DR-11, DR-19
+
+DR-5, DR-6, DR-7, DR-12 and DR-13 concern timing, power, floorplan and routing and are covered by the layout
+runs. The gate-level runs of the sign-off, from random and all-ones starts, cover the rest of DR-4 and DR-9.
+
+Figures
+-------
+
+The workload run prints ``FIGURE cycles_per_pixel`` (cycles between the first and last transfer of a swath
+over its pixels less one, the worst swath), ``FIGURE latency_cycles`` (most cycles from a render transfer to
+the cycle its score leaves) and ``FIGURE latency_presented_cycles`` (the same from the first cycle the pixel was
+presented). Every run prints ``FIGURE cycles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - ``cycles_per_pixel``
+     - 8.000
+     - 8.0
+   * - ``latency_cycles``
+     - 8247
+     - 8258
+   * - ``latency_presented_cycles``
+     - 8254
+     - 8258
+
+Running
+-------
+
+The sign-off command builds the bench with the design files and runs each entry of the design's bench list.
+By hand, the same build is ``verilator --binary --timing`` with the macro models, the design files and the
+bench files in that order, with the kit's clock-gate model first. Each run then starts with its plusargs and
+``+period_ns=0.68``. The model's own test is built alone with ``--top-module ddc_model_test``. The simulator
+runs the bench with ``--top caiman_ddc_tb`` and the same plusargs. In its four-state simulation the bench also
+fails on any X that reaches a core output once reset has acted.
