@@ -107,6 +107,7 @@ module caiman_ddc
   logic          slot_pixel;
   logic          slot_render;
   logic          slot_odd;
+  logic [1:0]    slot_upper_rows;
   logic [7:0]    slot_coverage;
   logic          push_drop;
   logic [7:0]    push_class;
@@ -329,6 +330,7 @@ module caiman_ddc
     .slot_pixel      (slot_pixel),
     .slot_render     (slot_render),
     .slot_odd        (slot_odd),
+    .slot_upper_rows (slot_upper_rows),
     .slot_coverage   (slot_coverage),
     .push_drop       (push_drop),
     .push_class      (push_class),
@@ -361,6 +363,7 @@ module caiman_ddc
     .slot_pixel      (slot_pixel),
     .slot_render     (slot_render),
     .slot_odd        (slot_odd),
+    .slot_upper_rows (slot_upper_rows),
     .slot_coverage   (slot_coverage),
     .pixel_valid     (pixel_valid),
     .pixel_x         (pixel_x),

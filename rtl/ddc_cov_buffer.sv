@@ -13,6 +13,7 @@ module ddc_cov_buffer (
   input  logic            slot_pixel,
   input  logic            slot_render,
   input  logic            slot_odd,
+  input  logic [1:0]      slot_upper_rows,
   input  logic [7:0]      slot_coverage,
 
   // Pixel of the running slot (from cycle 1)
@@ -44,6 +45,11 @@ module ddc_cov_buffer (
     column_in[0] = slot_odd ? ahead_q[15:8] : ahead_q[7:0];
     column_in[1] = slot_odd ? ahead_q[31:24] : ahead_q[23:16];
     column_in[2] = slot_render ? slot_coverage : 8'd0;
+    for (int row = 0; row < 2; row++) begin
+      if (!slot_upper_rows[row]) begin
+        column_in[row] = '0;
+      end
+    end
     if (!slot_pixel) begin
       column_in = '0;
     end

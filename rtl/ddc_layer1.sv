@@ -1,6 +1,7 @@
 // Layer 1: the eight feature channels of one pixel from the 3x3 coverage window, one channel a cycle.
 // The weights of the next channel are selected a cycle ahead, so the nine products are formed while the
-// window still holds. Taps outside the swath get weight zero in that select.
+// window still holds. Taps in the columns outside the swath get weight zero in that select, and the rows
+// outside it are already zero in the window.
 module ddc_layer1
   import ddc_pkg::*;
 (
@@ -41,8 +42,8 @@ module ddc_layer1
   requant_t          setting;
 
   // Weight select for the next beat
-  // A tap outside the swath gets weight 0, so the products need no padding of their own. The first beat's
-  // weights load at the slot start, with the mask of the slot that starts.
+  // A tap in column -1 or 512 gets weight 0, because the window still holds a pixel of the neighbouring line
+  // there. The first beat's weights load at the slot start, with the mask of the slot that starts.
   assign weight_mask = (next_channel == 3'd0) ? next_taps : beat_taps;
 
   always_ff @(posedge clk) begin

@@ -39,6 +39,7 @@ module ddc_sequencer
   output logic        slot_pixel,
   output logic        slot_render,
   output logic        slot_odd,
+  output logic [1:0]  slot_upper_rows,
   output logic [7:0]  slot_coverage,
   output logic        push_drop,
   output logic [7:0]  push_class,
@@ -112,7 +113,8 @@ module ddc_sequencer
   logic        swath_end;
   logic        flush_end;
   job_t        job_next;
-  edge_t       feature_edge;
+  logic        feature_left;
+  logic        feature_right;
   logic [8:0]  feature_taps;
 
   logic [16:0] height;
@@ -255,17 +257,23 @@ module ddc_sequencer
     end
   end
 
-  // Coverage taps inside the swath, as a mask for the layer-1 weights
+  // Coverage rows of the slot's column inside the swath
+  // Lines y-2 and y-1 of the column come from the line buffer, which holds stale or never-written words
+  // above and below the swath, so the window load zeroes them here. Line y is zero in every flush slot.
+  assign slot_upper_rows[0] = y_scored;
+  assign slot_upper_rows[1] = y_at_least_1 & ~y_is_h_plus_1 & ~y_is_h_plus_2;
+
+  // Coverage columns inside the swath, as a mask for the layer-1 weights
   // Only pixel 0 or a line-end job alone can carry E1, and both find x at 0, so the padding of the next
-  // slot's feature follows from registered state alone and is ready a slot ahead. Where the slot has no
-  // feature the mask is not used.
-  assign feature_edge = (x_q == 9'd0) ? '{top: y_is_2, bottom: y_is_h_plus_1, left: 1'b0, right: 1'b1}
-                                      : '{top: y_is_1, bottom: y_is_h, left: x_q == 9'd1, right: 1'b0};
+  // slot's feature follows from registered state alone and is ready a slot ahead. The left and right
+  // columns hold real pixels of the neighbouring line, so they are masked in the weights rather than
+  // at the window load. Where the slot has no feature the mask is not used.
+  assign feature_left = x_q == 9'd1;
+  assign feature_right = x_q == 9'd0;
 
   always_comb begin
     for (int tap = 0; tap < 9; tap++) begin
-      feature_taps[tap] = ~((tap < 3 && feature_edge.top) || (tap > 5 && feature_edge.bottom)
-                            || (tap % 3 == 0 && feature_edge.left) || (tap % 3 == 2 && feature_edge.right));
+      feature_taps[tap] = ~((tap % 3 == 0 && feature_left) || (tap % 3 == 2 && feature_right));
     end
   end
 
