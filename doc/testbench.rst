@@ -4,8 +4,8 @@ CAIMAN-DDC testbench plan
 The testbench ``caiman_ddc_tb`` drives the slice at its ports from both clocks and checks every output in every
 cycle. Scores are compared bit for bit with the reference model, which computes them from the configuration
 that the bench wrote over AHB and from the two pixel streams. One run is chosen with ``+test=NAME``; twelve
-runs cover the specification and the design review, and together they take about 11 seconds in Verilator
-(0.5 to 1.5 seconds each, after a build of about 45 seconds on four threads).
+runs cover the specification and the design review, and together they take about 12 seconds in Verilator
+(0.4 to 1.7 seconds each, after a build of about 45 seconds on four threads).
 
 The bench writes no files, overrides no parameter and reaches nothing inside ``dut``. Each run ends with
 ``BENCH PASS`` as its last line only when every check held, and otherwise with ``BENCH FAIL``.
@@ -107,6 +107,10 @@ Checks
        ``ERROR_STATUS``, ``HSTATUS``
    * - Busy mask
      - Bank writes and ``HSTATUS`` bits against the sets that requested or running swaths hold
+   * - Core idle
+     - ``HSTATUS`` bit 10 low from six ``hclk`` cycles after a request's OKAY to the end of the last flush, and
+       high once the last score can have left (64 cycles after the completing slot of the last score) and six more ``hclk``
+       cycles have passed. Either value is accepted near a reset and while a request is in flight
    * - Outputs in four states
      - No X or Z on core and AHB outputs once reset has acted
 
@@ -178,7 +182,12 @@ DR-1 to DR-19 are the findings of the CAIMAN-DDC design review. The bench runs a
    * - ``+test=extremes``
      - Smallest swaths (H = 3), back to back. Shift 0 and 31, scale 0, round half up, ReLU, saturation of
        every layer, the largest layer-2 sums (+127 and -128 on all 72 products), and the largest scorer sum
-       with shifts 0, 20 and 31. Also a negative scorer sum and thresholds equal to the score.
+       with shifts 0, 20 and 31. Also a negative scorer sum and thresholds equal to the score. A third swath
+       of four lines has seven layer-1 channels with odd shifts (3 to 15) that put features at 128 to 254 without saturating,
+       layer-2 channels with scale 1 and shifts 0, 1 and 2 whose sums include weights of -1 to -11 on odd
+       features, one channel with shift 5, and a layer-3 shift of 3 that puts R at 512 to 1022. T is the exact
+       sum of three layer-2 channels, and entries with scorer shift 0 or 10 make one LSB of T or R change the
+       score. The run fails if this swath has too few such values or any saturated feature.
      - DR-1
    * - ``+test=edges``
      - Full-scale coverage on the first and last two rows and columns. Layer-1 and layer-2 weights only on
@@ -187,7 +196,8 @@ DR-1 to DR-19 are the findings of the CAIMAN-DDC design review. The bench runs a
    * - ``+test=overrun``
      - Bursts that drop one measured pixel at column 300, at column 510, at the first pixel of a line and at the
        swath's last pixel, and three in a row. Checks 65535 with flag 1, later pairing, the swath end on time,
-       ``ERROR_STATUS`` and its clear, and a clean next swath.
+       ``ERROR_STATUS`` and its clear, and a clean next swath. ``HSTATUS`` is polled from 20 ``hclk`` cycles
+       before the end of the last flush until the core-idle bit rises.
      - DR-16
    * - ``+test=coef_rewrite``
      - Forty rewrites of the four entries in use while scores stream. Each rewrite changes both halves, so a

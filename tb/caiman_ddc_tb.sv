@@ -1113,10 +1113,32 @@ module caiman_ddc_tb;
       write_coef(classes[k], bench_lib::random_coef(noise));
   endtask
 
+  // Core idle as HSTATUS may show it at time t: 0 running, 1 either, 2 idle
+  function automatic int idle_expect(real t);
+    real margin, t_end;
+    int state;
+    margin = IDLE_MARGIN * hclk_period;
+    if (rst_n !== 1'b1 || hresetn !== 1'b1 || t - t_core_rise < margin || t - t_fabric_rise < margin)
+      return 1;
+    state = request_in_flight ? 1 : 2;
+    foreach (all_swaths[k])
+      if (!all_swaths[k].aborted && all_swaths[k].epoch == core_epoch) begin
+        t_end = (all_swaths[k].transferred < all_swaths[k].pixels()) ? NEVER :
+                all_swaths[k].t_last_transfer + SLOT * FLUSH_SLOTS * clk_period;
+        if (t >= all_swaths[k].t_request + margin && t < t_end)
+          return 0;
+        if (t < t_end + margin + SCORE_DRAIN * clk_period)
+          state = 1;
+      end
+    return state;
+  endfunction
+
   // Status registers
+  int idle_checks[3] = '{0, 0, 0};
+
   task automatic check_hstatus(string what, output logic [31:0] value);
     real t;
-    int hold;
+    int hold, idle;
     read_reg(HSTATUS, value);
     t = $realtime - hclk_period;
     if (value[31:12] != 0)
@@ -1142,6 +1164,15 @@ module caiman_ddc_tb;
       fail($sformatf("%s: core-in-reset bit low during the core reset", what));
     if (rst_n === 1'b1 && t_core_rise < NEVER && t - t_core_rise > 12 * hclk_period && value[9])
       fail($sformatf("%s: core-in-reset bit still high after the core reset", what));
+    idle = idle_expect(t);
+    idle_checks[idle]++;
+    case (idle)
+      0: if (value[10])
+        fail($sformatf("%s: core-idle bit high while a swath runs", what));
+      2: if (!value[10])
+        fail($sformatf("%s: core-idle bit low with no swath", what));
+      default: ;
+    endcase
   endtask
 
   task automatic check_error_status(string what);
@@ -1907,6 +1938,7 @@ module caiman_ddc_tb;
     read_reg(SETS_IN_USE, value);
     if (value != 32'h21)
       fail($sformatf("SETS_IN_USE 0x%08h, expected 0x21", value));
+    check_hstatus("running and pending", value);
     ops.delete();
     ops.push_back(mk_op(1, bench_lib::bank_addr(0, 7, 8, 1), $urandom));
     ops.push_back(mk_op(1, bench_lib::bank_addr(5, 0, 0, 0), $urandom));
@@ -1947,7 +1979,7 @@ module caiman_ddc_tb;
 
   task automatic test_extremes();
     ddc_params p;
-    bench_swath first, second;
+    bench_swath first, second, third;
     logic [575:0] words[8];
     set_stream_steady();
 
@@ -2021,7 +2053,99 @@ module caiman_ddc_tb;
     request(7, second);
     render_enable = 1;
     sensor_enable = 1;
+
+    // odd shifts below the ceilings, and exact layer-2 sums with negative odd weights
+    mid_range_params(p, words);
+    write_params(p);
+    load_bank_array(5, words);
+    wait_request_free();
+    third = make_swath(5, COV_MIX, '{4, 6}, 1, MEAS_NEAR);
+    check_mid_range(third);
+    request(5, third);
   endtask
+
+  // Layer-1 channels 0 to 6 reach 223 to 254 with odd shifts, channel 7 stays at 0 to 16. Layer-2 channel 0
+  // (shift 0) and channels 1 and 3 (shifts 1 and 2) have scale 1 and never exceed 255, channel 2 has shift 5.
+  // T adds channels 0, 1 and 3 exactly, R reaches 1023 only when three features are near their tops.
+  function automatic void mid_range_params(output ddc_params p, output logic [575:0] words[8]);
+    int centre[8] = '{1, 3, 2, 5, 1, 7, 127, 1};
+    int shift1[8] = '{7, 9, 5, 11, 3, 13, 15, 4};
+    int scale1[8] = '{127, 170, 15, 408, 7, 1165, 257, 1};
+    int shift2[8] = '{0, 1, 5, 2, 0, 0, 0, 0};
+    int scale2[8] = '{1, 1, 10, 1, 0, 0, 0, 0};
+    p = new();
+    p.swath_lines = 4;
+    for (int k = 0; k < 8; k++) begin
+      p.l1_weight[9 * k + 4] = byte'(centre[k]);
+      p.l1_shift[k] = shift1[k];
+      p.l1_scale[k] = scale1[k];
+      p.l2_shift[k] = shift2[k];
+      p.l2_scale[k] = scale2[k];
+    end
+    p.l3_weight[0] = 1;
+    p.l3_weight[1] = 1;
+    p.l3_weight[3] = 1;
+    p.l3_weight[8 + 0] = 1;
+    p.l3_weight[8 + 1] = 2;
+    p.l3_weight[8 + 2] = 2;
+    p.l3_scale = '{1, 7};
+    p.l3_shift = '{0, 3};
+
+    // bank words: input channel i, output channel c, tap t at [72c + 8t]
+    for (int i = 0; i < 8; i++)
+      words[i] = '0;
+    words[0][72 * 0 + 8 * 4 +: 8] = 8'sd1;
+    words[7][72 * 0 + 8 * 3 +: 8] = -8'sd1;
+    words[7][72 * 0 + 8 * 5 +: 8] = -8'sd3;
+    words[7][72 * 0 + 8 * 1 +: 8] = -8'sd5;
+    words[7][72 * 0 + 8 * 7 +: 8] = -8'sd7;
+    words[1][72 * 1 + 8 * 4 +: 8] = 8'sd1;
+    words[2][72 * 1 + 8 * 4 +: 8] = 8'sd1;
+    words[7][72 * 1 + 8 * 0 +: 8] = -8'sd1;
+    words[7][72 * 1 + 8 * 8 +: 8] = -8'sd9;
+    words[3][72 * 2 + 8 * 4 +: 8] = 8'sd1;
+    words[5][72 * 2 + 8 * 4 +: 8] = 8'sd1;
+    words[6][72 * 2 + 8 * 4 +: 8] = 8'sd1;
+    words[4][72 * 3 + 8 * 4 +: 8] = 8'sd2;
+    words[5][72 * 3 + 8 * 4 +: 8] = 8'sd2;
+    words[7][72 * 3 + 8 * 2 +: 8] = -8'sd1;
+    words[7][72 * 3 + 8 * 6 +: 8] = -8'sd11;
+  endfunction
+
+  // The swath must put enough values in the upper half of every ceiling without saturating them
+  function automatic void check_mid_range(bench_swath sw);
+    int n, value, feature_mid, feature_top, sum_exact, layer2_mid, layer2_top, pred_mid, pred_top;
+    n = sw.pixels();
+    sw.keep_sums = 1;
+    sw.predict();
+    feature_mid = 0;
+    feature_top = 0;
+    for (int k = 0; k < 7 * n; k++) begin
+      feature_mid += (sw.feature[k] >= 128 && sw.feature[k] < FEATURE_TOP);
+      feature_top += (sw.feature[k] == FEATURE_TOP);
+    end
+    sum_exact = 0;
+    layer2_mid = 0;
+    layer2_top = 0;
+    pred_mid = 0;
+    pred_top = 0;
+    for (int i = 0; i < n; i++) begin
+      sum_exact += (sw.sum2[i] > 0 && sw.sum2[i] < FEATURE_TOP && sw.sum2[i] != sw.feature[i]);
+      for (int c = 1; c < 4; c++) begin
+        value = requant(sw.sum2[c * n + i], sw.params.l2_scale[c], sw.params.l2_shift[c], FEATURE_TOP);
+        layer2_mid += (value >= 128 && value < FEATURE_TOP);
+        layer2_top += (value == FEATURE_TOP);
+      end
+      pred_mid += (sw.pred_r[i] >= 512 && sw.pred_r[i] < PREDICTION_TOP);
+      pred_top += (sw.pred_r[i] == PREDICTION_TOP) + (sw.pred_t[i] == PREDICTION_TOP);
+    end
+    sw.keep_sums = 0;
+    $display("mid-range swath: %0d features at 128 to 254, %0d exact layer-2 sums, %0d layer-2 outputs at 128 to 254, %0d predictions at 512 to 1022, saturated %0d, %0d, %0d",
+             feature_mid, sum_exact, layer2_mid, pred_mid, feature_top, layer2_top, pred_top);
+    if (feature_mid < 2000 || sum_exact < 300 || layer2_mid < 300 || pred_mid < 100 || feature_top != 0 ||
+        layer2_top != 0 || pred_top > n / 50)
+      fail("mid-range swath does not exercise the requantizers as intended");
+  endfunction
 
   task automatic test_edges();
     ddc_params p;
@@ -2076,6 +2200,7 @@ module caiman_ddc_tb;
   task automatic test_overrun();
     bench_swath first, second;
     logic [31:0] value;
+    real rise;
     set_stream_steady();
     load_bank_set(3);
     setup_coefs(pool8, 2);
@@ -2105,6 +2230,22 @@ module caiman_ddc_tb;
     check_hstatus("overrun cleared", value);
     if (value[11])
       fail("HSTATUS overrun bit still high after clear");
+
+    // core-idle bit across the end of the last flush
+    wait_transferred(second, second.pixels());
+    while ($realtime < second.t_last_transfer + SLOT * FLUSH_SLOTS * clk_period - 20 * hclk_period)
+      @(posedge hclk);
+    rise = NEVER;
+    for (int k = 0; k < 60 && rise == NEVER; k++) begin
+      check_hstatus("end of the flush", value);
+      if (value[10])
+        rise = $realtime;
+    end
+    if (rise == NEVER)
+      fail("core-idle bit never rose after the last flush");
+    else
+      $display("core-idle bit rose %0.1f ns after the end of the flush",
+               rise - second.t_last_transfer - SLOT * FLUSH_SLOTS * clk_period);
     wait_scored(second, second.pixels());
     check_error_status("after a clean swath");
   endtask
@@ -2211,6 +2352,9 @@ module caiman_ddc_tb;
     end
     if (scores_seen == 0)
       fail("no score checked");
+    $display("core-idle bit checked low %0d times, high %0d times", idle_checks[0], idle_checks[2]);
+    if (test_name inside {"switch", "ahb", "overrun"} && (idle_checks[0] == 0 || idle_checks[2] == 0))
+      fail("core-idle bit not checked both while running and idle");
     if (bench_errors == 0)
       $display("BENCH PASS");
     else

@@ -29,6 +29,8 @@ package ddc_bench_pkg;
   localparam int READ_WINDOW = 60;
   localparam int RELEASE_MARGIN = 200;
   localparam int STALL_LIMIT = 12000;
+  localparam int IDLE_MARGIN = 6;
+  localparam int SCORE_DRAIN = SLOT + COMPLETION_SLACK + 6;
 
   // Coverage styles
   localparam int COV_MIX = 0;
