@@ -99,14 +99,20 @@ set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
 
 # Reset assertion is asynchronous: bound the reset ports to the reset
 # synchronizers within one core cycle, and leave release timing to their stages.
-set_max_delay $crossing_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [crossing_objects cells $reset_sync_stages]
+# Each bound is one period of the reset's own clock in the mode, because the
+# input delay of a fifth of that clock, counted from the mean clock arrival,
+# comes first.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [crossing_objects cells {u_rst_core.sync_*}]
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to [crossing_objects cells {u_rst_fabric.sync_*}]
 # Removal at the reset synchronizers is not a real check, since release is resynchronized.
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to [crossing_objects cells $reset_sync_stages]
 
 # The asynchronously asserted core reset gates render_ready, so that no transfer
-# is accepted from the moment rst_n falls. Bound that path to one cycle of the
-# mode's core clock, output budget included; the clock tree has no part in it.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports render_ready]
+# is accepted from the moment rst_n falls. The bound counts from the clock edge
+# that launches the rst_n input delay, which the timer places at the mean clock
+# arrival, to the renderer's capture edge with the output budget taken off: two
+# core cycles, which leaves one for the path itself.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports render_ready]
 
 # Level and handshake synchronizers: each first stage takes one foreign bit,
 # which must settle within one core cycle. The bound starts at the other

@@ -34,6 +34,10 @@ add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -off
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+# The bank straps on M7 end at the macro's halo, so they must reach the core's
+# M8 straps above the row; without these vias the row fed sideways on M6 and
+# dropped 30%.
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # Single-port RAMs
 define_pdn_grid -name rams -macro -cells {fakeram.*} -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
