@@ -10,10 +10,10 @@ inputs=$work/in
 rm -rf "$work"
 mkdir -p "$inputs"
 
-# Slow-corner Liberty of the flow, macros included
+# Slow-corner Liberty of the layout, SLVT and macros included
 libraries=$(tclsh <<'TCL'
 source flow/settings.tcl
-puts [join $corner_libs(SS) "\n"]
+puts [join $layout_libs(SS) "\n"]
 TCL
 )
 lib_flags=()

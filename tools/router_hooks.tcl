@@ -11,7 +11,16 @@ proc router_options {command} {
 proc router_step {step} {
     switch -- $step {
         track_alignment { align_tracks }
-        timing_aim { set_signoff_aim }
+        timing_aim {
+            # Sign-off times the extracted layout in OpenSTA by Liberty's tables
+            # alone, without crosstalk and with port delays as written. The
+            # default aim puts a factor on late data on top of the 5% derates
+            # (1.04, since the design has clock gates), doubles the coupling and
+            # grows port delays with the miss; on the routed layout it read
+            # 110 ps worse than sign-off. These factors are neutral.
+            set_signoff_aim -share 1 -early 1 -coupling 1 -stacks 0 -ports 0
+        }
+        close_reachable { set_opt_config -close_reachable 1 }
         wiring_check {
             if {[check_wiring] > 0} { error "the wiring has opens or dead ends" }
         }
