@@ -17,7 +17,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(OUT)/synth/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views picture power_sources checks ci clean FORCE
+.PHONY: all synth floorplan place cts route final views picture power_sources checks routed_check ci signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: its stamp holds their
@@ -127,21 +127,52 @@ checks: $(OUT)/3_3_place.odb
 	    [ $$status -eq 0 ] || { echo "FAILED $$check"; failed=1; }; \
 	done; exit $$failed
 
+# Gates of the routed design, one session a mode: constraints, macros,
+# supplies, wiring, router violations, and slack against signoff/pending
+CHECK_MODES := func shift
+routed_check: $(OUT)/5_3_route_hold.odb
+	@failed=0; for mode in $(CHECK_MODES); do \
+	    log=$(OUT)/logs/routed_$$mode.log; \
+	    CHECK_MODE=$$mode $(ROUTER) flow/checks/routed.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(FAIL|LISTED|routed_)|^[a-z]+ (SS|TT|FF): |^[0-9]+ macros' $$log || tail -n 5 $$log; \
+	done; exit $$failed
+
 include tools/equiv.mk
 include tests/tests.mk
 
-# Continuous integration: sources and bench, the flow through detailed routing,
-# the own checks, the early sign-off on the placement and the equivalence of
-# the routed netlist. Any failure stops it.
+# Continuous integration: sources and bench, the flow through detailed routing
+# and its gates, the own checks, the early sign-off on the placement and the
+# equivalence of the routed netlist. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci:
 	@start=$$(date +%s); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci -j 8 && \
 	$(MAKE) --no-print-directory route DESIGN_JSON=design.json && \
+	$(MAKE) --no-print-directory routed_check DESIGN_JSON=design.json && \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=design.json && \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_3_place.def --out build/signoff/early -j 8 && \
 	$(MAKE) --no-print-directory equiv DESIGN_JSON=design.json EQUIV_NETLIST=$(OUT)/5_3_route_hold.v && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
+
+# Sign-off: the layout again from the sources to GDS and views, then the own
+# checks, equivalence and simulations, and the whole sign-off run. Each step
+# after the layout runs even if one before it failed; the target fails if any
+# did. The configuration names the files it judges, so it must read $(OUT).
+SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist
+SIGNOFF_JOBS := 4
+signoff:
+	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
+	rm -rf $(OUT)
+	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
+	@failed=""; \
+	for target in checks routed_check equiv $(SIGNOFF_TESTS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "== sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 clean:
 	rm -rf $(OUT)

@@ -182,13 +182,15 @@ puts "scan chains: $shifts_between_leaves shifts between leaves"
 # Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_constraints
+pad_port_budgets $port_margin
 estimate_parasitics -placement
 
 # Hold at both corners. A hold buffer on a bank write-data net drives all nine
 # banks, so the slews are repaired once more behind it.
 set hold_before [count_hold_buffers]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
+swap_to_slvt $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 repair_design
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]

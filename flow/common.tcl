@@ -22,14 +22,14 @@ proc read_physical_libraries {} {
 
 # Slow corner for setup; the fast one joins once hold is repaired
 proc read_timing_libraries {{corners {SS}}} {
-    global corner_libs
+    global layout_libs
     if {[llength $corners] > 1} {
         define_corners {*}$corners
         foreach corner $corners {
-            foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
+            foreach lib $layout_libs($corner) { read_liberty -corner $corner $lib }
         }
     } else {
-        foreach lib $corner_libs($corners) { read_liberty $lib }
+        foreach lib $layout_libs($corners) { read_liberty $lib }
     }
 }
 
@@ -39,6 +39,43 @@ proc read_constraints {} {
     global sdc_file sdc_modes
     read_sdc $sdc_file([lindex $sdc_modes 0])
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+}
+
+# Port budgets count from one register near the mean clock arrival, which
+# sign-off picks anew at each corner from arrivals without wires. With wires,
+# the registers near that mean still lie up to 35 ps apart at SS, so repairs
+# hold every port delay to a margin that covers any of them: maximum delays
+# grow and minimum delays shrink by it, against the same reference. The delays
+# are read back from the timer's own constraints. This runs before parasitics
+# are read, so that the reference is the one that the constraints chose.
+proc pad_port_budgets {margin} {
+    global report_dir
+    set file $report_dir/port_budgets.sdc
+    write_sdc $file
+    set channel [open $file]
+    set budgets {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(.+)\}\]$} $line -> kind value clock side port]} {
+            dict lappend budgets $port [list $kind $clock $side $value]
+        }
+    }
+    close $channel
+    file delete $file
+    set references {}
+    set padded 0
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {![dict exists $budgets $name]} continue
+        foreach budget [dict get $budgets $name] {
+            lassign $budget kind clock side value
+            if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
+            set value [expr {$side eq "max" ? $value + $margin : $value - $margin}]
+            set_${kind}_delay {*}[dict get $references $clock] -$side -add_delay $value $port
+        }
+        incr padded
+    }
+    set ::port_margin_applied $margin
+    puts "port budgets: $padded ports held to a margin of $margin ps"
 }
 
 proc set_parasitic_estimates {} {
@@ -128,4 +165,67 @@ proc build_buffer_tree {net masters fanout prefix} {
         if {[$iterm getNet] ne $net} { $iterm connect $net }
     }
     return $count
+}
+
+# Cells that count towards the threshold mix: all but macros, taps and fill
+proc logic_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc slvt_share {} {
+    set cells [logic_cells]
+    set slvt 0
+    foreach inst $cells {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+    }
+    list $slvt [llength $cells]
+}
+
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# SLVT swap: each combinational cell on a path that misses the margin takes its
+# SLVT twin, which has the same footprint, worst slack first, while SLVT stays
+# under its share of the cells. Clock cells keep their flavour, and so do the
+# flops, whose clock pins would move the tree. The timer gives clock buffers a
+# setup slack too, so they are known by their nets. Returns the count swapped.
+proc swap_to_slvt {margin} {
+    global slvt_share_limit
+    set block [ord::get_db_block]
+    lassign [slvt_share] slvt cells
+    set budget [expr {int($slvt_share_limit * $cells) - $slvt}]
+    set late {}
+    set twins {}
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack in {"" INF} || $slack >= $margin} continue
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [on_clock_net $inst]} continue
+        if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] _ASAP7_75t_SL twin]} continue
+        set twin [[ord::get_db] findMaster $twin]
+        if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+        dict set late $inst [expr {[dict exists $late $inst] ? min($slack, [dict get $late $inst]) : $slack}]
+        dict set twins $inst $twin
+    }
+    set swapped 0
+    foreach {inst slack} [lsort -stride 2 -index 1 -real $late] {
+        if {$swapped >= $budget} break
+        if {[$inst swapMaster [dict get $twins $inst]]} { incr swapped }
+    }
+    puts [format "SLVT swap: %d cells under %.0f ps, %d swapped, SLVT %d of %d cells" \
+        [dict size $late] $margin $swapped [expr {$slvt + $swapped}] $cells]
+    return $swapped
 }

@@ -4,8 +4,11 @@ source flow/common.tcl
 source flow/report.tcl
 open_stage 3_2_scan_stitch
 
-# Steps from here on time the design as sign-off will
+# Steps from here on time the design as sign-off will. Setup repair closes
+# every end within reach even while a few ends miss by far, rather than
+# stopping at the worst.
 router_step timing_aim
+router_step close_reachable
 estimate_parasitics -placement
 
 # The fences have set the MAC columns and bus stages in place. The repair puts
@@ -33,7 +36,11 @@ global_connect
 puts "macro fanout trees: $tree_count buffers"
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
+
+# SLVT on the paths that repair left short. It comes last, since repair would
+# size the swapped cells back to the flavours it may use.
+swap_to_slvt $place_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

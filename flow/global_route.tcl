@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts {SS FF}
+pad_port_budgets $port_margin
 
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt
@@ -13,7 +14,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt
 set hold_before [count_hold_buffers]
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 repair_design
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]

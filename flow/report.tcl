@@ -31,8 +31,11 @@ proc report_stage {stage} {
     report_wns >> $file
     report_tns -min >> $file
     report_wns -min >> $file
+    lassign [slvt_share] slvt cells
     set channel [open $file a]
     puts $channel "cells [count_cells]"
+    puts $channel [format "slvt %d of %d cells (%.1f %%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    if {[info exists ::port_margin_applied]} { puts $channel "port paths counted with a margin of $::port_margin_applied ps" }
     close $channel
     report_design_area >> $file
     report_checks -path_delay max -group_path_count 1 -format end >> $file

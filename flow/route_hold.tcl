@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
 open_stage 5_2_detail_route {SS FF}
+pad_port_budgets $port_margin
 read_spef $out_dir/5_2_detail_route.spef
 
 # Detailed routing moved hold slack by up to 7 ps, mostly on input ports. A

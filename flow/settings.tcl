@@ -10,8 +10,10 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set site_name asap7sc7p5t
 
-# Threshold flavours in use, first one primary: R for RVT, L for LVT, SL for SLVT
+# Threshold flavours of synthesis, first one primary: R for RVT, L for LVT, SL
+# for SLVT. The layout adds SLVT, which only the SLVT swap places.
 set vt_flavors {R L}
+set layout_vt_flavors [concat $vt_flavors SL]
 
 proc flavor_libs {flavor corner} {
     global lib_dir
@@ -26,7 +28,7 @@ proc flavor_libs {flavor corner} {
 
 set cell_lefs {}
 set cell_gds {}
-foreach flavor $vt_flavors {
+foreach flavor $layout_vt_flavors {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
@@ -38,18 +40,22 @@ set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 # The kit draws no layout for them; they stay empty cells in the GDS
 set macro_without_gds {fake*}
 
-# Liberty by corner; macros last, since the first file sets the units
+# Liberty by corner, for synthesis and for the layout; macros last, since the
+# first file sets the units
 foreach corner {SS TT FF} {
-    set corner_libs($corner) {}
-    foreach flavor $vt_flavors { lappend corner_libs($corner) {*}[flavor_libs $flavor $corner] }
-    lappend corner_libs($corner) {*}$macro_libs
+    foreach {name flavors} [list corner_libs $vt_flavors layout_libs $layout_vt_flavors] {
+        set ${name}($corner) {}
+        foreach flavor $flavors { lappend ${name}($corner) {*}[flavor_libs $flavor $corner] }
+        lappend ${name}($corner) {*}$macro_libs
+    }
 }
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 and DFFLQx4 have no scan twin, and the thin xp cells crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
-# SLVT stays out until placed timing asks for it
-if {"SL" ni $vt_flavors} { lappend dont_use_cells *_ASAP7_75t_SL }
+# Synthesis and repair never pick SLVT; the SLVT swap puts it only on paths that
+# still fail after repair, up to its share of the cells
+lappend dont_use_cells *_ASAP7_75t_SL
 
 # Synthesis keeps these modules apart; their cells carry the module path
 set synth_keep_modules {
@@ -63,8 +69,9 @@ set buffer_cell BUFx2_ASAP7_75t_R
 set tap_cell TAPCELL_ASAP7_75t_R
 # Cells without logic, left out of the written netlists
 set physical_cells {TAPCELL* FILLER* DECAP*}
+# Each flavour's implant takes fill of its own flavour
 set filler_cells {}
-foreach flavor $vt_flavors {
+foreach flavor $layout_vt_flavors {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend filler_cells ${base}_ASAP7_75t_$flavor
     }
@@ -123,11 +130,18 @@ set max_broadcast_fanout 24
 set placed_utilization_limit 0.72
 set slvt_share_limit 0.32
 
+# Setup margins of repair and the SLVT swap. Placement times ideal clocks, so it
+# keeps room for the skew and the clock derates that the tree brings.
+set place_setup_margin 30
+set setup_margin 5
+
 # Clock tree and repair. The skew target leaves the registers on port paths
-# within 30 ps of the mean arrival. Hold slack already allows for the neighbours
-# that switch at sign-off, so the hold margin stays small.
+# within 30 ps of the mean arrival. Port paths take a margin of their own on
+# setup and hold, since sign-off may count their budgets from another register
+# near the mean.
 set clock_max_skew 30
-set hold_margin 2
+set hold_margin 5
+set port_margin 25
 
 # Routing. The kit's LEF has no antenna rules and no diode cell, so the check
 # after global routing must find nothing to repair.

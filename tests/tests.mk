@@ -5,14 +5,15 @@ TEST_OUT ?= build/tests
 TEST_NETLIST ?= $(OUT)/final/$(TOP).v
 SCAN_CHAINS ?= $(OUT)/scan/chains_cts.txt
 
-# Cell and macro models. The kit models only the RVT cells; the LVT cells
+# Cell and macro models. The kit models only the RVT cells; the LVT and SLVT cells
 # behave alike, so they get copies under their own names.
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
     OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 LVT_MODELS := $(patsubst $(CELL_MODEL_DIR)/%,$(TEST_OUT)/cells/%,$(subst _RVT_,_LVT_,$(CELL_MODELS)))
+SLVT_MODELS := $(patsubst $(CELL_MODEL_DIR)/%,$(TEST_OUT)/cells/%,$(subst _RVT_,_SLVT_,$(CELL_MODELS)))
 MACRO_MODELS = $(patsubst %,rtl/macros/%.sv,$(call design_list,macros))
-NETLIST_MODELS = $(CELL_MODELS) $(LVT_MODELS) $(MACRO_MODELS)
+NETLIST_MODELS = $(CELL_MODELS) $(LVT_MODELS) $(SLVT_MODELS) $(MACRO_MODELS)
 
 # Runs a simulation into a log and shows its PASS and FAIL lines. It fails
 # unless the run ends cleanly with the given count of PASS lines and no FAIL.
@@ -33,6 +34,7 @@ lvt_models:
 	@for model in $(CELL_MODELS); do \
 	    [ -f $$model ] || { echo "FAIL: no cell model $$model"; exit 1; }; \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(TEST_OUT)/cells/$$(basename $${model/_RVT_/_LVT_}); \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(TEST_OUT)/cells/$$(basename $${model/_RVT_/_SLVT_}); \
 	done
 
 # Scan shift with test_mode and scan_en high, both clocks at 10 ns
