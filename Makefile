@@ -158,7 +158,7 @@ ci:
 # checks, equivalence and simulations, and the whole sign-off run. Each step
 # after the layout runs even if one before it failed; the target fails if any
 # did. The configuration names the files it judges, so it must read $(OUT).
-SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist
+SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x
 SIGNOFF_JOBS := 4
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }

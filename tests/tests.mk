@@ -27,7 +27,7 @@ define check_simulation
 	echo "$(4): passed"
 endef
 
-.PHONY: scan_sim reset_x reset_x_netlist lvt_models
+.PHONY: scan_sim reset_x reset_x_netlist lvt_models bench_x
 
 lvt_models:
 	@mkdir -p $(TEST_OUT)/cells
@@ -54,3 +54,19 @@ reset_x_netlist: lvt_models
 	@mkdir -p $(TEST_OUT)/reset_x
 	@printf '%s\n' $(NETLIST_MODELS) $(TEST_NETLIST) tests/reset_x/reset_x_tb.sv > $(TEST_OUT)/reset_x/netlist.f
 	$(call check_simulation,$(call simulate_netlist,$(TEST_OUT)/reset_x/netlist.f,reset_x_tb),$(TEST_OUT)/reset_x/netlist.log,1,reset_x_netlist)
+
+# The bench in four states: runs whose first swath reads never-written line
+# buffer rows, and a core reset in mid-traffic
+FOUR_STATE_RUNS := workload extremes line_pause core_reset
+bench_x:
+	@mkdir -p $(TEST_OUT)/bench_x
+	@python3 -c 'import json; d=json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    > $(TEST_OUT)/bench_x/files.f
+	@printf '%s\n' $(MACRO_MODELS) tests/reset_x/icg_model.sv >> $(TEST_OUT)/bench_x/files.f
+	@failed=0; for run in $(FOUR_STATE_RUNS); do \
+	    $(call simulate,$(TEST_OUT)/bench_x/files.f,caiman_ddc_tb) +test=$$run +period_ns=0.68 \
+	        > $(TEST_OUT)/bench_x/$$run.log 2>&1; status=$$?; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(TEST_OUT)/bench_x/$$run.log | tail -n 1); \
+	    echo "$$run: $${last:-no verdict} (exit $$status)"; \
+	    [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; [ $$failed -eq 0 ] && echo "bench_x: passed" || { echo "bench_x: FAILED"; exit 1; }

@@ -1,0 +1,144 @@
+CAIMAN-DDC design review
+========================
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it.
+Each finding below was shown with a failing case and has been fixed in the plan, and so in the specification.
+The last column names the testbench run or flow run that covers it and its latest result, with the commit of
+that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A two-line flush is two slots short: with three lines, scores (510, 2) and (511, 2) need slots that never
+       run, so they never leave or leave in the next swath on the wrong model set.
+     - The flush runs 1026 slots with ``render_ready`` low, and both streams pause at least that long between
+       swaths. Throughput is counted within a swath.
+     - Bench runs ``extremes`` (three-line swaths back to back) and every run's check of 512 x H scores per swath within the bound: pass.
+   * - DR-2
+     - high
+     - A model-set switch at swath start changes the bank address while the last flush slot still reads its
+       channels, so pixel (509, H-1) mixes two sets.
+     - Each layer-2 job carries its model set to the bank address, so the switch acts at the new swath's first
+       layer-2 job.
+     - Bench runs ``workload``, ``random`` and ``switch`` (last and first rows of back-to-back swaths on different sets, bit-exact): pass.
+   * - DR-3
+     - high
+     - The set in use crossed to ``hclk`` on per-bit synchronizers, so a switch from 3 to 4 could read as 7, and a
+       core reset returned the set in use to 0 while set 0 was being loaded.
+     - An eight-bit busy mask on ``hclk``, set by the request and freed only by a bridge read of the core's sets
+       in use. A pending request cannot be changed, and after a core reset no set is in use.
+     - Bench runs ``switch`` (active, requested and idle set written during a switch: ERROR, ERROR, OKAY), ``core_reset`` and ``ahb``: pass.
+   * - DR-4
+     - high
+     - Padding came from line-buffer contents, so rows 0 and 1 of the first swath after reset read uninitialized
+       RAM, and the flush padded the bottom edge differently from the sides.
+     - Zero padding on all four edges for every layer, forced at the window multiplexers from the counters; the
+       reference model uses the same rule.
+     - Bench run ``edges`` (full-scale coverage at the edges, weights on edge taps only): pass. Sign-off's gate-level runs of every bench run from three random starts and all ones, on the synthesized and the final netlist (run 3): pass. Four-state runs of ``workload``, ``extremes``, ``line_pause`` and ``core_reset``: pass.
+   * - DR-5
+     - high
+     - A 32-bit carry-propagate add in the layer-2 accumulate loop needs about 695 ps in LVT at SS, which only
+       SLVT closes.
+     - The accumulator is kept in carry-save form, with one carry-propagate add on the way to the holding
+       register. The first synthesis uses LVT and RVT at 680 ps.
+     - Placement run 2: the accumulate loop (``u_mac``) at +32 ps with LVT and RVT only; Vt-mix check on the placed netlist: pass.
+   * - DR-6
+     - high
+     - The kit charges 1.345 pJ on every macro clock edge, and with 1.2 mW a macro added the bank row reaches
+       about 3 W/mm\ :sup:`2` and about 5% drop at a 50 um bump pitch.
+     - The single-port RAM clocks and the banks' ``wclk`` are gated to access cycles, and the bank row gets
+       denser straps and feed points at a stated bump pitch.
+     - Sign-off power and IR on the routed layout (run table).
+   * - DR-7
+     - medium
+     - In R0 or MY the banks' and feature RAMs' read pins sit at the bottom, away from the MAC columns, so the read
+       wires climb past the write wires in each channel.
+     - Macros may also stand MX or R180; the banks are turned so that their read pins face the columns.
+     - Floorplan checks in CI (``check_macros`` orientation, ``check_pins``): pass. Global-route congestion over the bank row is not yet measured.
+   * - DR-8
+     - medium
+     - With a synchronous reset ``render_ready`` stays high for the rest of the cycle in which ``rst_n`` falls,
+       and an asynchronous reset used synchronously tears state between flip-flops.
+     - The reset synchronizer output is registered once more, ``render_ready`` is gated directly by the
+       asynchronously asserted reset, the bridge's held fields have no reset, and the synchronized reset is ORed
+       into every clock-gate enable.
+     - Bench runs ``core_reset`` and ``fabric_reset`` (each reset alone, mid-traffic and mid-handshake, first-cycle access after release) and the four-state reset runs of the RTL and the final netlist: pass.
+   * - DR-9
+     - medium
+     - The kit's single-port RAM models OR new data into the old word, one model is empty, and the register
+       file's model has the wrong ports.
+     - The project's own model of each macro, with the LEF's pins, a plain write and X on a read after an idle
+       cycle, in every simulation and named for sign-off.
+     - Every simulation uses the project's macro models; bench runs ``workload`` and ``line_pause`` rewrite the line buffers every line with bit-exact results: pass.
+   * - DR-10
+     - medium
+     - A coefficient entry written as two AHB beats is torn for a few pixels, so a new *a* with an old *s* scores
+       16 times too high.
+     - The entry is written whole (with DR-17 the low half waits on the ``hclk`` side).
+     - Bench runs ``coef_rewrite`` (forty rewrites while scores stream) and ``ahb``: pass.
+   * - DR-11
+     - medium
+     - A stage that waits for the next slot holds a finished score when the render stream stalls, and the bound
+       counted from presentation adds up to seven cycles.
+     - Every job carries its own valid; stages after the MAC array never wait. The pipeline stays at 40 cycles
+       or fewer.
+     - Bench run ``workload`` (8247 cycles from transfer, 8254 from presentation, limit 8258) and ``line_pause``: pass.
+   * - DR-12
+     - medium
+     - About 1,818 macro data inputs need about 50 ps of hold at FF, up to 9,000 buffers, which the estimate left
+       out.
+     - Macro clock pins on the register tree, one shared bank write bus, and 3,000 to 9,000 hold buffers in the
+       area budget.
+     - Routed layout: 5,768 hold buffers, hold met at SS and FF in sign-off's timing on the final layout (run table).
+   * - DR-13
+     - medium
+     - The through bus takes 257 of about 437 M6 tracks over the bank row before the power stripes.
+     - The band over the bank row is part of the floorplan and is measured.
+     - Routed layout: 0 router violations. The M6 use over the bank row is not yet measured from the congestion map.
+   * - DR-14
+     - high
+     - A fabric reset alone cleared the busy mask while the core was reading a set, so the host's restart code
+       could reload that set mid-swath, or, if the mask reset to busy, never free the others.
+     - After ``hresetn`` the mask is all busy and not valid, and bank writes are refused until the bridge has
+       read the core's sets in use, which the core keeps.
+     - Bench run ``fabric_reset`` (mask not valid after ``hresetn``, the running set refused, the others loaded): pass.
+   * - DR-15
+     - high
+     - AHB answers gated directly by the core reset could change just before an ``hclk`` edge, so master and slave
+       could disagree on whether a transfer ended.
+     - AHB outputs come from ``hclk`` registers only; the synchronized core-reset level gives a two-cycle ERROR.
+     - Bench run ``core_reset`` (two-cycle ERROR, no answer change between ``hclk`` edges, checked in every run): pass.
+   * - DR-16
+     - high
+     - One measured overrun dropped a pixel without counting it, so every later pixel paired with the wrong
+       measurement, the swath's end waited for a pixel that never came, and later swaths stayed misaligned.
+     - Dropped pixels are counted, pairing is by index, a render pixel whose measurement was dropped gets score
+       65535 with its flag, and the swath ends on time.
+     - Bench run ``overrun`` (drops at column 300, 510, a line's first and the swath's last pixel, three in a row; later pairing exact, swath ends on time): pass.
+   * - DR-17
+     - high
+     - A core reset between the core's write of a coefficient entry and the ``hclk`` side's acknowledge cleared
+       the waiting low half, so the repeated operation wrote a torn entry.
+     - The low half waits on the ``hclk`` side with its entry number, and the whole entry crosses in one bridge
+       operation; a high half with no matching low half is refused.
+     - Bench runs ``core_reset`` and ``fabric_reset`` (resets between and during coefficient halves: old or new entry whole): pass.
+   * - DR-18
+     - high
+     - Only the layer-2 weights switched with the swath; layer-1 and layer-3 weights and the scales were live, so a
+       swath's last or first pixels used the other swath's values.
+     - A request copies the staging registers into one of two working copies, and each job selects its own.
+     - Bench runs ``random`` and ``switch`` (staging rewritten after each request, back-to-back swaths each on its own copy): pass.
+   * - DR-19
+     - medium
+     - A pause after each line held the scores of columns 510 and 511 until the next line's pixels 0 and 1,
+       about 1,000 cycles late.
+     - A line-end job that finds no render transfer at a slot start runs in a slot of its own.
+     - Bench run ``line_pause`` (1,000-cycle pause after every line; every score held to the bound from its completing slot): pass.
