@@ -146,7 +146,7 @@ include tests/tests.mk
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci:
 	@start=$$(date +%s); \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci -j 8 && \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 && \
 	$(MAKE) --no-print-directory route DESIGN_JSON=design.json && \
 	$(MAKE) --no-print-directory routed_check DESIGN_JSON=design.json && \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=design.json && \
@@ -176,3 +176,10 @@ signoff:
 
 clean:
 	rm -rf $(OUT)
+
+# Drop maps from the last whole sign-off run, for the run records
+SUPPLY_VOLTS := 0.7
+ir_maps:
+	@for net in VDD VSS; do \
+	    python3 flow/ir_map.py build/signoff/$(TOP)/ir/$$net.voltage.csv $(SUPPLY_VOLTS) $(OUT)/final/ir_$$net.png 0.5 || exit 1; \
+	done

@@ -360,9 +360,19 @@ that stand for the chip's bumps, at the pitch that the flow states, never at eve
 Sizes and margins
 -----------------
 
-The cell count comes from the first synthesis at C = 8, LVT and RVT only, at 680 ps; the core is sized from it at
-62% utilization. About 1,818 macro data inputs need about 50 ps of hold at FF, about five buffers each, so 3,000 to
-9,000 hold buffers (230 to 660 um\ :sup:`2`) are budgeted in the core area.
+The first synthesis at C = 8, LVT and RVT only, at 680 ps gave 49,759 cells (49,718 logic cells without buffers
+and ties), 10,762 registers and 14,764 um\ :sup:`2` with 7,374 um\ :sup:`2` of macros. That is well under the
+planned 82,000, because each full adder of the multipliers and carry-save trees maps to one FAx1 cell, and the MAC
+array came to 22,400 cells instead of 38,000. C = 8 is the largest allowed value and so the one nearest the plan,
+and it is the value that the throughput and latency goals assume. No logic is added to reach a size.
+
+The core is sized from that synthesis at 62% utilization: 197.9 x 123.7 um (24,474 um\ :sup:`2`), die
+202.2 x 128.0 um. The retimed RTL synthesizes to 47,154 cells with 11,797 registers, and the placed design holds
+about 55,000 to 60,000 cells once scan, the clock trees, port buffers and hold buffers are in, at 68 to 70%
+utilization.
+
+About 1,818 macro data inputs need about 50 ps of hold at FF, about five buffers each, so 3,000 to 9,000 hold
+buffers (230 to 660 um\ :sup:`2`) are budgeted in the core area. The routed layouts so far took 2,615 to 6,255.
 
 Verification
 ------------
