@@ -180,6 +180,5 @@ clean:
 # Drop maps from the last whole sign-off run, for the run records
 SUPPLY_VOLTS := 0.7
 ir_maps:
-	@for net in VDD VSS; do \
-	    python3 flow/ir_map.py build/signoff/$(TOP)/ir/$$net.voltage.csv $(SUPPLY_VOLTS) $(OUT)/final/ir_$$net.png 0.5 || exit 1; \
-	done
+	@python3 flow/ir_map.py build/signoff/$(TOP)/ir/VDD.voltage.csv $(SUPPLY_VOLTS) $(SUPPLY_VOLTS) $(OUT)/final/ir_VDD.png 0.5
+	@python3 flow/ir_map.py build/signoff/$(TOP)/ir/VSS.voltage.csv 0 $(SUPPLY_VOLTS) $(OUT)/final/ir_VSS.png 0.5

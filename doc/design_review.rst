@@ -49,20 +49,20 @@ that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a se
        SLVT closes.
      - The accumulator is kept in carry-save form, with one carry-propagate add on the way to the holding
        register. The first synthesis uses LVT and RVT at 680 ps.
-     - Placement run 2: the accumulate loop (``u_mac``) at +32 ps with LVT and RVT only; Vt-mix check on the placed netlist: pass.
+     - Run 2: the accumulate loop (``u_mac``) at +32 ps placed with LVT and RVT only; run 5: SLVT 0.2% of cells and sign-off setup met: pass.
    * - DR-6
      - high
      - The kit charges 1.345 pJ on every macro clock edge, and with 1.2 mW a macro added the bank row reaches
        about 3 W/mm\ :sup:`2` and about 5% drop at a 50 um bump pitch.
      - The single-port RAM clocks and the banks' ``wclk`` are gated to access cycles, and the bank row gets
        denser straps and feed points at a stated bump pitch.
-     - Sign-off power and IR on the routed layout (run table).
+     - Run 5: static drop 1.14% on VDD and 1.39% on VSS with 1.2 mW a macro and feed points at a 50 um bump pitch, and the drop map in its record: pass. Run 3 had read 30.6% at bank 4, from missing M7-M8 vias over the banks.
    * - DR-7
      - medium
      - In R0 or MY the banks' and feature RAMs' read pins sit at the bottom, away from the MAC columns, so the read
        wires climb past the write wires in each channel.
      - Macros may also stand MX or R180; the banks are turned so that their read pins face the columns.
-     - Floorplan checks in CI (``check_macros`` orientation, ``check_pins``): pass. Global-route congestion over the bank row is not yet measured.
+     - Floorplan checks in CI (``check_macros``: banks MX with their read pins up; ``check_pins``): pass. Run 5 routed with no overflow over the real capacity.
    * - DR-8
      - medium
      - With a synchronous reset ``render_ready`` stays high for the rest of the cycle in which ``rst_n`` falls,
@@ -97,12 +97,12 @@ that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a se
        out.
      - Macro clock pins on the register tree, one shared bank write bus, and 3,000 to 9,000 hold buffers in the
        area budget.
-     - Routed layout: 5,768 hold buffers, hold met at SS and FF in sign-off's timing on the final layout (run table).
+     - Run 5: 2,852 hold buffers, hold met in both modes at SS, TT and FF (worst +3.8 ps at FF on a bank read address): pass.
    * - DR-13
      - medium
      - The through bus takes 257 of about 437 M6 tracks over the bank row before the power stripes.
      - The band over the bank row is part of the floorplan and is measured.
-     - Routed layout: 0 router violations. The M6 use over the bank row is not yet measured from the congestion map.
+     - Run 5: 0 router violations, and global routing left 11 gcell edges over their adjusted capacity and none over the real one. The M6 tracks that the bus takes over the bank row were not counted on their own.
    * - DR-14
      - high
      - A fabric reset alone cleared the busy mask while the core was reading a set, so the host's restart code

@@ -380,3 +380,11 @@ Verification
 The reference model (``model/``) implements the arithmetic, the padding, the swath rules and the measured
 pairing above. The self-checking testbench compares every score and flag with it, bit for bit, and its runs are
 listed in the CAIMAN-DDC testbench plan (``tb/``).
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit fad8035. Its outline, sized at 62% utilization from the frozen netlist and held
+by the flow from now on, is a die of 202.392 x 127.980 um (25,902 um\ :sup:`2`) around a core of
+198.072 x 123.660 um (458 rows of 3668 sites). A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.

@@ -50,6 +50,13 @@ set core_height [expr {$core_width / $core_aspect}]
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
 
+# The outline is fixed at RTL freeze. The sizing above still runs, so the report
+# shows what the netlist alone would ask for.
+if {[info exists frozen_outline]} {
+    puts [format "outline sized from the netlist: %d rows of %d sites; frozen outline used" $rows $sites]
+    lassign $frozen_outline rows sites
+}
+
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 router_step track_alignment

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Draw the static drop of one supply net as a PNG map from sign-off's voltage table.
 
-Usage: ir_map.py VOLTAGE_CSV SUPPLY_VOLTS OUT_PNG [BIN_UM]
+Usage: ir_map.py VOLTAGE_CSV NET_VOLTS SUPPLY_VOLTS OUT_PNG [BIN_UM]
+
+NET_VOLTS is the net's own level (the supply for VDD, 0 for VSS).
 """
 import csv
 import struct
@@ -32,10 +34,10 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) < 4:
+    if len(sys.argv) < 5:
         sys.exit(__doc__)
-    table, supply, target = sys.argv[1], float(sys.argv[2]), sys.argv[3]
-    bin_um = float(sys.argv[4]) if len(sys.argv) > 4 else 1.0
+    table, level, supply, target = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
+    bin_um = float(sys.argv[5]) if len(sys.argv) > 5 else 1.0
     points = []
     with open(table) as handle:
         for row in csv.DictReader(handle):
@@ -49,7 +51,7 @@ def main():
     worst = {}
     for x, y, volts in points:
         key = (int(x / bin_um), int(y / bin_um))
-        drop = abs(supply - volts)
+        drop = abs(level - volts)
         worst[key] = max(worst.get(key, 0.0), drop)
     scale = max(worst.values()) or 1.0
 

@@ -84,6 +84,9 @@ set sdc_file(shift) constraints/shift.sdc
 
 # Floorplan
 set core_utilization 0.62
+# Outline frozen with the RTL (commit fad8035): rows and sites of the core, which
+# is 198.072 x 123.660 um inside a die of 202.392 x 127.980 um
+set frozen_outline {458 3668}
 set core_aspect 1.6
 set core_margin 2.16
 set macro_halo 2.0

@@ -1,0 +1,64 @@
+CAIMAN-DDC runs
+===============
+
+One row for each run that decided something. Slack is at SS with 5% OCV and the specification's uncertainty,
+in ps; "router" means the flow's own timing, "sign-off" the sign-off command's on the extracted layout.
+Area is the core's, with the utilization of cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - 1 (``r01_first_placement``)
+     - 8486572
+     - placement
+     - -170 (router)
+     - -126 ns
+     - -3
+     - not routed
+     - not routed
+     - 24,447 um\ :sup:`2`, 66%
+   * - 2 (``r02_rtl_timing``)
+     - 4da405b
+     - placement
+     - +10.8 (router)
+     - 0
+     - +15.9
+     - not routed
+     - not routed
+     - 24,447 um\ :sup:`2`, 67%
+   * - 3 (``r03_first_signoff``)
+     - fad8035, flow d444d87
+     - whole sign-off
+     - -91 registers, -1,726 reset bounds (sign-off)
+     - -2.34 ns registers
+     - +7.6 (FF)
+     - 12 edges over adjusted capacity, none over the real one
+     - 0
+     - 24,474 um\ :sup:`2`, 69.8%
+   * - 4 (``r04_router_signoff_gap``)
+     - fad8035, constraints ccfce51, flow of f13fa5c
+     - routed, sign-off slack only
+     - +11.2 (sign-off)
+     - 0
+     - +4.0 (FF)
+     - none reported
+     - 0
+     - 24,474 um\ :sup:`2`, 68%
+   * - 5 (``r05_release_signoff``)
+     - f13fa5c, clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - +13.8 (sign-off)
+     - 0
+     - +3.8 (FF)
+     - 11 edges over adjusted capacity, none over the real one
+     - 0
+     - 24,494 um\ :sup:`2`, 69.5%
