@@ -347,7 +347,10 @@ measured input is registered at the west edge and carried east along the south b
 the scorer.
 
 The macro clock pins hang on the register tree, not on a tree of their own, so that a macro and the flip-flops
-that feed it are clocked together and hold costs few buffers.
+that feed it are clocked together and hold costs few buffers. Each SRAM gets a leaf of its own. The tree is
+built for a skew of at most 30 ps, and the constraints are read again once it is built, so that the port
+budgets count from the mean clock arrival at the port registers. Run 5 measured 323 ps of insertion on ``clk``
+at TT and 29 ps of skew.
 
 Power
 -----
