@@ -27,7 +27,7 @@ Files
    * - ``tb/caiman_ddc_tb.sv``
      - Clocks, drivers, monitors, the runs
 
-The package files come first, in the order above. The helpers in ``bench_lib`` are static class methods
+The package files come first, in the order above. The utility routines in ``bench_lib`` are static class methods
 because Verilator inlines every module task and function at each call, and the inlined runs made one
 coroutine of about 120,000 lines that took ten minutes to compile.
 

@@ -36,10 +36,9 @@ C stays at 8. It is the largest value allowed and gives the count nearest the pl
 throughput and latency goals are stated for it. The floorplan is sized from this run: core 197.7 x 123.7 um at
 62% utilization (1.6:1).
 
-Placed timing at SS missed by 170 ps (TNS -126 ns). The synthesis log showed why::
-
-   [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach ...
-   [FLOW-046] the latest path runs from meas_valid to u_seq/meas_count_q[27] ...
+Placed timing at SS missed by 170 ps (TNS -126 ns). The synthesis log showed why: it found the clock out of
+reach, so it had aimed every path at what it could reach, and it named the latest path, from ``meas_valid`` to
+``u_seq.meas_count_q[27]``.
 
 The measured input entered the 32-bit pixel counter and the skid occupancy logic straight from the port, after
 an input delay of 50% of the period: 13 levels and -219 ps in synthesis. With one path out of reach, synthesis
