@@ -70,8 +70,8 @@ Each stage saves its database under `build/caiman_ddc/` and reruns only when the
 ## Tools
 
 The flow needs the installed sign-off command `signoff`, which judges the design (configuration in
-`signoff/caiman_ddc.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open items in `signoff/pending` and
-`tb/pending`). Synthesis, place and route, simulation and equivalence run on the tools that `tools/README.rst`
+`signoff/caiman_ddc.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open items in `signoff/pending`,
+empty at present). Synthesis, place and route, simulation and equivalence run on the tools that `tools/README.rst`
 names with their versions; everything that names them lives in `tools/`. OpenROAD draws the layout picture and
 KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 
@@ -82,6 +82,7 @@ KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM simulation models |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking top-level testbench |
+| `tests/` | own simulations: scan shift, four-state runs |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and `flow/checks/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
