@@ -182,3 +182,7 @@ SUPPLY_VOLTS := 0.7
 ir_maps:
 	@python3 flow/ir_map.py build/signoff/$(TOP)/ir/VDD.voltage.csv $(SUPPLY_VOLTS) $(SUPPLY_VOLTS) $(OUT)/final/ir_VDD.png 0.5
 	@python3 flow/ir_map.py build/signoff/$(TOP)/ir/VSS.voltage.csv 0 $(SUPPLY_VOLTS) $(OUT)/final/ir_VSS.png 0.5
+
+# M6 tracks that the through bus takes over the bank row, from the routed DEF
+bus_tracks: $(OUT)/6_2_final.odb
+	@python3 flow/bus_tracks.py $(OUT)/6_2_final.def

@@ -102,7 +102,7 @@ that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a se
      - medium
      - The through bus takes 257 of about 437 M6 tracks over the bank row before the power stripes.
      - The band over the bank row is part of the floorplan and is measured.
-     - Run 5: 0 router violations, and global routing left 11 gcell edges over their adjusted capacity and none over the real one. The M6 tracks that the bus takes over the bank row were not counted on their own.
+     - Run 5: the bus's 256 data bits use 294 M6 tracks over the 28 um bank row, and all signal nets 354 of about 437 (``make bus_tracks``); 0 router violations, and no global-route overflow over the real capacity: pass.
    * - DR-14
      - high
      - A fabric reset alone cleared the busy mask while the core was reading a set, so the host's restart code

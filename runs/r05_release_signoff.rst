@@ -64,6 +64,10 @@ The drop map of VDD (``r05_ir_VDD.png``, drawn by ``make ir_maps`` from the run'
 over the MAC columns, where the clock leaves and the densest logic sit. The bank row, which run 3 showed at
 214 mV, is no longer visible on it.
 
+The through bus's 256 data bits take 294 M6 tracks over the 28 um bank row (``make bus_tracks`` on the routed
+DEF), and all signal nets together 354 of about 437. Some bits change track over the row, which is why the bus
+takes more tracks than it has bits.
+
 Two mutants survive. ``valid_d[1]`` stuck at 1 only makes the banks read at idle addresses, and
 ``write_now`` stuck at 1 only opens a feature RAM's clock gate for idle reads; neither can reach an output, and
 the check's proof did not finish on a design of this size. The timing of every path that touches an SRAM rests

@@ -94,8 +94,8 @@ KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 
 - The two mutants that survive (`u_weights.valid_d[1]` and `u_feat_buf.write_now` stuck at 1) change only idle
   SRAM reads, which no output can see; the check's proof does not finish on a design of this size.
-- The M6 tracks that the through bus takes over the bank row were not counted on their own; routing passed with
-  no overflow over the real capacity.
+- The through bus uses 294 M6 tracks over the bank row, more than its 257 bits, because some bits change
+  track over the row; all signal nets together use 354 of about 437, so the band has room but not much.
 - The clock slew at TT is 55 ps against ASAP7's limit of 60 ps, the smallest margin of the clock figures.
 - Hand-off Liberty views are written for each corner by `make views`; they are not compared with the layout by
   sign-off (no `[[rebuilt]]` entry), since no view is committed.
