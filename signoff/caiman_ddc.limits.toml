@@ -86,3 +86,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8258
+
+# outline fixed at RTL freeze: the die of the 62% outline of the frozen netlist
+# (25,902 um2), a rectangle at 1.6:1, long side west to east
+[[goal]]
+figure = "die_area_um2"
+max = 25910
