@@ -55,9 +55,15 @@ set sites [expr {int(round($core_width / $site_width))}]
 if {[info exists frozen_outline]} {
     puts [format "outline sized from the netlist: %d rows of %d sites; frozen outline used" $rows $sites]
     lassign $frozen_outline rows sites
+    lassign $frozen_die die_rows die_sites
+    set core_x [expr {($die_sites - $sites) / 2 * $site_width}]
+    set core_y [expr {($die_rows - $rows) / 2 * $row_height}]
+    initialize_floorplan -site $site_name \
+        -die_area [list 0 0 [expr {$die_sites * $site_width}] [expr {$die_rows * $row_height}]] \
+        -core_area [list $core_x $core_y [expr {$core_x + $sites * $site_width}] [expr {$core_y + $rows * $row_height}]]
+} else {
+    initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 }
-
-initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 router_step track_alignment
 

@@ -84,11 +84,16 @@ set sdc_file(shift) constraints/shift.sdc
 
 # Floorplan
 set core_utilization 0.62
-# Outline frozen with the RTL (commit fad8035): rows and sites of the core, which
-# is 198.072 x 123.660 um inside a die of 202.392 x 127.980 um
-set frozen_outline {458 3668}
 set core_aspect 1.6
 set core_margin 2.16
+
+# Outline frozen with the RTL (commit fad8035), in rows and sites. The die is
+# the block's boundary at 1.6:1 (203.472 x 127.170 um); the core keeps the
+# 198.072 x 123.660 um sized at 62% and sits in its middle, on the grid.
+set frozen_outline {458 3668}
+set frozen_die {471 3768}
+set die_aspect 1.6
+set die_area_limit 25910
 set macro_halo 2.0
 set macro_channel 10.0
 set min_row_beside_macro 14.0
