@@ -139,6 +139,7 @@ routed_check: $(OUT)/5_3_route_hold.odb
 
 include tools/equiv.mk
 include tests/tests.mk
+include tests/checks/checks.mk
 
 # Continuous integration: sources and bench, the flow through detailed routing
 # and its gates, the own checks, the early sign-off on the placement and the

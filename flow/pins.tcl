@@ -23,15 +23,41 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set_io_pin_constraint -region top:[span $coverage_x0 [expr {$coverage_x1 + 40}]] \
     -pin_names [ports {render_valid render_ready render_coverage[*] render_class[*]}]
 
-# West: through bus in at the height of the bank row, measured stream below it
-set_io_pin_constraint -region left:[span [expr {$bank_y0 - 4}] [expr {$bank_y1 + 4}]] \
-    -pin_names [ports {bus_in_valid bus_in_data[*]}]
+# Through bus across the bank row. Neighbouring slices abut, so bit i leaves on
+# the east edge at exactly the height, layer and size at which it enters on the
+# west edge: valid, then data in bit order, upward on every second track,
+# centred on the row.
+set bus_layer M4
+set bus_track_step 2
+set tech [ord::get_db_tech]
+set layer [$tech findLayer $bus_layer]
+set grid_step [$tech getManufacturingGrid]
+set pin_width [$layer getWidth]
+set pin_length [expr {max($pin_width, int(ceil(double([$layer getArea]) / $pin_width / $grid_step)) * $grid_step)}]
+set tracks [[$block findTrackGrid $layer] getGridY]
+set bus_bits [concat valid [lmap index [lsort -integer [lmap bit [ports {bus_in_data[*]}] { regexp -inline {\d+} $bit }]] { string cat data\[$index\] }]]
+set span [expr {([llength $bus_bits] - 1) * $bus_track_step}]
+set middle [ord::microns_to_dbu [expr {($bank_y0 + $bank_y1) / 2}]]
+set first [lsearch -sorted -integer -bisect $tracks [expr {$middle - $span / 2 * ([lindex $tracks 1] - [lindex $tracks 0])}]]
+set bus_west [expr {[$die xMin] + $pin_length / 2}]
+set bus_east [expr {[$die xMax] - $pin_length / 2}]
+set index $first
+foreach bit $bus_bits {
+    set y [lindex $tracks $index]
+    foreach {side x} [list in $bus_west out $bus_east] {
+        place_pin -pin_name bus_${side}_$bit -layer $bus_layer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -pin_size [list [ord::dbu_to_microns $pin_length] [ord::dbu_to_microns $pin_width]]
+    }
+    incr index $bus_track_step
+}
+puts [format "bus pins: %d a side on %s, %.3f to %.3f um, every %d tracks" [llength $bus_bits] $bus_layer \
+    [ord::dbu_to_microns [lindex $tracks $first]] [ord::dbu_to_microns [lindex $tracks [expr {$index - $bus_track_step}]]] $bus_track_step]
+
+# West: measured stream below the bus
 set_io_pin_constraint -region left:[span 2 [expr {$bank_y0 - 4}]] \
     -pin_names [ports {meas_valid meas_trans[*] meas_refl[*]}]
 
-# East: through bus out at the bank row, score beside the scorer
-set_io_pin_constraint -region right:[span [expr {$bank_y0 - 4}] [expr {$bank_y1 + 4}]] \
-    -pin_names [ports {bus_out_valid bus_out_data[*]}]
+# East: score beside the scorer
 set_io_pin_constraint -region right:[span [expr {$bank_y1 + 8}] $coef_y0] \
     -pin_names [ports {score_valid score_value[*] score_flag}]
 

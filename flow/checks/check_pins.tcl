@@ -41,4 +41,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins by edge: $counts"
 
+# Through bus: bit i of bus_out faces bit i of bus_in across the die, so that
+# abutted slices meet pin to pin, and the bits climb in order
+proc pin_shape {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { fail "no port $name"; return {} }
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} { fail "$name has no pin"; return {} }
+    set box [lindex [$bpin getBoxes] 0]
+    list [[$box getTechLayer] getName] [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}
+set data_bits [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {bus_in_data\[*}]]
+if {$data_bits == 0} { fail "no bus_in_data pins" }
+set previous ""
+set facing 0
+for {set index -1} {$index < $data_bits} {incr index} {
+    set bit [expr {$index < 0 ? "valid" : "data\[$index\]"}]
+    set in [pin_shape bus_in_$bit]
+    set out [pin_shape bus_out_$bit]
+    if {$in eq "" || $out eq ""} continue
+    lassign $in in_layer in_y0 in_y1 in_x0 in_x1
+    lassign $out out_layer out_y0 out_y1 out_x0 out_x1
+    if {$in_layer ne $out_layer || $in_y0 != $out_y0 || $in_y1 != $out_y1} {
+        fail [format "bus_out_%s (%s, %.3f-%.3f um) does not face bus_in_%s (%s, %.3f-%.3f um)" $bit \
+            $out_layer [microns $out_y0] [microns $out_y1] $bit $in_layer [microns $in_y0] [microns $in_y1]]
+    } elseif {$in_x0 != [$die xMin] || $out_x1 != [$die xMax] || ($in_x1 - $in_x0) != ($out_x1 - $out_x0)} {
+        fail "bus_in_$bit and bus_out_$bit are not flush with the west and east edges at one length"
+    } else {
+        incr facing
+    }
+    if {$previous ne "" && $in_y0 <= $previous} { fail "bus_in_$bit lies below the bit before it" }
+    set previous $in_y0
+}
+puts "bus pins facing: $facing of [expr {$data_bits + 1}]"
+
 finish check_pins
