@@ -184,6 +184,11 @@ ir_maps:
 	@python3 flow/ir_map.py build/signoff/$(TOP)/ir/VDD.voltage.csv $(SUPPLY_VOLTS) $(SUPPLY_VOLTS) $(OUT)/final/ir_VDD.png 0.5
 	@python3 flow/ir_map.py build/signoff/$(TOP)/ir/VSS.voltage.csv 0 $(SUPPLY_VOLTS) $(OUT)/final/ir_VSS.png 0.5
 
+# Worst clock-pin slews at TT on the final layout, with their leaf nets
+clock_slews: $(OUT)/6_2_final.odb
+	@$(ROUTER) flow/clock_slews.tcl > $(OUT)/logs/clock_slews.log 2>&1 || { tail -n 20 $(OUT)/logs/clock_slews.log; exit 1; }
+	@cat $(OUT)/reports/clock_slews.rpt
+
 # M6 tracks that the through bus takes over the bank row, from the routed DEF
 bus_tracks: $(OUT)/6_2_final.odb
 	@python3 flow/bus_tracks.py $(OUT)/6_2_final.def

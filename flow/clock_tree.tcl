@@ -62,20 +62,19 @@ proc net_driver_place {net} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM clock pin joins the nearest leaf of the tree it left that has no
-# SRAM yet; a gate that clocks only its SRAM has no leaves, and the pin goes
-# back where it was. The pin and its wire slowed a BUFx4 leaf by 90 ps (145 ps
-# of slew), so such a leaf takes the strongest tree buffer, and two SRAMs on
-# one leaf still left its flops at 71 ps of slew.
+# Each SRAM clock pin gets a leaf buffer of its own beside it, fed by the net
+# that feeds the nearest leaf of the tree it left, so that it sits at the depth
+# of the registers. The pin takes 25 fF, as much as a full leaf of flops: hung
+# on such a leaf it raised that leaf's slew to 57 ps at TT. A gate that clocks
+# only its SRAM has no leaves, and the pin goes back where it was.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set macro_leaves {}
+set macro_leaves 0
 foreach entry $macro_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] - pin_x pin_y
-    set best $net
+    set best ""
     set best_distance Inf
     foreach leaf [leaf_nets $net] {
-        if {$leaf in $macro_leaves} continue
         lassign [net_driver_place $leaf] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
@@ -83,12 +82,26 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    if {$best ne $net} {
-        [[$best getFirstOutput] getInst] swapMaster $leaf_master
-        lappend macro_leaves $best
+    if {$best eq ""} {
+        $iterm connect $net
+        continue
     }
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$macro_leaves]
+    set leaf [odb::dbNet_create $block clknet_macro_$macro_leaves]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    set macro_box [[$iterm getInst] getBBox]
+    set buffer_x [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ?
+        [$macro_box xMin] - [$leaf_master getWidth] : [$macro_box xMax]}]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_leaves
 }
+global_connect
+puts "SRAM clock pins on leaves of their own: $macro_leaves"
 
 # Scan chains in the order of the tree: a shift between two branches of the
 # tree, most of all behind different clock gates, costs hold buffers, so each
