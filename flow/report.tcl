@@ -72,7 +72,13 @@ proc report_hold_buffers {stage added} {
         }
         close $channel
     }
-    lappend lines [format "%-18s added %6d  total %6d" $stage $added [count_hold_buffers]]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    lappend lines [format "%-18s added %6d  total %6d  area %8.1f um2" $stage $added [count_hold_buffers] $area]
     set channel [open $file w]
     puts $channel [join [lsort $lines] \n]
     close $channel

@@ -148,7 +148,7 @@ set setup_margin 5
 # setup and hold, since sign-off may count their budgets from another register
 # near the mean.
 set clock_max_skew 30
-set hold_margin 5
+set hold_margin 10
 set port_margin 25
 
 # Routing. The kit's LEF has no antenna rules and no diode cell, so the check
