@@ -62,7 +62,8 @@ LAYOUT_STAGES := \
     5_1_global_route:flow/global_route.tcl+flow/report.tcl:$(OUT)/4_1_cts.odb \
     5_2_detail_route:flow/detail_route.tcl+flow/report.tcl:$(OUT)/5_1_global_route.odb \
     5_3_route_hold:flow/route_hold.tcl+flow/report.tcl:$(OUT)/5_2_detail_route.odb \
-    6_1_fill:flow/fill.tcl:$(OUT)/5_3_route_hold.odb \
+    5_4_eco:flow/eco.tcl+flow/report.tcl:$(OUT)/5_3_route_hold.odb \
+    6_1_fill:flow/fill.tcl:$(OUT)/5_4_eco.odb \
     6_2_final:flow/final.tcl:$(OUT)/6_1_fill.odb
 
 define layout_stage
@@ -79,11 +80,11 @@ $(OUT)/2_1_floorplan.odb: export NETLIST := $(NETLIST)
 floorplan: $(OUT)/2_5_scan_swap.odb
 place: $(OUT)/3_3_place.odb
 cts: $(OUT)/4_1_cts.odb
-route: $(OUT)/5_3_route_hold.odb
+route: $(OUT)/5_4_eco.odb
 final: $(OUT)/6_2_final.odb $(OUT)/6_2_final.gds
 
 # Netlists written beside their stage's database
-$(OUT)/5_3_route_hold.v: $(OUT)/5_3_route_hold.odb
+$(OUT)/5_4_eco.v: $(OUT)/5_4_eco.odb
 $(OUT)/final/$(TOP).v: $(OUT)/6_2_final.odb
 
 # GDS: the final DEF with the kit's cell layouts
@@ -130,7 +131,7 @@ checks: $(OUT)/3_3_place.odb
 # Gates of the routed design, one session a mode: constraints, macros,
 # supplies, wiring, router violations, and slack against signoff/pending
 CHECK_MODES := func shift
-routed_check: $(OUT)/5_3_route_hold.odb
+routed_check: $(OUT)/5_4_eco.odb
 	@failed=0; for mode in $(CHECK_MODES); do \
 	    log=$(OUT)/logs/routed_$$mode.log; \
 	    CHECK_MODE=$$mode $(ROUTER) flow/checks/routed.tcl > $$log 2>&1 || failed=1; \
@@ -152,7 +153,7 @@ ci:
 	$(MAKE) --no-print-directory routed_check DESIGN_JSON=design.json && \
 	$(MAKE) --no-print-directory checks DESIGN_JSON=design.json && \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_3_place.def --out build/signoff/early -j 8 && \
-	$(MAKE) --no-print-directory equiv DESIGN_JSON=design.json EQUIV_NETLIST=$(OUT)/5_3_route_hold.v && \
+	$(MAKE) --no-print-directory equiv DESIGN_JSON=design.json EQUIV_NETLIST=$(OUT)/5_4_eco.v && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 # Sign-off: the layout again from the sources to GDS and views, then the own

@@ -229,3 +229,26 @@ proc swap_to_slvt {margin} {
         [dict size $late] $margin $swapped [expr {$slvt + $swapped}] $cells]
     return $swapped
 }
+
+# Detailed route of the changed nets. Any violation that the router leaves, or
+# an antenna fault, stops the stage; NAME_drc.rpt and NAME_summary.rpt hold them.
+proc route_and_check {name} {
+    global signal_layers detail_route_iterations report_dir
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $detail_route_iterations \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    router_step wiring_check
+
+    set violations 0
+    set channel [open $report_dir/${name}_drc.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $channel
+    set antenna_violations [check_antennas -report_file $report_dir/${name}_antenna.rpt]
+    set channel [open $report_dir/${name}_summary.rpt w]
+    puts $channel "router violations $violations"
+    puts $channel "antenna violations $antenna_violations"
+    close $channel
+    if {$violations || $antenna_violations} { error "$violations router violations, $antenna_violations antenna violations" }
+}

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 5_3_route_hold {SS FF}
+open_stage 5_4_eco {SS FF}
 
 filler_placement $filler_cells
 global_connect

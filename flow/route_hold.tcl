@@ -19,24 +19,7 @@ check_placement -verbose
 global_route -end_incremental
 set hold_added [expr {[count_hold_buffers] - $hold_before}]
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $detail_route_iterations \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-router_step wiring_check
-
-# Violations left by the router, one block a marker in its report
-set violations 0
-set channel [open $report_dir/route_drc.rpt]
-while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} { incr violations }
-}
-close $channel
-set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
-set channel [open $report_dir/route_summary.rpt w]
-puts $channel "router violations $violations"
-puts $channel "antenna violations $antenna_violations"
-close $channel
-if {$violations || $antenna_violations} { error "$violations router violations, $antenna_violations antenna violations" }
+route_and_check route
 
 save_stage 5_3_route_hold
 write_def $out_dir/5_3_route_hold.def

@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/checks/common.tcl
 
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : [lindex $sdc_modes 0]}]
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "5_3_route_hold"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "5_4_eco"}]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set corners {SS TT FF}
 if {![info exists sdc_file($mode)]} { error "no constraints for mode $mode" }
@@ -188,7 +188,7 @@ if {$unrouted > 10} { fail "[expr {$unrouted - 10}] more nets not routed" }
 if {[catch { router_step wiring_check } message]} { fail $message }
 
 # Violations left by the detailed router, one block a marker in its report
-set drc_report $report_dir/route_drc.rpt
+set drc_report $report_dir/[dict get {5_3_route_hold route 5_4_eco eco} $stage]_drc.rpt
 if {![file readable $drc_report]} {
     fail "cannot read $drc_report"
 } else {
