@@ -256,6 +256,109 @@ kit's Liberty charges 1.345 pJ on every clock edge, about 4 mW a macro at 1.47 G
 The measured delay line holds each pixel from its render transfer until its score: 1026 slots plus the
 pipeline. Two 256x64 RAMs hold 1024 pixels, and a short register tail holds the rest.
 
+Memory enables and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM access belongs to a slot or to a write over AHB, and no macro is enabled in any other cycle. The
+cycles of a slot are counted from its start. Cycle 0 is the cycle in which the sequencer starts the slot, which
+for a render pixel is the cycle after its transfer (the cycle with ``render_valid`` and ``render_ready``
+high), and channel *t* of the slot is beat *t* in cycle *t* + 1. A slot is either a pixel slot, for a render
+pixel (x, y) of the swath or a virtual pixel of its flush, or a line-end job alone. Its feature (fx, fy) and its
+score follow from the pixel and the line-end jobs that it carries, as section "Data flow and slot schedule"
+gives them. Below, y counts the lines of the swath from 0, so the flush pixels have y = H, H+1 and H+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 48 20
+
+   * - Macro
+     - Port
+     - Enabled in
+     - Per unit of work
+   * - ``u_cov_buf/u_ram``
+     - single
+     - Write in cycle 1 and read in cycle 2 of each pixel slot with x odd
+     - 1 write and 1 read per pixel pair
+   * - ``u_feat_buf/u_ram0``, ``u_ram1``
+     - single
+     - Both read in cycle 12 of each slot whose feature has fx odd, and the RAM of the parity of fy
+       (``u_ram0`` for fy even) written in cycle 14
+     - 2 reads and 1 write per feature pair
+   * - ``u_weights/u_bank0`` .. ``u_bank8``
+     - read
+     - ``ren_in`` in cycles 5 to 12 of every slot, on all nine banks
+     - 8 reads per slot
+   * -
+     - write
+     - ``wen_in`` of the addressed bank in the ``hclk`` cycle after the data phase of a bank write answered
+       OKAY
+     - 1 write per bank write (a 32-bit half)
+   * - ``u_meas_delay/u_ram0``, ``u_ram1``
+     - single
+     - In the RAM of the parity of y (``u_ram0`` for y even), read in cycle 2 of each pixel slot with x odd
+       and 2 <= y <= H+1, and written in cycle 3 of each render pixel slot (y < H) with x odd
+     - 1 read and 1 write per pixel pair
+   * - ``u_scorer/u_coef``
+     - single
+     - Read in cycle 32 of each slot with a score. One write for each coefficient entry, in the first cycle
+       without a read after the bridge hands the entry to the core, so before its high half is answered OKAY
+     - 1 read per score, 1 write per entry
+
+The cycles follow from the pipeline. Layer-1 channel *t* leaves its requantizer in cycle *t* + 6, so the
+feature line buffers are read with channel 6 and written in the cycle after channel 7. The bank read of beat
+*t* comes four cycles after the beat, so that the weights meet the window of that channel at the MAC columns.
+The coefficient entry is read with the transmitted prediction, which reaches the scorer in cycle 32. Slots are
+at least eight cycles apart, so the accesses of two slots never meet.
+
+Each single-port RAM is clocked through its own clock gate, whose enable is the RAM's ``ce_in``, so its clock
+pin sees an edge in exactly its enabled cycles and in no other. The write clock ``wclk`` of a bank is ``hclk``
+gated by ``wen_in`` in the same way. The read clock ``rclk`` of the banks is ``clk`` without a gate, and
+``ren_in`` alone decides the reads. A core reset ends every slot in flight, so from the cycle after the first
+``clk`` edge with the synchronized core reset high no ``clk``-side enable rises until a new slot starts or a
+coefficient entry arrives. A fabric reset cancels a bank write whose data phase it meets. In mode ``shift``
+every gate is open.
+
+Per swath of H lines the accesses add up as follows, counted over the jobs of the swath. A swath has 512 x H
+render slots and 1026 flush slots (rows H and H+1, and pixels 0 and 1 of row H+2), and A line-end slots alone,
+where A is 0 in a sustained stream. The features of rows 0 to H are all computed, and of row H+1 only (0, H+1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Reads per swath
+     - Writes per swath
+   * - ``u_cov_buf/u_ram``
+     - 256 (H + 2) + 1
+     - 256 (H + 2) + 1
+   * - ``u_feat_buf/u_ram0``
+     - 256 (H + 1)
+     - 256 (floor(H/2) + 1)
+   * - ``u_feat_buf/u_ram1``
+     - 256 (H + 1)
+     - 256 ceil(H/2)
+   * - Each bank
+     - 8 (512 H + 1026 + A)
+     - none, writes come from AHB only
+   * - ``u_meas_delay/u_ram0``
+     - 256 ceil(H/2)
+     - 256 ceil(H/2)
+   * - ``u_meas_delay/u_ram1``
+     - 256 floor(H/2)
+     - 256 floor(H/2)
+   * - ``u_scorer/u_coef``
+     - 512 H
+     - none, one per coefficient entry written
+
+For example, a sustained swath of six lines enables the coverage RAM 2049 times for writes and 2049 times for
+reads, each feature RAM 1792 times for reads and ``u_ram0`` 1024 and ``u_ram1`` 768 times for writes, each bank
+32,784 times, each measured RAM 768 times for reads and 768 for writes, and the coefficient RAM 3072 times.
+Loading one model set takes 16 writes on each bank, 144 in all.
+
+Note that a few of these accesses feed no score. The flush writes the coverage of rows H and H+1 and the
+features of row H, which reach only masked taps, and the banks are read for every slot, also for the slots of
+rows 0 and 1, whose products the MAC array never hands on.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -356,7 +459,7 @@ Power
 -----
 
 M1 and M2 rails, M5 and M6 stripes, M7 straps and M8 and M9 straps. Signal routing stays on M2 to M7. The IR limit
-is 3% per rail with 1.2 mW for each SRAM. The nine banks are read in every cycle of a swath, so the bank row carries
+is 3% per rail with 1.2 mW for each SRAM. The nine banks are read in eight cycles of every slot, so the bank row carries
 the densest current, and its straps and feed points are denser than elsewhere. The grid is fed at points on M9
 that stand for the chip's bumps, at the pitch that the flow states, never at every strap.
 

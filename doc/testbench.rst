@@ -244,3 +244,83 @@ bench files in that order, with the kit's clock-gate model first. Each run then 
 ``+period_ns=0.68``. The model's own test is built alone with ``--top-module ddc_model_test``. The simulator
 runs the bench with ``--top caiman_ddc_tb`` and the same plusargs. In its four-state simulation the bench also
 fails on any X that reaches a core output once reset has acted.
+
+SRAM enable test
+----------------
+
+The SRAM clocks and enables are gated to save power, so the cycles in which each macro is enabled are specified
+behaviour (CAIMAN-DDC specification, section "Memory enables and clock gates"). No output of the slice shows
+them, and the bench may not reach inside ``dut``, so an own test checks them apart from the bench. Its checkers
+in ``tests/sram_enables/`` are bound into the design while the bench runs unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Bound to
+     - Checks
+   * - ``ram_probe``
+     - ``ddc_sram_256x32``, ``ddc_sram_256x128``, ``ddc_sram_256x64``
+     - ``ce_in`` and ``we_in`` in every ``clk`` cycle against the planned accesses, and an edge of the gated
+       macro clock in exactly the enabled cycles
+   * - ``bank_probe``
+     - ``ddc_regfile_2clk``
+     - ``ren_in`` in every ``clk`` cycle, ``wen_in`` with word and mask in every ``hclk`` cycle, and an edge
+       of the gated write clock in exactly the write cycles
+   * - ``slot_schedule``
+     - ``ddc_sequencer``
+     - Plans the accesses of every slot, checks that each render transfer opens a slot in the next cycle,
+       and prints the report
+   * - ``ahb_writes``
+     - ``ddc_ahb_slave``
+     - Plans a bank write for each bank write answered OKAY at the port, and allows one coefficient write
+       for each high half sent through the bridge, which must have been written by its OKAY
+
+``slot_schedule`` reads only the slot starts, their kind (render, flush or alone), the swath starts and the
+requested line count. From these it follows the raster position and the waiting line-end jobs by the rules of the
+specification, so it does not rely on the sequencer's own counters or jobs. The checks of each clock domain start
+at the first edge of its reset. A core reset drops the accesses planned for later cycles, and a swath that it
+cuts is left out of the counts.
+
+Each run ends with one line per macro, giving its reads and writes, and a counts line, which compares the
+enabled cycles of every finished swath with the figures per swath of the specification. A macro with no read
+or no write in the run fails, and so does a run in which no swath finishes. Any FAIL ends the simulation with
+an error. ``make sram_enables`` (with ``TEST_OUT`` for the output folder) runs all twelve bench runs with
+``+period_ns=0.68`` in the simulator and requires 16 PASS lines and ``BENCH PASS`` from each. On the frozen
+RTL every run passed, in 18 seconds for the twelve on four threads. The workload run, for example, counted
+4098 reads and 4098 writes on ``u_cov_buf/u_ram``, 65,568 reads and 32 writes on each bank, and 6144 reads
+and 8 writes on ``u_scorer/u_coef``, for two sustained swaths of six lines.
+
+``make sram_enables_mutants`` copies the design into the output folder, applies one change to each copy, and runs
+the test on it. It requires the test to pass on the unmutated design and to stop with FAIL lines on every copy.
+The first two changes are the two survivors of the sign-off mutation check. Neither changes an output, so the
+bench, which sees only the ports, cannot catch them. The others show each part of the test failing once. All
+seven were caught in the workload run, the first of the list, and the whole target took 34 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - First failing lines
+   * - ``u_weights.valid_d[1]`` stuck at 1
+     - ``FAIL u_weights/u_bank0: 3859 cycles off the statement, first at 12.580 ns: enabled (write pin 0) in
+       no stated cycle``, and the same for the other eight banks
+   * - ``write_now`` stuck at 1 in the enable of ``u_feat_buf/u_ram1``
+     - ``FAIL u_feat_buf/u_ram1: 37226 cycles off the statement, first at 2.380 ns: enable unknown``, then
+       ``enabled (write pin 0) in no stated cycle`` at 2493.900 ns. The enable follows ``write_ram``, which
+       has no reset.
+   * - Clock gate model always open
+     - ``1 clock edges with enable 0`` on every single-port RAM and ``1 write clock edges with write enable
+       0`` on every bank
+   * - Bank write half inverted in the AHB slave
+     - ``bank write to word 0 half 0 written at word 0 mask ffffffff00000000`` on every bank
+   * - Coefficient write address off by one entry
+     - ``FAIL u_scorer/u_coef: 16 cycles off the statement, first at 792.540 ns: enabled (write pin 1) in no
+       stated cycle``, then ``entry 0 answered OKAY but not written``
+   * - Measured RAMs written only from row 2
+     - ``not enabled for the planned WRITE`` on both RAMs, and ``FAIL counts: 4 figures off the statement,
+       first: swath 0 (H = 6): u_meas_delay/u_ram0 512 WRITEs, stated 768``
+   * - Flush one slot longer
+     - ``FAIL slots: 2 slots off the schedule, first at 24772.060 ns: slot with no swath running``, with the
+       extra bank, feature RAM and coefficient accesses of that slot

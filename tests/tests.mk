@@ -70,3 +70,32 @@ bench_x:
 	    echo "$$run: $${last:-no verdict} (exit $$status)"; \
 	    [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; [ $$failed -eq 0 ] && echo "bench_x: passed" || { echo "bench_x: FAILED"; exit 1; }
+
+# SRAM enables and clock gates, by checkers bound into the design while the bench
+# runs; SRAM_ENABLES_SOURCE points the design files at a mutated copy
+comma := ,
+SRAM_ENABLES_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=switch test=core_reset \
+    test=fabric_reset test=ahb test=extremes test=edges test=overrun test=coef_rewrite test=line_pause
+SRAM_ENABLES_SOURCE ?= .
+SRAM_ENABLES_CHECKERS := $(addprefix tests/sram_enables/,sram_enables_pkg.sv ram_probe.sv bank_probe.sv \
+    slot_schedule.sv ahb_writes.sv binds.sv)
+
+define sram_enables_run
+	$(call check_simulation,$(call simulate,$(TEST_OUT)/sram_enables/files.f,caiman_ddc_tb) +$(subst $(comma), +,$(1)) +period_ns=0.68,$(TEST_OUT)/sram_enables/$(1).log,16,sram_enables $(1))
+	@grep -q '^BENCH PASS' $(TEST_OUT)/sram_enables/$(1).log || { echo "sram_enables $(1): bench run failed"; exit 1; }
+
+endef
+
+.PHONY: sram_enables sram_enables_mutants
+sram_enables:
+	@mkdir -p $(TEST_OUT)/sram_enables
+	@printf '%s\n' $(addprefix $(SRAM_ENABLES_SOURCE)/,$(RTL_FILES) $(MACRO_MODELS) tests/reset_x/icg_model.sv) \
+	    > $(TEST_OUT)/sram_enables/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' \
+	    >> $(TEST_OUT)/sram_enables/files.f
+	@printf '%s\n' $(SRAM_ENABLES_CHECKERS) >> $(TEST_OUT)/sram_enables/files.f
+	$(foreach run,$(SRAM_ENABLES_RUNS),$(call sram_enables_run,$(run)))
+
+# The same test on mutated copies of the design, each of which must fail it
+sram_enables_mutants:
+	@MAKE="$(MAKE)" bash tests/sram_enables/mutate.sh $(TEST_OUT)/sram_enables_mutants
