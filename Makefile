@@ -17,7 +17,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(OUT)/synth/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views picture power_sources checks routed_check ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final views picture power_sources checks routed_check clock_slews ci signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: its stamp holds their
@@ -141,26 +141,32 @@ routed_check: $(OUT)/5_4_eco.odb
 include tools/equiv.mk
 include tests/tests.mk
 include tests/checks/checks.mk
+include flow/handoff/handoff.mk
 
-# Continuous integration: sources and bench, the flow through detailed routing
-# and its gates, the own checks, the early sign-off on the placement and the
-# equivalence of the routed netlist. Any failure stops it.
+# Continuous integration: sources and bench, the flow to GDS and views with
+# its gates, the own checks, each once on a bad input, the SRAM enable test,
+# the pin table against the committed one, the early sign-off on the placement
+# and the equivalence of the routed netlist. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants
 ci:
 	@start=$$(date +%s); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 && \
-	$(MAKE) --no-print-directory route DESIGN_JSON=design.json && \
-	$(MAKE) --no-print-directory routed_check DESIGN_JSON=design.json && \
-	$(MAKE) --no-print-directory checks DESIGN_JSON=design.json && \
+	$(MAKE) --no-print-directory views && \
+	for target in routed_check checks view_checks sram_enables $(SELF_TESTS); do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target || exit 1; \
+	done && \
+	python3 flow/handoff/pin_table.py $(OUT)/6_2_final.def $(OUT)/pins.rst && \
+	{ cmp -s $(OUT)/pins.rst doc/pins.rst || { echo "ci: doc/pins.rst is not the table of this layout"; exit 1; }; } && \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_3_place.def --out build/signoff/early -j 8 && \
-	$(MAKE) --no-print-directory equiv DESIGN_JSON=design.json EQUIV_NETLIST=$(OUT)/5_4_eco.v && \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OUT)/5_4_eco.v && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 # Sign-off: the layout again from the sources to GDS and views, then the own
 # checks, equivalence and simulations, and the whole sign-off run. Each step
 # after the layout runs even if one before it failed; the target fails if any
 # did. The configuration names the files it judges, so it must read $(OUT).
-SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x
+SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks
 SIGNOFF_JOBS := 4
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }

@@ -13,6 +13,19 @@ write_verilog -remove_cells $physical_cells $final_dir/$design_top.v
 write_sdc $final_dir/$design_top.sdc
 write_abstract_lef $final_dir/$design_top.lef
 
+# Hand-off constraints, one file a mode, with the port budgets resolved
+# against this tree. The first mode is the one read above. set_mode renames
+# the session's only mode and drops its constraints, so the second mode is
+# read alone into the same corners; a third would get a mode with no corners.
+if {[llength $sdc_modes] > 2} { error "hand-off constraints are written for two modes at most" }
+file copy -force $final_dir/$design_top.sdc $final_dir/${design_top}_[lindex $sdc_modes 0].sdc
+foreach mode [lrange $sdc_modes 1 end] {
+    set_mode $mode
+    read_sdc $sdc_file($mode)
+    set_propagated_clock [all_clocks]
+    write_sdc $final_dir/${design_top}_$mode.sdc
+}
+
 # Sources of the GDS merge
 set channel [open $final_dir/gds_sources.txt w]
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { puts $channel "lef $lef" }
