@@ -25,3 +25,15 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/${design_top}_$corner.spef
 read_spef $final_dir/${design_top}_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $final_dir/${design_top}_$corner.lib
+
+# Clock insertion at this corner, which the top level's tree must match: the
+# mean arrival at the registers, as the port budgets count it, and the spread
+source /opt/signoff/sdc.tcl
+set report $final_dir/${design_top}_${corner}_clocks.rpt
+set channel [open $report w]
+foreach clock [all_clocks] {
+    puts $channel [format "%s mean arrival at the registers %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+with_output_to_variable latency { report_clock_latency }
+puts $channel $latency
+close $channel
