@@ -15,9 +15,12 @@ technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs
-# Cells stay references by name, and the GDS files give their layouts. The
-# LEF paths are given whole, since the technology's own count from the DEF.
-options.lefdef_config.macro_resolution_mode = 1
+# Cells stay references by name, and the GDS files give their layouts; no LEF
+# geometry goes in. The SRAMs have no layout, so they stay empty: their LEF
+# abstracts, drawn in, put each M4 pin 24 nm from an obstruction, which the
+# kit's deck reads as metal. The LEF paths are given whole, since the
+# technology's own count from the DEF.
+options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)
