@@ -168,6 +168,8 @@ ci:
 # did. The configuration names the files it judges, so it must read $(OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks
 SIGNOFF_JOBS := 4
+# --record to renew runs/signoff.csv, --release for the release bars
+SIGNOFF_FLAGS :=
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
 	rm -rf $(OUT)
@@ -178,7 +180,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	echo "== sign-off"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
