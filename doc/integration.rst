@@ -2,49 +2,225 @@ CAIMAN-DDC integration notes
 ============================
 
 The slice is delivered as one hardened block, ``caiman_ddc``, for the image computer's top level. Sixteen copies
-sit side by side, each on its own 512-pixel tile column. This page lists what the top level must provide and
-what it can rely on. Ports and registers are in the CAIMAN-DDC interface document.
+sit side by side, each on its own 512-pixel tile column, joined west to east by the through bus. This page lists
+what the top level gets, what it must provide and what it can rely on. Ports and registers are in the
+CAIMAN-DDC interface document. Every figure below comes from run 6 (whole sign-off from a clean checkout, see
+the run records) unless another run is named, and figures that rest on the SRAM views are estimates.
 
 Views
 -----
 
-``make views`` writes, under ``build/caiman_ddc/final/``, the GDS, the LEF abstract, Liberty for the SS, TT and
-FF corners (each written in a session of its own, from constraints without the driving cells), the netlist,
-SPEF for each corner and the SDC. The SRAM macros are the kit's abstract ``fakeram`` and ``fakeregfile`` views,
-so every figure that rests on their timing or power is an estimate.
+``make views`` builds every view from a clean checkout, and ``make signoff`` runs it before the sign-off. None is
+committed. The chip reads them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - Path under ``build/caiman_ddc/``
+     - Used at the top for
+   * - GDS
+     - ``6_2_final.gds``
+     - the chip's GDS merge; the SRAM cells are empty, since the kit draws no layout for them
+   * - LEF abstract
+     - ``final/caiman_ddc.lef``
+     - placement and routing of the sixteen copies
+   * - Liberty, SS, TT and FF
+     - ``final/caiman_ddc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing of the copies from the block's model, one corner a session
+   * - Netlist
+     - ``final/caiman_ddc.v``
+     - flat timing, simulation and equivalence at the top
+   * - SPEF, SS, TT and FF
+     - ``final/caiman_ddc_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - flat timing, read once for each copy
+   * - Constraints, ``func`` and ``shift``
+     - ``final/caiman_ddc_func.sdc``, ``final/caiman_ddc_shift.sdc``
+     - the block's own constraints with the port budgets resolved against its tree, for flat timing and for
+       checking the chip's budgets
+   * - Clock insertion, each corner
+     - ``final/caiman_ddc_SS_clocks.rpt``, ``_TT_clocks.rpt``, ``_FF_clocks.rpt``
+     - balancing the top's tree (below)
+   * - Routed database
+     - ``6_2_final.odb``, ``6_2_final.def``
+     - ECOs and a flat top, if one is ever built
+   * - Scan chains
+     - ``scan/chains_cts.txt``
+     - chain order, lengths and inversions for the tester
+
+Each Liberty model is written in a session of its own, from the constraints without their driving cells, so no
+other corner's delays and no port driver reach it. The model's setup and hold checks hold the block's 5% derates
+and its delays do not, so the top must time a copy with the same cell and net derates (0.95 early, 1.05 late).
+``make view_checks`` loads each corner's model in a fresh session under one chip-side constraint file and
+compares it port by port with the flat routed block: 1,388 arcs a corner, and none was more than 2 ps apart.
+The hand-off constraints name the SS library of the port drivers, so a session that reads them needs the SS
+libraries loaded.
 
 Outline and pins
 ----------------
 
-The die is 202.2 x 128.0 um with a core of 197.9 x 123.7 um (1.6:1, long side west to east). Pins lie on the
-edges that the specification assigns: render input on the north edge, measured input and through bus in on the
-west, score output and through bus out on the east, and AHB-Lite, clocks, resets and test ports on the south.
-Signal pins and routing stay on M2 to M7. The through bus crosses the block at the height of the bank row, so
-neighbouring slices line up their bus pins by abutment.
+The die is 203.472 x 127.170 um (25,876 um\ :sup:`2`), exactly 1.6:1 with the long side west to east, on the
+site and row grid (3768 sites of 0.054 um, 471 rows of 0.270 um). It is the block's boundary, which the chip's
+floorplan reserves sixteen times, and the copies abut. The core of 198.072 x 123.660 um sits 2.700 um inside the
+west and east edges, 1.620 um above the south edge and 1.890 um below the north edge. The die was cut back to
+1.6:1 after the first sign-off, which had the same 2.16 um margin on all four sides and so a die of 1.581:1.
 
-Clocks and resets
+Signal pins lie on the edges that the specification assigns, on M4 (west and east) and M5 (north and south),
+and signal routing stays on M2 to M7. The CAIMAN-DDC pins table gives every pin with its edge, layer and
+position; it is generated from the final DEF by ``make pin_table``, and CI fails if it no longer matches the
+layout. Supply pins are the M9 straps, VDD and VSS.
+
+The through bus enters on the west edge and leaves on the east edge at the height of the bank row.
+``bus_in_valid`` and ``bus_out_valid`` sit at y = 19.260 um, and bit *i* of ``bus_in_data`` and
+``bus_out_data`` at y = 19.356 + 0.096 *i* um, up to 43.836 um for bit 255, on every second M4 track. Each pin is
+0.084 um long and 0.024 um wide, flush with its edge. Bit *i* of ``bus_out_data`` faces bit *i* of
+``bus_in_data`` at the same height, layer and size, so abutted copies connect pin to pin without a wire. The
+pin check of the floorplan and the LEF check of the views prove this pin by pin.
+
+Through bus
+-----------
+
+Each copy delays the bus by two ``clk`` registers: stage 1 at the west edge, stage 2 just west of the east
+macros. A word therefore crosses sixteen copies in 32 cycles. Between two abutted copies the path runs from
+stage 2 of one to stage 1 of the next with no wire between the pins, and each block keeps to half a period on its
+side. At SS the bus inputs had 25.4 ps of slack left inside their half and the bus outputs 140.6 ps.
+
+Clocks
+------
+
+``clk`` (680 ps) and ``hclk`` (2.5 ns) are asynchronous to each other, and the block assumes nothing about
+their phase. Both trees are built inside the block, each from its port. The port budgets count from the mean
+clock arrival at the block's registers, so the top's tree must deliver ``clk`` and ``hclk`` to the block's pins
+early by the insertion below, to line the block's registers up with its own.
+
+.. list-table:: Clock insertion inside the block (views of run 6)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` earliest to latest
+     - ``hclk`` mean
+     - ``hclk`` earliest to latest
+   * - SS
+     - 300.5 ps
+     - 265.9 to 338.3 ps
+     - 148.9 ps
+     - 136.1 to 163.4 ps
+   * - TT
+     - 212.4 ps
+     - 187.7 to 238.5 ps
+     - 105.5 ps
+     - 96.3 to 116.1 ps
+   * - FF
+     - 163.3 ps
+     - 143.5 to 183.9 ps
+     - 81.1 ps
+     - 73.8 to 89.6 ps
+
+The table counts from the block's clock pins, since the views leave the port drivers out; the top's own
+driver comes on top. The earliest and latest arrivals carry the 5% derates in opposite directions, so they
+overstate the spread. The tree was built for 30 ps of skew. Sign-off, which drives each clock port through a
+``BUFx2_ASAP7_75t_R``, measured 222 ps of mean insertion on ``clk`` at TT (315 ps at SS), 22.8 ps of skew and a
+worst clock-pin slew of 27.4 ps at TT (limit 60 ps). The nine weight-bank read clocks each hang on a leaf
+buffer of their own at the registers' depth; every other SRAM is clocked through its own clock gate.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are active low and may be asserted at any time, in either order. Each is synchronized
+inside the block and released on its own clock, two cycles after the port rises. The block needs no ordering
+between them: each domain goes on with the outcome that the CAIMAN-DDC interface document gives (section
+"Resets"). After ``hresetn`` the bridge reads ``SETS_IN_USE`` before it accepts bank writes, and after ``rst_n``
+an AHB transfer to a ``clk`` register gets an ERROR for at most four ``hclk`` cycles. ``render_ready`` is the one
+output gated directly by ``rst_n``, and falls in the same instant.
+
+Port budgets
+------------
+
+Inputs and outputs on ``clk`` have the share of the period below, counted from the mean clock arrival at the
+block's registers; the rest belongs to the top. The block meets them at every corner with a margin of 25 ps in
+its repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Inside the block
+     - Outside
+   * - ``render_*`` (north)
+     - ``clk``
+     - 40% in, 40% out
+     - 60%
+   * - ``meas_*`` (west)
+     - ``clk``
+     - 50% in
+     - 50%
+   * - ``bus_in_*`` (west), ``bus_out_*`` (east)
+     - ``clk``
+     - 50%
+     - 50%
+   * - ``score_*`` (east)
+     - ``clk``
+     - 45% out
+     - 55%
+   * - ``ahb_*`` (south)
+     - ``hclk``
+     - 1.0 ns in, 1.0 ns out
+     - 1.5 ns
+   * - ``scan_*`` (south)
+     - ``clk``, ``hclk`` for chain 15
+     - 20%
+     - 80%
+
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with 4 fF in the block's sign-off.
+``ahb_htrans[0]`` is not read: it only tells SEQ from NONSEQ, which the slave treats alike.
+
+Power and IR drop
 -----------------
 
-``clk`` (680 ps) and ``hclk`` (2.5 ns) are asynchronous to each other, and the block makes no assumption about
-their phase. Both trees are built inside the block. The port budgets of the specification count from the mean
-clock arrival at the port registers (344 ps at SS on ``clk`` in run 3), so the top-level tree must deliver
-``clk`` to the block's pin with the insertion that the top's own registers see, less that latency. ``rst_n``
-and ``hresetn`` may be asserted at any time; each is synchronized inside the block and released on its own
-clock.
+The sustained workload drew 97.8 mW at TT (run 6), of which about 58.1 mW is the SRAMs': the kit's
+Liberty plus 1.2 mW a macro, an estimate. The nine weight banks are read in eight cycles of every slot and sit in
+one row, which draws the densest current.
 
-Power
------
+The specification allows 3% of static drop per rail from the bump to the cell. The block takes 1.5% of it and
+the chip's package and grid the other 1.5%. Run 6 measured 1.09% on VDD and 1.36% on VSS (9.5 mV at
+worst) inside the block, fed at the points below, which leaves the block's share a margin of about a tenth.
+The block's figure holds only with these feed points:
 
-The block's supply pins are the M9 straps. The grid is designed for bumps at a 50 um pitch on each rail, with
-an extra line at half pitch over the bank row; ``signoff/caiman_ddc.power.toml`` lists the feed points that
-sign-off uses (generated by ``flow/power_sources.tcl``). The top level's own drop adds to the block's, so the
-3% limit of the specification is shared between the two levels. Power on the sustained workload was 97.3 mW at
-TT in run 3, of which 58.1 mW is the SRAMs' (an estimate: the kit's Liberty plus 1.2 mW a macro).
+* Bumps of each rail on a square grid at a pitch of 50 um, over the whole block, with 16 um pads on M9.
+* VDD bumps at x = 12.5 + 50 *m* um and y = 12.5 + 50 *n* um from the core's south-west corner, VSS bumps offset
+  from them by half a pitch (25 um) in both directions.
+* One extra line of bumps of each rail along the middle of the bank row, at half the pitch (25 um), VDD
+  starting 6.25 um and VSS 18.75 um east of the row's west end.
 
-Test
+Each bump feeds the block's M9 straps of its net under its pad. ``signoff/caiman_ddc.power.toml`` holds the
+156 feed points that sign-off uses, generated from the grid by the flow. With a coarser bump grid or smaller
+pads the drop rises quickly, because M9 is thin.
+
+Scan
 ----
 
-In mission mode ``test_mode`` and ``scan_en`` must be 0. Sixteen scan chains (15 on ``clk``, one on
-``hclk``) connect ``scan_in[i]`` to ``scan_out[i]``; their order, lengths and inversions are in
-``build/caiman_ddc/scan/chains_cts.txt``. Shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en``
-high. ``scan_out`` carries the last flip-flop of each chain in mission mode and has no defined value there.
+In mission mode ``test_mode`` and ``scan_en`` must be 0. Sixteen chains connect ``scan_in[i]`` to
+``scan_out[i]``: chains 0 to 14 on ``clk`` with 769 or 770 flip-flops each, and chain 15 on ``hclk`` with 246.
+The scan flip-flop has only an inverted output, so a chain inverts when its length is odd: chains 0, 5 and 10.
+Shift runs both clocks at 10 ns with ``test_mode`` and ``scan_en`` high; every clock gate is then open. The
+chains are stitched again in the order of the clock tree, and no chain ends on a synchronizer's first stage.
+``scan_out`` has no defined value in mission mode. The order of each chain is in ``scan/chains_cts.txt``.
+
+SRAM views
+----------
+
+The fifteen SRAMs are the kit's abstract ``fakeram`` and ``fakeregfile`` macros, with typical-only Liberty and
+no layout. The block times every path that touches them with a 10% derate on their cells, and charges 1.2 mW a
+macro on top of their Liberty power. So the setup and hold margins at those pins, the power and the drop are
+estimates, and the GDS has empty cells where the SRAMs stand. A real memory compiler's views will move them.
+
+Open items
+----------
+
+* The SRAM figures are estimates, as above.
+* The sign-off mutation check counts two mutants as survivors (``u_weights.valid_d[1]`` and
+  ``u_feat_buf.write_now`` stuck at 1). They change only when an SRAM is enabled, which no port shows, and the
+  SRAM enable test kills both.

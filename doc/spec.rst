@@ -422,8 +422,9 @@ SRAM clocks.
 Floorplan and clocking
 ----------------------
 
-The core is a rectangle at 1.6:1 with the long side west to east, sized from the first synthesis at 62%
-utilization (cells, taps and macros over the core). Macros stand upright (R0, MY, MX or R180), because their pins
+The die is the block's boundary, which the chip reserves sixteen times: a rectangle at 1.6:1 with the long side
+west to east. The core inside it was sized from the first synthesis at 62% utilization (cells, taps and macros
+over the core). Macros stand upright (R0, MY, MX or R180), because their pins
 are on M4 along one side edge, and they face the logic they serve.
 
 .. code-block:: text
@@ -452,8 +453,8 @@ the scorer.
 The macro clock pins hang on the register tree, not on a tree of their own, so that a macro and the flip-flops
 that feed it are clocked together and hold costs few buffers. Each SRAM gets a leaf of its own. The tree is
 built for a skew of at most 30 ps, and the constraints are read again once it is built, so that the port
-budgets count from the mean clock arrival at the port registers. Run 5 measured 323 ps of insertion on ``clk``
-at TT and 29 ps of skew.
+budgets count from the mean clock arrival at the port registers. Run 6 measured 222 ps of insertion on
+``clk`` at TT and 22.8 ps of skew.
 
 Power
 -----
@@ -472,13 +473,17 @@ planned 82,000, because each full adder of the multipliers and carry-save trees 
 array came to 22,400 cells instead of 38,000. C = 8 is the largest allowed value and so the one nearest the plan,
 and it is the value that the throughput and latency goals assume. No logic is added to reach a size.
 
-The core is sized from that synthesis at 62% utilization: 197.9 x 123.7 um (24,474 um\ :sup:`2`), die
-202.2 x 128.0 um. The retimed RTL synthesizes to 47,154 cells with 11,797 registers, and the placed design holds
-about 55,000 to 60,000 cells once scan, the clock trees, port buffers and hold buffers are in, at 68 to 70%
-utilization.
+The core is sized from that synthesis at 62% utilization: 197.9 x 123.7 um (24,474 um\ :sup:`2`). The
+outline is then fixed at RTL freeze (below). The frozen RTL synthesizes to 47,342 logic cells with 11,797
+registers, and the placed design holds about 57,000 to 60,000 cells once scan, the clock trees, port buffers
+and hold buffers are in, at 68 to 70% utilization. These counts, not the first estimate of 82,000, are the
+size of the block at C = 8.
 
 About 1,818 macro data inputs need about 50 ps of hold at FF, about five buffers each, so 3,000 to 9,000 hold
 buffers (230 to 660 um\ :sup:`2`) are budgeted in the core area. The routed layouts so far took 2,615 to 6,255.
+The block leaves 10 ps of hold in its repairs, twice the 5 ps it needs alone, because the top level times
+sixteen copies flat and reads hold inside a block 4 to 6 ps worse there. Run 6 took 3,688 hold buffers
+for it.
 
 Verification
 ------------
@@ -490,7 +495,13 @@ listed in the CAIMAN-DDC testbench plan (``tb/``).
 RTL freeze
 ----------
 
-The RTL is frozen as of commit fad8035. Its outline, sized at 62% utilization from the frozen netlist and held
-by the flow from now on, is a die of 202.392 x 127.980 um (25,902 um\ :sup:`2`) around a core of
-198.072 x 123.660 um (458 rows of 3668 sites). A later RTL change needs a reason from a report, a review or a
+The RTL is frozen as of commit fad8035. Its core, sized at 62% utilization from the frozen netlist and held by
+the flow from now on, is 198.072 x 123.660 um (458 rows of 3668 sites, 24,494 um\ :sup:`2`). The die around it
+is 203.472 x 127.170 um (471 rows of 3768 sites, 25,876 um\ :sup:`2`), exactly 1.6:1, with the core in its
+middle on the row and site grid: 2.700 um from the west and east edges, 1.620 um from the south edge and
+1.890 um from the north edge. The first frozen outline put the same 2.16 um margin on all four sides, which made
+only the core 1.6:1 and left the die, the boundary that the chip reserves, at 1.581:1 (202.392 x 127.980 um). The
+die now keeps that outline's area within 0.1% at the specified shape. With the taps as placed the core starts
+at 61.3% utilization, since the sizing allowed for a tap every 25 um in every row and the kit's pattern puts
+them in alternate rows. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it.

@@ -62,3 +62,14 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 11 edges over adjusted capacity, none over the real one
      - 0
      - 24,494 um\ :sup:`2`, 69.5%
+   * - 6 (``r06_closure_16to1``)
+     - 801895b, clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - +13.5 (sign-off)
+     - 0
+     - +9.5 (FF)
+     - 2 edges over adjusted capacity, none over the real one
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+
+The latency on the sustained workload is recorded apart, in ``latency.rst``, from the bench run of run 6.

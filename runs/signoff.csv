@@ -3,16 +3,16 @@ caiman_ddc,bench_cycles,69441
 caiman_ddc,bench_cycles_per_pixel,8
 caiman_ddc,bench_latency_cycles,8247
 caiman_ddc,bench_latency_presented_cycles,8254
-caiman_ddc,cell_area_um2,9582.75
+caiman_ddc,cell_area_um2,9395.42
 caiman_ddc,core_area_um2,24493.6
-caiman_ddc,die_area_um2,25902.1
+caiman_ddc,die_area_um2,25875.5
 caiman_ddc,excepted_endpoints,5482
 caiman_ddc,exceptions,16
-caiman_ddc,hold_slack_ns,0.003837
+caiman_ddc,hold_slack_ns,0.009467
 caiman_ddc,max_delays_ns,34.54
 caiman_ddc,period_ns,0.68
-caiman_ddc,power_mw,100.025
-caiman_ddc,setup_slack_ns,0.01377
+caiman_ddc,power_mw,97.833
+caiman_ddc,setup_slack_ns,0.013514
 caiman_ddc,synth_cells,47376
 caiman_ddc,timed_endpoints,50310
-caiman_ddc,wire_length_um,407388
+caiman_ddc,wire_length_um,402559
