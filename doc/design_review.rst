@@ -49,20 +49,20 @@ that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a se
        SLVT closes.
      - The accumulator is kept in carry-save form, with one carry-propagate add on the way to the holding
        register. The first synthesis uses LVT and RVT at 680 ps.
-     - Run 2: the accumulate loop (``u_mac``) at +32 ps placed with LVT and RVT only; run 5: SLVT 0.2% of cells and sign-off setup met: pass.
+     - Run 2: the accumulate loop (``u_mac``) at +32 ps placed with LVT and RVT only; run 5: SLVT 0.2% of cells and sign-off setup met; run 7 (release 1.0): SLVT 71 of 57,095 cells (0.1%), sign-off setup +13.5 ps: pass.
    * - DR-6
      - high
      - The kit charges 1.345 pJ on every macro clock edge, and with 1.2 mW a macro added the bank row reaches
        about 3 W/mm\ :sup:`2` and about 5% drop at a 50 um bump pitch.
      - The single-port RAM clocks and the banks' ``wclk`` are gated to access cycles, and the bank row gets
        denser straps and feed points at a stated bump pitch.
-     - Run 5: static drop 1.14% on VDD and 1.39% on VSS with 1.2 mW a macro and feed points at a 50 um bump pitch, and the drop map in its record: pass. Run 3 had read 30.6% at bank 4, from missing M7-M8 vias over the banks.
+     - Run 5: static drop 1.14% on VDD and 1.39% on VSS with 1.2 mW a macro and feed points at a 50 um bump pitch, and the drop map in its record: pass. Run 7 (release 1.0), on the 1.6:1 die: 1.09% on VDD and 1.36% on VSS: pass. Run 3 had read 30.6% at bank 4, from missing M7-M8 vias over the banks.
    * - DR-7
      - medium
      - In R0 or MY the banks' and feature RAMs' read pins sit at the bottom, away from the MAC columns, so the read
        wires climb past the write wires in each channel.
      - Macros may also stand MX or R180; the banks are turned so that their read pins face the columns.
-     - Floorplan checks in CI (``check_macros``: banks MX with their read pins up; ``check_pins``): pass. Run 5 routed with no overflow over the real capacity.
+     - Floorplan checks in CI (``check_macros``: banks MX with their read pins up; ``check_pins``): pass. Runs 5 and 7 routed with no overflow over the real capacity.
    * - DR-8
      - medium
      - With a synchronous reset ``render_ready`` stays high for the rest of the cycle in which ``rst_n`` falls,
@@ -97,12 +97,12 @@ that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a se
        out.
      - Macro clock pins on the register tree, one shared bank write bus, and 3,000 to 9,000 hold buffers in the
        area budget.
-     - Run 5: 2,852 hold buffers, hold met in both modes at SS, TT and FF (worst +3.8 ps at FF on a bank read address): pass.
+     - Run 5: 2,852 hold buffers, hold met in both modes at SS, TT and FF (worst +3.8 ps at FF on a bank read address). Run 7 (release 1.0), with a 10 ps hold margin in the flow: 3,688 hold buffers (289 um\ :sup:`2`), worst hold +9.5 ps at FF and +28.5 ps at SS in both modes: pass.
    * - DR-13
      - medium
      - The through bus takes 257 of about 437 M6 tracks over the bank row before the power stripes.
      - The band over the bank row is part of the floorplan and is measured.
-     - Run 5: the bus's 256 data bits use 294 M6 tracks over the 28 um bank row, and all signal nets 354 of about 437 (``make bus_tracks``); 0 router violations, and no global-route overflow over the real capacity: pass.
+     - Run 5: the bus's 256 data bits use 294 M6 tracks over the 28 um bank row, and all signal nets 354 of about 437 (``make bus_tracks``). Run 7 (release 1.0), with the bus pins facing across the die: 348 by the bus, 364 by all signal nets; 0 router violations, and no global-route overflow over the real capacity: pass.
    * - DR-14
      - high
      - A fabric reset alone cleared the busy mask while the core was reading a set, so the host's restart code

@@ -4,8 +4,9 @@ CAIMAN-DDC integration notes
 The slice is delivered as one hardened block, ``caiman_ddc``, for the image computer's top level. Sixteen copies
 sit side by side, each on its own 512-pixel tile column, joined west to east by the through bus. This page lists
 what the top level gets, what it must provide and what it can rely on. Ports and registers are in the
-CAIMAN-DDC interface document. Every figure below comes from run 6 (whole sign-off from a clean checkout, see
-the run records) unless another run is named, and figures that rest on the SRAM views are estimates.
+CAIMAN-DDC interface document. Every figure below comes from run 7, the release run of 1.0 (whole sign-off from a clean
+checkout of commit 6e0a6fc, see the run records), which reproduced the layout and every figure of run 6, unless
+another run is named, and figures that rest on the SRAM views are estimates.
 
 Views
 -----
@@ -94,7 +95,7 @@ their phase. Both trees are built inside the block, each from its port. The port
 clock arrival at the block's registers, so the top's tree must deliver ``clk`` and ``hclk`` to the block's pins
 early by the insertion below, to line the block's registers up with its own.
 
-.. list-table:: Clock insertion inside the block (views of run 6)
+.. list-table:: Clock insertion inside the block (views of run 7)
    :header-rows: 1
 
    * - Corner
@@ -180,12 +181,12 @@ Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with 4 fF
 Power and IR drop
 -----------------
 
-The sustained workload drew 97.8 mW at TT (run 6), of which about 58.1 mW is the SRAMs': the kit's
+The sustained workload drew 97.8 mW at TT (run 7), of which about 58.1 mW is the SRAMs': the kit's
 Liberty plus 1.2 mW a macro, an estimate. The nine weight banks are read in eight cycles of every slot and sit in
 one row, which draws the densest current.
 
 The specification allows 3% of static drop per rail from the bump to the cell. The block takes 1.5% of it and
-the chip's package and grid the other 1.5%. Run 6 measured 1.09% on VDD and 1.36% on VSS (9.5 mV at
+the chip's package and grid the other 1.5%. Run 7 measured 1.09% on VDD and 1.36% on VSS (9.5 mV at
 worst) inside the block, fed at the points below, which leaves the block's share a margin of about a tenth.
 The block's figure holds only with these feed points:
 

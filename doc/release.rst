@@ -3,8 +3,8 @@ CAIMAN-DDC release 1.0
 
 Release 1.0 hands over the CAIMAN-DDC slice as one hardened ASAP7 block, ``caiman_ddc``, closed at 680 ps at
 the SS corner on a die of 203.472 x 127.170 um (1.6:1), for sixteen abutted copies on the chip. The release
-commit is the one tagged ``v1.0``; its whole sign-off run with the release bars is run 7 in the run
-records.
+commit is 6e0a6fc, tagged ``v1.0``; its whole sign-off run with the release bars is run 7 in the run
+records: SIGNOFF PASS with nothing open, from a clean checkout, in 16 min 33 s for the whole sequence.
 
 Contents
 --------
@@ -20,7 +20,7 @@ Contents
 Figures
 -------
 
-.. list-table:: Release figures (run 6, equal in run 7)
+.. list-table:: Release figures (run 7; equal to run 6, as the record check found)
    :header-rows: 1
 
    * - Figure

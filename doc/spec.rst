@@ -453,7 +453,7 @@ the scorer.
 The macro clock pins hang on the register tree, not on a tree of their own, so that a macro and the flip-flops
 that feed it are clocked together and hold costs few buffers. Each SRAM gets a leaf of its own. The tree is
 built for a skew of at most 30 ps, and the constraints are read again once it is built, so that the port
-budgets count from the mean clock arrival at the port registers. Run 6 measured 222 ps of insertion on
+budgets count from the mean clock arrival at the port registers. Run 7 (release 1.0) measured 222 ps of insertion on
 ``clk`` at TT and 22.8 ps of skew.
 
 Power
@@ -482,7 +482,7 @@ size of the block at C = 8.
 About 1,818 macro data inputs need about 50 ps of hold at FF, about five buffers each, so 3,000 to 9,000 hold
 buffers (230 to 660 um\ :sup:`2`) are budgeted in the core area. The routed layouts so far took 2,615 to 6,255.
 The block leaves 10 ps of hold in its repairs, twice the 5 ps it needs alone, because the top level times
-sixteen copies flat and reads hold inside a block 4 to 6 ps worse there. Run 6 took 3,688 hold buffers
+sixteen copies flat and reads hold inside a block 4 to 6 ps worse there. Run 7 (release 1.0) took 3,688 hold buffers
 for it.
 
 Verification

@@ -34,6 +34,8 @@ The sign-off bench ran ``+test=workload +period_ns=0.68`` in run 6 (commit 80189
    most latency from presentation: swath 0 pixel (1,0), presented 7 cycles before its transfer
    BENCH PASS
 
+The release run (run 7, commit 6e0a6fc) ran the same bench and printed the same FIGURE lines.
+
 .. list-table::
    :header-rows: 1
 

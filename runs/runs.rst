@@ -71,5 +71,15 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 2 edges over adjusted capacity, none over the real one
      - 0
      - 24,494 um\ :sup:`2`, 69%
+   * - 7 (``r07_release``)
+     - 6e0a6fc (``v1.0``), clean checkout
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +13.5 (sign-off)
+     - 0
+     - +9.5 (FF)
+     - 2 edges over adjusted capacity, none over the real one
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
 
-The latency on the sustained workload is recorded apart, in ``latency.rst``, from the bench run of run 6.
+The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
+figures.

@@ -8,13 +8,16 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: release 1.0 candidate, signed off.** The whole sign-off run gave SIGNOFF PASS from a clean checkout
-of commit 801895b (run 6 in `runs/`), with the die of 203.472 x 127.170 um at 1.6:1 and every own script
-passing in the same sequence. The RTL is frozen as of commit fad8035. What is open is listed at the end.
+**Status: release 1.0.** The release commit is 6e0a6fc, tagged `v1.0`. Its whole sign-off run with the
+release bars (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, run 7 in `runs/`) gave SIGNOFF PASS
+with nothing open, in 16 min 33 s for the whole sequence, with every own script passing in the same sequence.
+The die is 203.472 x 127.170 um at 1.6:1, and the RTL is frozen as of commit fad8035. The release note,
+CAIMAN-DDC release 1.0, is in `doc/`; what is still open is listed at the end.
 
 ## Targets and results
 
-Figures from run 6 (commit 801895b). SRAM timing and power rest on the kit's abstract views, so figures
+Figures from run 7 (commit 6e0a6fc, `v1.0`), which are equal to those of run 6 (commit 801895b): the record
+check compared all 19 recorded figures. SRAM timing and power rest on the kit's abstract views, so figures
 that involve them are estimates.
 
 | Target (specification) | Limit | Measured | Source |
@@ -22,7 +25,7 @@ that involve them are estimates.
 | Core clock at SS, 5% OCV, 20 ps uncertainty | 680 ps | setup slack +13.5 ps (func), +198 ps (shift) | sign-off slack |
 | Hold at SS and FF, both modes, 8 ps uncertainty | >= 0 (block keeps >= 6 ps for the top) | +9.5 ps (FF), +28.5 ps (SS) | sign-off slack |
 | Throughput | 8 cycles a pixel | 8.000 | bench `workload` |
-| Latency, transfer to score | <= 8258 cycles | 8247 (8254 from presentation) | bench `workload`, `runs/latency.rst` |
+| Latency, transfer to score | <= 8258 cycles | 8247 (8254 from presentation) | bench `workload`, latency record in `runs/` |
 | Scores against the reference model | bit-exact | 12 of 12 runs pass, also at gate level from random and all-ones starts | sign-off bench, gatesim |
 | Die | 1.6:1, long side west to east, <= 25,910 um2 | 203.472 x 127.170 um, 1.6000, 25,876 um2 | sign-off goals, `check_outline` |
 | Through-bus pins | bit i faces bit i across the die | 257 of 257 pairs | `check_pins`, `view_checks` |
@@ -54,7 +57,8 @@ views with the routed-stage gate (unmatched constraints, unconstrained endpoints
 supplies, unrouted nets, router violations and negative slack that `signoff/pending` does not list), the
 floorplan checks, the view checks, the SRAM enable test, every self-test of the own checks on bad inputs, the
 pin table against the committed one, the early sign-off run on the placed design and the equivalence of the
-routed netlist with the RTL, and fails if any of them fails.
+routed netlist with the RTL, and fails if any of them fails. From a clean clone of commit 6e0a6fc with an empty `HOME` and
+an empty build folder, `.ci/run` passed in 8 min 40 s.
 
 | Target | What it does |
 |---|---|
@@ -77,8 +81,8 @@ Each stage saves its database under `build/caiman_ddc/` and reruns only when the
 
 The flow needs the installed sign-off command `signoff`, which judges the design (configuration in
 `signoff/caiman_ddc.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open items in `signoff/pending`,
-empty at present). Synthesis, place and route, simulation and equivalence run on the tools that `tools/README.rst`
-names with their versions; everything that names them lives in `tools/`. OpenROAD draws the layout picture and
+empty at present). Synthesis, place and route, simulation and equivalence run on the tools that the tools notes in `tools/`
+name with their versions; everything that names them lives in `tools/`. OpenROAD draws the layout picture and
 KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 
 ## Contents
