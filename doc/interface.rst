@@ -89,7 +89,8 @@ Every port is a scalar or a packed vector. Inputs on ``clk`` are sampled at the 
      - out
      - 1
      - clk
-     - the score is above the threshold of its region class
+     - the score is above the threshold of its region class and the class is not masked, or the measured
+       pixel was dropped
    * - ``bus_in_valid``
      - in
      - 1
@@ -345,8 +346,31 @@ Entry *r* holds the scorer coefficients of region class *r* as one 64-bit word, 
      - threshold
      - unsigned
    * - [63]
-     - reserved
-     - written 0
+     - *m*, flag mask (from release 1.1; reserved and written 0 in release 1.0)
+     - one bit
+
+From release 1.1 the mask bit *m* lets the host keep a region class from flagging on its score, while a
+lost pixel is still flagged. The score itself never depends on *m*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``score_value``
+     - ``score_flag``
+   * - *m* = 0
+     - as in release 1.0
+     - as in release 1.0, 1 when the score is above the threshold
+   * - *m* = 1, measured pixel kept
+     - as in release 1.0
+     - 0, whatever the score
+   * - *m* = 1, measured pixel dropped
+     - 65535
+     - 1
+
+A host that writes 0 to bit [63] therefore sees release 1.0 exactly. The mask is read with the rest of the entry,
+so a score whose entry is rewritten while scores stream takes its mask, like its other fields, whole from the old
+entry or whole from the new one.
 
 An entry is written low half first. The low half waits on the ``hclk`` side together with its entry number. A
 high-half write to the same entry then sends the whole entry through the bridge in one request, and the core

@@ -77,7 +77,8 @@ largest layer-2 sum is 72 x 255 x 128 = 2,350,080. w2[c][i][t] is taken from the
 interface document gives it (bank word of set and input channel *i*, bits [72c + 8t +: 8]).
 
 The scorer compares the prediction with the measured pixel (T, R) of the same position, and takes *a*, *b*,
-*c*, *s* and the threshold from the coefficient entry of the pixel's region class:
+*c*, *s*, the threshold and, from release 1.1, the flag mask *m* from the coefficient entry of the pixel's
+region class:
 
 .. code-block:: text
 
@@ -86,9 +87,10 @@ The scorer compares the prediction with the measured pixel (T, R) of the same po
    sum   = a*dT*dT + b*dR*dR + c*dT*dR    exact, signed
    q     = floor(sum / 2^s)
    score = min(max(q, 0), 65535)
-   flag  = score > threshold
+   flag  = score > threshold and m = 0
 
-A negative sum gives a score of 0. A pixel whose measured pixel was dropped leaves with score 65535 and flag 1.
+A negative sum gives a score of 0. A pixel whose measured pixel was dropped leaves with score 65535 and flag 1,
+whatever *m* is.
 The largest sum, 2 x 16383 x 1023\ :sup:`2` + 8192 x 1023\ :sup:`2`, needs 37 bits.
 
 Data flow and slot schedule
