@@ -147,7 +147,9 @@ include eco/flag_mask/eco.mk
 # Continuous integration: sources and bench, the flow to GDS and views with
 # its gates, the own checks, each once on a bad input, the SRAM enable test,
 # the pin table against the committed one, the early sign-off on the placement
-# and the equivalence of the routed netlist. Any failure stops it.
+# and the equivalence of the routed netlist; then the ECO's sources and bench,
+# and its layout through routing with its gates and equivalence. Any failure
+# stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants
 ci:
@@ -161,27 +163,36 @@ ci:
 	{ cmp -s $(OUT)/pins.rst doc/pins.rst || { echo "ci: doc/pins.rst is not the table of this layout"; exit 1; }; } && \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_3_place.def --out build/signoff/early -j 8 && \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OUT)/5_4_eco.v && \
+	echo "== flag mask ECO" && \
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
+	$(MAKE) --no-print-directory eco_ci && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: the layout again from the sources to GDS and views, then the own
-# checks, equivalence and simulations, and the whole sign-off run. Each step
-# after the layout runs even if one before it failed; the target fails if any
-# did. The configuration names the files it judges, so it must read $(OUT).
+# Sign-off: release 1.0 and the flag mask ECO again from the sources to GDS and
+# views, then the own checks, equivalence and simulations of each, and the
+# whole sign-off run of each, one after the other. Each step after the layouts
+# runs even if one before it failed; the target fails if any did. The
+# configurations name the files they judge, so they must read $(OUT) and
+# $(ECO_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks
 SIGNOFF_JOBS := 4
 # --record to renew runs/signoff.csv, --release for the release bars
 SIGNOFF_FLAGS :=
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
-	rm -rf $(OUT)
+	@grep -q '"$(ECO_OUT)/' $(ECO_CONFIG) || { echo "signoff: $(ECO_CONFIG) does not judge $(ECO_OUT)"; exit 1; }
+	rm -rf $(OUT) $(ECO_OUT)
 	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
+	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
 	@failed=""; \
-	for target in checks routed_check equiv $(SIGNOFF_TESTS); do \
+	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	echo "== sign-off"; \
+	echo "== sign-off, release 1.0"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	echo "== sign-off, flag mask ECO"; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed eco-sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 

@@ -118,8 +118,9 @@ foreach inst [list $mask $gate] {
         {*}[lmap value [$inst getLocation] { ord::dbu_to_microns $value }]]
 }
 
-# Scan: the register goes behind the nearest flop of a core chain, whose
-# successor then takes the register's QN
+# Scan: the register goes behind the nearest flop of the shortest core chains,
+# whose successor then takes the register's QN. The longest chain, and with it
+# the tester's shift count, stays as it was.
 set chains {}
 set channel [open $start_dir/scan/chains_cts.txt]
 set header {}
@@ -134,10 +135,15 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+set shortest {}
+dict for {index chain} $chains {
+    if {[dict get $chain clock] eq "clk"} { lappend shortest [llength [dict get $chain flops]] }
+}
+set shortest [tcl::mathfunc::min {*}$shortest]
 lassign [center $mask] x y
 set nearest {}
 dict for {index chain} $chains {
-    if {[dict get $chain clock] ne "clk"} continue
+    if {[dict get $chain clock] ne "clk" || [llength [dict get $chain flops]] != $shortest} continue
     set position 0
     foreach name [dict get $chain flops] {
         lassign [center [find_inst $name]] flop_x flop_y
@@ -187,7 +193,7 @@ foreach net $touched {
 puts $report "nets routed again: [llength $touched] changed, 2 new"
 foreach net $touched { puts $report "  [$net getName]" }
 global_route -end_incremental
-route_and_check flag_mask
+route_and_check eco
 
 # Saved under the name of the routed stage of release 1.0, which the fill,
 # final and check scripts read
