@@ -143,6 +143,7 @@ include tests/tests.mk
 include tests/checks/checks.mk
 include flow/handoff/handoff.mk
 include eco/flag_mask/eco.mk
+include eco/flag_mask/views.mk
 
 # Continuous integration: sources and bench, the flow to GDS and views with
 # its gates, the own checks, each once on a bad input, the SRAM enable test,

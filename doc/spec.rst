@@ -477,7 +477,10 @@ and it is the value that the throughput and latency goals assume. No logic is ad
 
 The core is sized from that synthesis at 62% utilization: 197.9 x 123.7 um (24,474 um\ :sup:`2`). The
 outline is then fixed at RTL freeze (below). The frozen RTL synthesizes to 47,342 logic cells with 11,797
-registers, and the placed design holds about 57,000 to 60,000 cells once scan, the clock trees, port buffers
+registers. Three counts of that netlist appear in the documents, and they differ only in what they include:
+47,391 instances on the synthesis summary's ``cells`` line, 47,376 standard cells in sign-off's
+``synth_cells`` (the 15 SRAMs left out), and 47,342 logic cells (the 16 buffers and 18 tie cells left out as
+well), which is also sign-off's ``logic_cells``. The documents quote the logic cells. The placed design holds about 57,000 to 60,000 cells once scan, the clock trees, port buffers
 and hold buffers are in, at 68 to 70% utilization. These counts, not the first estimate of 82,000, are the
 size of the block at C = 8.
 
@@ -507,3 +510,20 @@ die now keeps that outline's area within 0.1% at the specified shape. With the t
 at 61.3% utilization, since the sizing allowed for a tap every 25 um in every row and the kit's pattern puts
 them in alternate rows. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the flag mask of the coefficient entry as an engineering change order on the routed layout
+of release 1.0, whose RTL, scripts and layout stay as they are. The change is a patch to the scorer. The entry's
+bit 63 is registered with the other coefficient bits (``coef_q[63]``), and it is ORed into ``limit_off_q``,
+the register that already keeps a class whose threshold is 65535 from ever flagging. A dropped measured pixel
+sets the flag past that register, so it is still flagged. The mask is read with the rest of the entry, so a
+rewrite while scores stream gives each score the old entry or the new one whole.
+
+In the layout this is one scan flip-flop and one NAND2. Synthesis of the patched RTL is the reference for
+equivalence and names the new register, but the layout takes only the change from it: the ECO script adds the
+two cells on free sites next to ``coef_q[62]`` and ``limit_off_q`` with every cell of release 1.0 locked,
+clocks the register from its neighbour's clock leaf, stitches it into the nearest of the shortest core chains
+and routes the eight changed nets again. The chain lengths thus stay within one of each other, and the longest
+chain keeps its length.

@@ -138,4 +138,5 @@ eco_ci: eco_route
 	@$(MAKE) --no-print-directory eco_equiv
 
 # Own checks and simulations of the ECO in make signoff
-ECO_SIGNOFF_TARGETS := eco_checks eco_routed_check eco_equiv eco_tests eco_view_checks
+ECO_SIGNOFF_TARGETS := eco_checks eco_routed_check eco_equiv eco_tests eco_view_checks eco_compare_views \
+    eco_compare_views_selftest
