@@ -211,6 +211,58 @@ DR-1 to DR-19 are the findings of the CAIMAN-DDC design review. The bench runs a
 DR-5, DR-6, DR-7, DR-12 and DR-13 concern timing, power, floorplan and routing and are covered by the layout
 runs. The gate-level runs of the sign-off, from random and all-ones starts, cover the rest of DR-4 and DR-9.
 
+Flag mask (release 1.1)
+-----------------------
+
+From release 1.1 bit [63] of a coefficient entry is the flag mask *m* of its region class (CAIMAN-DDC interface,
+section "Coefficient table"). The model clears the flag of a score whose entry has *m* = 1, and leaves the score
+itself alone. The bench checks every score against the model as before, so each case below is compared bit for
+bit. The coefficient history already holds whole 64-bit entries, so the old-or-new check of a rewrite covers
+the mask with the other fields. A dropped measured pixel must still leave as 65535 with flag 1, whatever the
+mask of its class. The twelve runs stay as they are, and the new cases sit inside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Mask cases added
+     - The run fails unless
+   * - ``+test=random`` (both seeds)
+     - Every other class of the list is masked, so masked and unmasked classes alternate within each swath.
+       The two classes rewritten in mid-stream swap their masks.
+     - A masked score is above its threshold, and one swath has such a score and a flagged score
+   * - ``+test=overrun``
+     - Classes 1, 3, 5 and 7 are masked. The bursts that drop pixels 300, 1024 and 1535 run in masked class 5,
+       those that drop pixels 510 and 1302 to 1304 in unmasked class 2.
+     - Dropped pixels fall in both masked and unmasked classes, and a masked score is above its threshold
+   * - ``+test=coef_rewrite``
+     - Each of the forty rewrites flips the mask of its entry. Every fifth rewrite changes the mask alone,
+       and the others change both halves as in release 1.0.
+     - A score whose read window holds both masks is above the threshold of an entry that it matched, so its
+       flag tells the two apart
+   * - ``+test=core_reset``
+     - Entries 5, 6 and 7 are written masked around the core resets, entry 7 by the high half that a reset
+       meets. The last swath reads them after the resets, since the table is not reset.
+     - A masked score is above its threshold
+   * - ``+test=extremes``
+     - Entry 3 (*c* = 8191, shift 0, threshold 0) is masked, so its positive sums saturate to 65535 with flag 0,
+       unlike a dropped pixel
+     - A masked score of 65535 occurs
+
+The other runs write 0 to bit [63] and must behave exactly as in release 1.0. The workload run is unchanged
+and prints the same figures. A score counts as masked above its threshold only when every entry that it
+matched has the mask set and a threshold below the score. Each run prints these counts in two lines that begin
+with ``flag mask:``.
+
+The checks were seen to fail on bad inputs. On the release 1.0 RTL, which ignores bit [63], the runs
+``random`` (both seeds), ``core_reset``, ``extremes``, ``overrun`` and ``coef_rewrite`` fail with lines such
+as ``swath 0 score (25,0) class 11: got 1708/1, expected 1708/0``, and the other six pass. With the bench's
+mask bit forced to 0 each count check above fails in its run. The model's own test holds hand-worked masked
+cases, which fail on the release 1.0 model.
+
+Together the twelve runs simulate for about 21 seconds in Verilator, one second more than in release 1.0.
+
 Figures
 -------
 
