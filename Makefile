@@ -165,6 +165,7 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(OUT)/3_3_place.def --out build/signoff/early -j 8 && \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OUT)/5_4_eco.v && \
 	echo "== flag mask ECO" && \
+	$(MAKE) --no-print-directory eco_src && \
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(MAKE) --no-print-directory eco_ci && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"

@@ -6,7 +6,8 @@ sit side by side, each on its own 512-pixel tile column, joined west to east by 
 what the top level gets, what it must provide and what it can rely on. Ports and registers are in the
 CAIMAN-DDC interface document. Every figure below comes from run 7, the release run of 1.0 (whole sign-off from a clean
 checkout of commit 6e0a6fc, see the run records), which reproduced the layout and every figure of run 6, unless
-another run is named, and figures that rest on the SRAM views are estimates.
+another run is named, and figures that rest on the SRAM views are estimates. The section "Release 1.1" at the
+end gives what release 1.1 changes.
 
 Views
 -----
@@ -217,6 +218,39 @@ The fifteen SRAMs are the kit's abstract ``fakeram`` and ``fakeregfile`` macros,
 no layout. The block times every path that touches them with a 10% derate on their cells, and charges 1.2 mW a
 macro on top of their Liberty power. So the setup and hold margins at those pins, the power and the drop are
 estimates, and the GDS has empty cells where the SRAMs stand. A real memory compiler's views will move them.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the flag mask (CAIMAN-DDC interface, section "Coefficient table") as an ECO of two cells on
+the layout of release 1.0. ``make eco_views`` builds its views under ``build/caiman_ddc_flag_mask/`` with the
+same names and paths as those above, and they replace release 1.0's one for one. There is no new kind of view.
+``make eco_compare_views`` compares the two sets and fails if the pins, the die, a timing arc or the hand-off
+constraints differ. Run 9 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - LEF abstract
+     - die and all 701 pins equal; routing obstructions differ near the new cells, on M3 to M7 only
+       (M4 2,731 to 2,726 rectangles, M5 3,709 to 3,719, M6 1,598 to 1,602, M7 1,331 to 1,336)
+   * - Liberty, SS, TT and FF
+     - the same 699 pins and 1,398 arcs a corner; largest change of any table value 0.03 ps (input setup and
+       hold of ``render_class[6]`` at SS), clock-to-output 0.02 ps at most, pin capacitances and limits
+       unchanged, area 16,619.121 to 16,619.573 um\ :sup:`2`
+   * - Constraints, ``func`` and ``shift``
+     - equal
+   * - Netlist, SPEF, GDS, clock insertion
+     - new files of the new layout; the netlist has the mask register ``u_scorer.coef_q[63]$_DFF_P_`` and
+       the gate ``eco_flag_mask_gate``
+   * - Scan chains
+     - chain 10 holds 770 flip-flops and no longer inverts; chains 0 and 5 still invert
+
+So a top level that was closed with the views of release 1.0 needs no new floorplan or pin assignment, and its
+timing moves by less than the 5 ps that the view checks allow between the model and flat timing. The chain
+order for the tester changes in chain 10 only.
 
 Open items
 ----------

@@ -3,7 +3,7 @@ CAIMAN-DDC release 1.0
 
 Release 1.0 hands over the CAIMAN-DDC slice as one hardened ASAP7 block, ``caiman_ddc``, closed at 680 ps at
 the SS corner on a die of 203.472 x 127.170 um (1.6:1), for sixteen abutted copies on the chip. The release
-commit is 6e0a6fc, tagged ``v1.0``; its whole sign-off run with the release bars is run 7 in the run
+commit is 6e0a6fc; its whole sign-off run with the release bars is run 7 in the run
 records: SIGNOFF PASS with nothing open, from a clean checkout, in 16 min 33 s for the whole sequence.
 
 Contents

@@ -1,7 +1,7 @@
 Run 7: release 1.0, SIGNOFF PASS with the release bars
 ======================================================
 
-Commit 6e0a6fc (tagged ``v1.0``), checked out clean with an empty build folder and an empty ``HOME``, built
+Commit 6e0a6fc (release 1.0), checked out clean with an empty build folder and an empty ``HOME``, built
 and judged by ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. The whole sequence (synthesis, layout to
 GDS and views, every own script, the whole sign-off run) took 16 min 33 s; the sign-off run alone took
 12 min 37 s. The RTL is that of commit fad8035, the flow and constraints those of run 6.

@@ -72,12 +72,31 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 0
      - 24,494 um\ :sup:`2`, 69%
    * - 7 (``r07_release``)
-     - 6e0a6fc (``v1.0``), clean checkout
+     - 6e0a6fc (release 1.0), clean checkout
      - whole sign-off with the release bars, SIGNOFF PASS
      - +13.5 (sign-off)
      - 0
      - +9.5 (FF)
      - 2 edges over adjusted capacity, none over the real one
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+
+   * - 8 (``r08_release_1_0_rebuilt``)
+     - 39d6cdd, new checkout
+     - whole sign-off of release 1.0 with the release bars, SIGNOFF PASS
+     - +13.5 (sign-off)
+     - 0
+     - +9.5 (FF)
+     - as run 7
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 9 (``r09_flag_mask_eco``)
+     - 8498c5e, ECO on run 8
+     - ECO routed, whole sign-off of release 1.1, SIGNOFF PASS
+     - +13.5 (sign-off)
+     - 0
+     - +9.5 (FF)
+     - incremental route of 8 nets, none reported
      - 0
      - 24,494 um\ :sup:`2`, 69%
 

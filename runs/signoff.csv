@@ -16,3 +16,20 @@ caiman_ddc,setup_slack_ns,0.013514
 caiman_ddc,synth_cells,47376
 caiman_ddc,timed_endpoints,50310
 caiman_ddc,wire_length_um,402559
+caiman_ddc_flag_mask,bench_cycles,69441
+caiman_ddc_flag_mask,bench_cycles_per_pixel,8
+caiman_ddc_flag_mask,bench_latency_cycles,8247
+caiman_ddc_flag_mask,bench_latency_presented_cycles,8254
+caiman_ddc_flag_mask,cell_area_um2,9395.88
+caiman_ddc_flag_mask,core_area_um2,24493.6
+caiman_ddc_flag_mask,die_area_um2,25875.5
+caiman_ddc_flag_mask,excepted_endpoints,5482
+caiman_ddc_flag_mask,exceptions,16
+caiman_ddc_flag_mask,hold_slack_ns,0.009467
+caiman_ddc_flag_mask,max_delays_ns,34.54
+caiman_ddc_flag_mask,period_ns,0.68
+caiman_ddc_flag_mask,power_mw,97.8342
+caiman_ddc_flag_mask,setup_slack_ns,0.013514
+caiman_ddc_flag_mask,synth_cells,47211
+caiman_ddc_flag_mask,timed_endpoints,50314
+caiman_ddc_flag_mask,wire_length_um,402671

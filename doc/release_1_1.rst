@@ -1,0 +1,89 @@
+CAIMAN-DDC release 1.1
+======================
+
+Release 1.1 adds the flag mask of a region class to the CAIMAN-DDC slice. Bit [63] of a coefficient entry,
+reserved and written 0 in release 1.0, now keeps scores of that class from being flagged on their value, while
+a lost measured pixel is still flagged. A host that writes 0 to the bit sees release 1.0 exactly. The CAIMAN-DDC
+interface gives the field and its cases in the section "Coefficient table".
+
+The change was made as an engineering change order on the signed-off layout of release 1.0, which stays
+buildable and signed off as it was: its RTL, model, testbench, constraints and flow scripts are not edited. The
+ECO adds two cells and moves none. Its whole sign-off run on commit 8498c5e is run 9 in the run records,
+SIGNOFF PASS with nothing open; the release run with the release bars from a clean checkout is still to come.
+
+What the ECO holds
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL, reference model and testbench changes, as patches that make applies to a copy under ``build/``
+     - ``eco/flag_mask/rtl.patch``, ``model.patch``, ``tb.patch``
+   * - The design as sign-off reads it (the patched copy)
+     - ``eco/flag_mask/design.json``
+   * - The ECO stage on the routed database of release 1.0
+     - ``eco/flag_mask/eco.tcl``
+   * - Make targets (``eco_src``, ``eco_synth``, ``eco_route``, ``eco_views``, the checks and tests)
+     - ``eco/flag_mask/eco.mk``, ``eco/flag_mask/views.mk``
+   * - Sign-off configuration, with the same locked limits and a ``[frozen]`` table
+     - ``signoff/caiman_ddc_flag_mask.toml``
+
+The patched RTL is synthesized with the settings of release 1.0. That netlist is the reference of the
+equivalence check and names the new register, ``u_scorer.coef_q[63]``. The ECO stage opens the routed database
+of release 1.0, adds the mask register (a scan flip-flop on its neighbour's clock leaf) and one NAND2 in front of
+``u_scorer.limit_off_q``, places both on free sites with every cell of release 1.0 locked, stitches the register
+into chain 10 and routes the eight nets whose pins changed. Fill, the final database, the GDS and the views then
+come from the scripts of release 1.0, run in the ECO's own folder ``build/caiman_ddc_flag_mask/``.
+
+Figures
+-------
+
+.. list-table:: Release 1.1 figures (run 9)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0 (run 7)
+   * - Cells added, removed, moved; nets routed again
+     - 2, 0, 0; 8
+     - 
+   * - Setup slack at SS, ``func``
+     - +13.5 ps
+     - +13.5 ps
+   * - Hold slack, both modes
+     - +9.5 ps at FF, +28.5 ps at SS
+     - the same
+   * - Throughput, latency
+     - 8.000 cycles a pixel, 8247 cycles (limit 8258)
+     - the same
+   * - Power on the workload at TT
+     - 97.8 mW, of which 58.1 mW in the SRAMs (estimate)
+     - 97.8 mW
+   * - Coverage, lines and branches
+     - 99.8%, 99.4%
+     - 99.8%, 99.4%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The mask register and its gate sit on the paths of ``limit_off_q``, whose setup slack went from +257 ps to
++254 ps and hold slack from +39 ps to +32 ps in the flow's own timing. Every other figure that sign-off records
+is within 0.1% of release 1.0's.
+
+What changes for the chip
+-------------------------
+
+The pins, the die, the hand-off constraints and the set of timing arcs are those of release 1.0. The LEF
+abstract differs only in its routing obstructions on M3 to M7 near the new cells, and no Liberty table value
+moves by more than 0.03 ps. Chain 10 holds one more flip-flop (770) and no longer inverts. The CAIMAN-DDC
+integration notes list the views of release 1.1 and the comparison.
+
+Known limits
+------------
+
+The limits of release 1.0 stand: the SRAM figures are estimates from the kit's abstract views, and the sign-off
+mutation check counts the two survivors that change only SRAM enables, which the own SRAM enable test kills. No
+mutant of either draw that the bars count fell in the new logic, so the mask's own coverage rests on the six
+bench runs that fail on the release 1.0 RTL.

@@ -8,17 +8,47 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 
 ![Placed and routed layout](runs/layout.png)
 
-**Status: release 1.0.** The release commit is 6e0a6fc, tagged `v1.0`. Its whole sign-off run with the
-release bars (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, run 7 in `runs/`) gave SIGNOFF PASS
-with nothing open, in 16 min 33 s for the whole sequence, with every own script passing in the same sequence.
-The die is 203.472 x 127.170 um at 1.6:1, and the RTL is frozen as of commit fad8035. The release note,
-CAIMAN-DDC release 1.0, is in `doc/`; what is still open is listed at the end.
+## Releases
+
+| Release | Commit | Sign-off run | What it is |
+|---|---|---|---|
+| 1.1 (candidate) | 8498c5e | run 9, SIGNOFF PASS, nothing open; the release run with the release bars is still to come | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
+| 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (run 8 rebuilt it with the same figures) | the slice, signed off at full size |
+
+**Status: release 1.1 candidate.** Bit [63] of a coefficient entry, reserved in release 1.0, is now the flag mask of its
+region class: a masked class keeps its scores but is never flagged on them, and a lost measured pixel is still
+flagged. The change lives in `eco/flag_mask/` as patches against the frozen RTL, model and testbench and as an
+ECO script on the routed database of release 1.0, which stays buildable and signed off. Its whole sign-off run
+on commit 8498c5e, on the routed database of run 8, gave SIGNOFF PASS with nothing open and every own script
+passing (run 9); the release run, `make signoff` with the release bars from a clean checkout, is not yet done. The die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is
+frozen as of commit fad8035. The release notes, CAIMAN-DDC release 1.0 and CAIMAN-DDC release 1.1, are in
+`doc/`; what is still open is listed at the end.
 
 ## Targets and results
 
-Figures from run 7 (commit 6e0a6fc, `v1.0`), which are equal to those of run 6 (commit 801895b): the record
-check compared all 19 recorded figures. SRAM timing and power rest on the kit's abstract views, so figures
-that involve them are estimates.
+### Release 1.1
+
+Figures from run 9 (commit 8498c5e). The ECO's own targets stand in its sign-off configuration as
+goals, set before its first run. SRAM timing and power rest on the kit's abstract views, so figures that
+involve them are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Cells added by the ECO | 2 (mask register, NAND2) | 2 | sign-off frozen, goal |
+| Cells removed, cells moved | 0 | 0, 0 | sign-off frozen, goals |
+| Nets routed again | 8 (6 changed, 2 new) | 8 | sign-off frozen, goal |
+| Pins, pin order, outline, placement, clock tree of 1.0 | unchanged (the new sink listed) | unchanged | sign-off frozen |
+| Setup at SS, hold at SS and FF, both modes | >= 0; hold >= 6 ps for the top | +13.5 ps; +9.5 ps (FF), +28.5 ps (SS) | sign-off slack |
+| Equivalence, ECO netlist against the resynthesized patched RTL | proved | proved | sign-off equiv, `make eco_equiv` |
+| Scores against the patched model, mask cases included | bit-exact | 12 of 12 runs pass; 6 fail on the 1.0 RTL | sign-off bench, gatesim |
+| Coverage of the patched RTL, lines and branches | >= 90% | 99.8%, 99.4% | sign-off coverage |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% (the two survivors of 1.0) | sign-off mutants |
+| Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 | bench `workload` |
+| Views against release 1.0 | pins, arcs and constraints equal | equal; tables within 0.03 ps | `make eco_compare_views` |
+| Own scripts on the ECO layout | pass | floorplan, pin, scan, fanout and Vt checks, routed gates, scan shift through all 16 chains, four-state runs, SRAM enables, view checks: all pass | `make signoff` |
+| Power on the workload at TT | | 97.8 mW (SRAMs an estimate) | sign-off power |
+
+### Release 1.0
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,6 +75,10 @@ that involve them are estimates.
 
 The cell count lies well under the first estimate of 82,000 because each full adder of the multipliers and
 carry-save trees maps to one cell; C = 8 is the largest allowed value and no logic is added to reach a size.
+The documents quote logic cells. The same netlist has 47,391 instances on the synthesis summary's `cells` line
+(the 15 SRAMs included) and 47,376 standard cells in sign-off's `synth_cells` (the 16 buffers and 18 tie cells
+included); sign-off's `logic_cells` is 47,342 (runs 7 and 8). The resynthesized netlist of release 1.1, which
+serves only as the reference of its equivalence check, has 47,177 logic cells.
 
 ## Building and testing
 
@@ -57,8 +91,11 @@ views with the routed-stage gate (unmatched constraints, unconstrained endpoints
 supplies, unrouted nets, router violations and negative slack that `signoff/pending` does not list), the
 floorplan checks, the view checks, the SRAM enable test, every self-test of the own checks on bad inputs, the
 pin table against the committed one, the early sign-off run on the placed design and the equivalence of the
-routed netlist with the RTL, and fails if any of them fails. From a clean clone of commit 6e0a6fc with an empty `HOME` and
-an empty build folder, `.ci/run` passed in 8 min 40 s.
+routed netlist with the RTL. It then runs the lock, design, bench, coverage and mutant checks of release 1.1 on
+the patched sources, builds the ECO through routing with its routed-stage gate, and proves the ECO netlist
+equal to the patched RTL. It fails if any of them fails. From a clean clone of commit 8498c5e with an empty `HOME`, the release 1.0 part passed in 21 min
+with a sign-off run beside it, and the ECO part then stopped because its sources were not yet patched; the
+commit after it patches them first.
 
 | Target | What it does |
 |---|---|
@@ -71,17 +108,23 @@ an empty build folder, `.ci/run` passed in 8 min 40 s.
 | `make equiv` | equivalence of the routed netlist with the RTL |
 | `make scan_sim`, `make reset_x`, `make reset_x_netlist`, `make bench_x` | scan shift through all 16 chains, four-state runs |
 | `make sram_enables`, `make sram_enables_mutants` | SRAM enables against the specification, and on mutated copies |
-| `make signoff` | a clean rebuild to GDS and views, every own script above, then the whole sign-off run |
+| `make eco_src`, `make eco_synth` | release 1.1: the patched copy of RTL, model and bench under `build/`, and its synthesis (the equivalence reference) |
+| `make eco_route`, `make eco_views` | the ECO on the routed 1.0 database, then fill, GDS and views in `build/caiman_ddc_flag_mask/` |
+| `make eco_checks`, `make eco_routed_check`, `make eco_equiv`, `make eco_tests`, `make eco_view_checks` | the own scripts of release 1.0 on the ECO layout, netlist and patched sources |
+| `make eco_compare_views`, `make eco_compare_views_selftest` | the views of 1.1 against those of 1.0, and the comparison on a bad copy |
+| `make signoff` | a clean rebuild of both releases to GDS and views, every own script above on each, then the whole sign-off run of each |
 | `make picture`, `make ir_maps`, `make clock_slews`, `make bus_tracks`, `make pin_table` | layout picture, drop maps, worst clock-pin slews, M6 tracks of the bus, generated pin table |
 
-Each stage saves its database under `build/caiman_ddc/` and reruns only when the content of its inputs changes.
+Each stage saves its database under `build/caiman_ddc/` (release 1.1 under `build/caiman_ddc_flag_mask/`) and
+reruns only when the content of its inputs changes.
 `build/` may be a link to a scratch disk.
 
 ## Tools
 
-The flow needs the installed sign-off command `signoff`, which judges the design (configuration in
-`signoff/caiman_ddc.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open items in `signoff/pending`,
-empty at present). Synthesis, place and route, simulation and equivalence run on the tools that the tools notes in `tools/`
+The flow needs the installed sign-off command `signoff`, which judges the design (configurations in
+`signoff/caiman_ddc.toml` for release 1.0 and `signoff/caiman_ddc_flag_mask.toml` for release 1.1, with their
+shared settings in `signoff/caiman_ddc.common.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open
+items in `signoff/pending`, empty at present). Synthesis, place and route, simulation and equivalence run on the tools that the tools notes in `tools/`
 name with their versions; everything that names them lives in `tools/`. OpenROAD draws the layout picture and
 KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 
@@ -96,8 +139,9 @@ KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, `flow/checks/` and the hand-off view checks in `flow/handoff/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
+| `eco/` | release 1.1: patches, the patched design's description, the ECO script and its make targets |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
-| `doc/` | specification, interface, design review, testbench plan, integration notes, pin table, release note |
+| `doc/` | specification, interface, design review, testbench plan, integration notes, pin table, release notes |
 | `runs/` | run table, run records, latency record, layout picture and report excerpts |
 
 ## Open items
@@ -109,4 +153,10 @@ KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
   fits, with less room than on the first outline, since the bus pins are now placed to face across the die.
 - SRAM timing, power and drop rest on the kit's typical-only abstract views (estimates), and the GDS has empty
   cells where the SRAMs stand.
+- No mutant that the sign-off bars count fell in the flag mask's logic in either draw tried (seeds 1 and 2), so
+  no mutant shows that the bench catches a fault of the mask; six bench runs fail on the release 1.0 RTL, which
+  ignores the bit.
+- The mask register joins the nearest flop of the shortest core chains (35 um away), not the nearest flop of
+  any chain (0.4 um away, in a chain one longer), so that the chain lengths stay within one and the longest
+  chain keeps its length.
 - No locked limit was found to misstate the requirements.
