@@ -226,7 +226,7 @@ Release 1.1 adds the flag mask (CAIMAN-DDC interface, section "Coefficient table
 the layout of release 1.0. ``make eco_views`` builds its views under ``build/caiman_ddc_flag_mask/`` with the
 same names and paths as those above, and they replace release 1.0's one for one. There is no new kind of view.
 ``make eco_compare_views`` compares the two sets and fails if the pins, the die, a timing arc or the hand-off
-constraints differ. Run 9 gave:
+constraints differ. Runs 9 and 10 gave:
 
 .. list-table::
    :header-rows: 1

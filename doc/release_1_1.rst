@@ -8,8 +8,9 @@ interface gives the field and its cases in the section "Coefficient table".
 
 The change was made as an engineering change order on the signed-off layout of release 1.0, which stays
 buildable and signed off as it was: its RTL, model, testbench, constraints and flow scripts are not edited. The
-ECO adds two cells and moves none. Its whole sign-off run on commit 8498c5e is run 9 in the run records,
-SIGNOFF PASS with nothing open; the release run with the release bars from a clean checkout is still to come.
+ECO adds two cells and moves none. The release commit is bc3b2ee. Its release run is run 10 in the run records: ``make signoff`` with
+the release bars from a clean checkout rebuilt release 1.0 and the ECO, ran every own script on both and gave
+SIGNOFF PASS for both with nothing open, in 69 min for the whole sequence.
 
 What the ECO holds
 ------------------
@@ -40,7 +41,7 @@ come from the scripts of release 1.0, run in the ECO's own folder ``build/caiman
 Figures
 -------
 
-.. list-table:: Release 1.1 figures (run 9)
+.. list-table:: Release 1.1 figures (run 10, equal to run 9)
    :header-rows: 1
 
    * - Figure

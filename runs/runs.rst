@@ -99,6 +99,15 @@ Area is the core's, with the utilization of cells, taps and macros.
      - incremental route of 8 nets, none reported
      - 0
      - 24,494 um\ :sup:`2`, 69%
+   * - 10 (``r10_release_1_1``)
+     - bc3b2ee, clean checkout
+     - both releases rebuilt, whole sign-off of each with the release bars, SIGNOFF PASS
+     - +13.5 (sign-off), both
+     - 0
+     - +9.5 (FF), both
+     - as runs 8 and 9
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

@@ -12,24 +12,24 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 1.1 (candidate) | 8498c5e | run 9, SIGNOFF PASS, nothing open; the release run with the release bars is still to come | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
-| 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (run 8 rebuilt it with the same figures) | the slice, signed off at full size |
+| 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
+| 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8 and 10 rebuilt it with the same figures) | the slice, signed off at full size |
 
-**Status: release 1.1 candidate.** Bit [63] of a coefficient entry, reserved in release 1.0, is now the flag mask of its
+**Status: release 1.1.** Bit [63] of a coefficient entry, reserved in release 1.0, is now the flag mask of its
 region class: a masked class keeps its scores but is never flagged on them, and a lost measured pixel is still
 flagged. The change lives in `eco/flag_mask/` as patches against the frozen RTL, model and testbench and as an
-ECO script on the routed database of release 1.0, which stays buildable and signed off. Its whole sign-off run
-on commit 8498c5e, on the routed database of run 8, gave SIGNOFF PASS with nothing open and every own script
-passing (run 9); the release run, `make signoff` with the release bars from a clean checkout, is not yet done. The die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is
-frozen as of commit fad8035. The release notes, CAIMAN-DDC release 1.0 and CAIMAN-DDC release 1.1, are in
+ECO script on the routed database of release 1.0, which stays buildable and signed off. `make signoff` with the
+release bars from a clean checkout of the release commit bc3b2ee rebuilt both releases, ran every own script on
+each and gave SIGNOFF PASS for both with nothing open (run 10, 69 min for the whole sequence). The die is
+203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035. The release notes, CAIMAN-DDC release 1.0 and CAIMAN-DDC release 1.1, are in
 `doc/`; what is still open is listed at the end.
 
 ## Targets and results
 
 ### Release 1.1
 
-Figures from run 9 (commit 8498c5e). The ECO's own targets stand in its sign-off configuration as
-goals, set before its first run. SRAM timing and power rest on the kit's abstract views, so figures that
+Figures from run 10 (commit bc3b2ee), equal to those of run 9: the record check compared 19 figures. The
+ECO's own targets stand in its sign-off configuration as goals, set before its first run. SRAM timing and power rest on the kit's abstract views, so figures that
 involve them are estimates.
 
 | Target | Limit | Measured | Source |
@@ -49,6 +49,9 @@ involve them are estimates.
 | Power on the workload at TT | | 97.8 mW (SRAMs an estimate) | sign-off power |
 
 ### Release 1.0
+
+Figures from run 7 (commit 6e0a6fc), which are equal to those of runs 6, 8 and 10: the record check compared
+all 19 recorded figures each time.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -93,9 +96,8 @@ floorplan checks, the view checks, the SRAM enable test, every self-test of the 
 pin table against the committed one, the early sign-off run on the placed design and the equivalence of the
 routed netlist with the RTL. It then runs the lock, design, bench, coverage and mutant checks of release 1.1 on
 the patched sources, builds the ECO through routing with its routed-stage gate, and proves the ECO netlist
-equal to the patched RTL. It fails if any of them fails. From a clean clone of commit 8498c5e with an empty `HOME`, the release 1.0 part passed in 21 min
-with a sign-off run beside it, and the ECO part then stopped because its sources were not yet patched; the
-commit after it patches them first.
+equal to the patched RTL. It fails if any of them fails. From a clean clone of commit bc3b2ee with an empty `HOME` and an empty build
+folder, `.ci/run` passed in 24 min 55 s, with a whole sign-off run sharing the cores.
 
 | Target | What it does |
 |---|---|
