@@ -96,8 +96,9 @@ floorplan checks, the view checks, the SRAM enable test, every self-test of the 
 pin table against the committed one, the early sign-off run on the placed design and the equivalence of the
 routed netlist with the RTL. It then runs the lock, design, bench, coverage and mutant checks of release 1.1 on
 the patched sources, builds the ECO through routing with its routed-stage gate, and proves the ECO netlist
-equal to the patched RTL. It fails if any of them fails. From a clean clone of commit bc3b2ee with an empty `HOME` and an empty build
-folder, `.ci/run` passed in 24 min 55 s, with a whole sign-off run sharing the cores.
+equal to the patched RTL. It fails if any of them fails. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run`
+passed on the release commit bc3b2ee in 24 min 55 s (with a whole sign-off run sharing the cores) and on
+commit d145f2b, which changes documents only, in 24 min 44 s.
 
 | Target | What it does |
 |---|---|
