@@ -17,7 +17,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(OUT)/synth/$(TOP).v
 
-.PHONY: all synth floorplan place cts route final views picture power_sources checks routed_check clock_slews ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route final views picture floorplan_picture power_sources checks routed_check clock_slews ci signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: its stamp holds their
@@ -102,7 +102,14 @@ $(OUT)/final/$(TOP)_%.lib: $(OUT)/6_2_final.odb flow/views.tcl
 	@echo views $*
 	@VIEW_CORNER=$* $(ROUTER) flow/views.tcl > $(OUT)/logs/6_4_views_$*.log 2>&1 || { tail -n 30 $(OUT)/logs/6_4_views_$*.log; exit 1; }
 
-# Layout picture for the README
+# Floorplan picture for the README: macros, cells by unit, the through-bus band
+floorplan_picture: $(OUT)/final/$(TOP)_floorplan.png
+$(OUT)/final/$(TOP)_floorplan.png: $(OUT)/6_2_final.def flow/floorplan_picture.py
+	@echo floorplan picture
+	@mkdir -p $(@D)
+	@python3 flow/floorplan_picture.py $(OUT)/6_2_final.def $@ > $(OUT)/logs/floorplan_picture.log 2>&1 || { tail -n 30 $(OUT)/logs/floorplan_picture.log; exit 1; }
+
+# Layout picture
 PICTURE_WIDTH := 480
 picture: $(OUT)/final/$(TOP).png
 $(OUT)/final/$(TOP).png: $(OUT)/6_2_final.odb flow/picture.tcl
@@ -144,6 +151,7 @@ include tests/checks/checks.mk
 include flow/handoff/handoff.mk
 include eco/flag_mask/eco.mk
 include eco/flag_mask/views.mk
+include tests/model/model.mk
 
 # Continuous integration: sources and bench, the flow to GDS and views with
 # its gates, the own checks, each once on a bad input, the SRAM enable test,
@@ -152,12 +160,12 @@ include eco/flag_mask/views.mk
 # and its layout through routing with its gates and equivalence. Any failure
 # stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants
+SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
 ci:
 	@start=$$(date +%s); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 && \
 	$(MAKE) --no-print-directory views && \
-	for target in routed_check checks view_checks sram_enables $(SELF_TESTS); do \
+	for target in routed_check checks view_checks sram_enables model_test $(SELF_TESTS); do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || exit 1; \
 	done && \
 	python3 flow/handoff/pin_table.py $(OUT)/6_2_final.def $(OUT)/pins.rst && \
@@ -166,6 +174,8 @@ ci:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(OUT)/5_4_eco.v && \
 	echo "== flag mask ECO" && \
 	$(MAKE) --no-print-directory eco_src && \
+	$(MAKE) --no-print-directory eco_model_test && \
+	$(MAKE) --no-print-directory eco_model_test_selftest && \
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(MAKE) --no-print-directory eco_ci && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
@@ -176,7 +186,7 @@ ci:
 # runs even if one before it failed; the target fails if any did. The
 # configurations name the files they judge, so they must read $(OUT) and
 # $(ECO_OUT).
-SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks
+SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
 SIGNOFF_JOBS := 4
 # --record to renew runs/signoff.csv, --release for the release bars
 SIGNOFF_FLAGS :=

@@ -297,6 +297,14 @@ bench files in that order, with the kit's clock-gate model first. Each run then 
 runs the bench with ``--top caiman_ddc_tb`` and the same plusargs. In its four-state simulation the bench also
 fails on any X that reaches a core output once reset has acted.
 
+``make model_test`` runs the model's own test in the simulator on ``model/``, and ``make eco_model_test``
+runs it on the patched copy that ``make eco_src`` writes. Each fails unless the run ends within two minutes
+with ``MODEL PASS`` and no ``MODEL MISMATCH`` line. We look for that line because the test ends its run
+cleanly even when cases fail. ``make eco_model_test_selftest`` copies the patched model, takes the mask out of
+the line that computes the flag, so that it flags as release 1.0 did, and requires the test to fail on that
+copy with its three masked cases. ``make model_test_selftest`` does the same on release 1.0, where the edit
+lets a score equal to its threshold set the flag. CI runs all four.
+
 SRAM enable test
 ----------------
 

@@ -139,4 +139,4 @@ eco_ci: eco_route
 
 # Own checks and simulations of the ECO in make signoff
 ECO_SIGNOFF_TARGETS := eco_checks eco_routed_check eco_equiv eco_tests eco_view_checks eco_compare_views \
-    eco_compare_views_selftest
+    eco_compare_views_selftest eco_model_test eco_model_test_selftest
