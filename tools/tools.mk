@@ -17,3 +17,6 @@ export ROUTER_HOOKS := tools/router_hooks.tcl
 # $(call simulate,FILE_LIST,TOP). Netlists run with the cells' timing off.
 simulate = $(SIMULATOR) sim --threads 4 --build-threads 4 -f $(1) --top $(2)
 simulate_netlist = $(call simulate,$(1),$(2)) -nospecify
+
+# The router's workload simulation for power estimates
+POWER_HOOKS := tools/power_hooks.tcl
