@@ -152,6 +152,7 @@ include flow/handoff/handoff.mk
 include eco/flag_mask/eco.mk
 include eco/flag_mask/views.mk
 include tests/model/model.mk
+include eco/power_recovery/power.mk
 
 # Continuous integration: sources and bench, the flow to GDS and views with
 # its gates, the own checks, each once on a bad input, the SRAM enable test,

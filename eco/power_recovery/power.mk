@@ -1,0 +1,78 @@
+# Release 1.2, power recovery: the clock tree and hold repair again on the
+# placement of release 1.1, then the routing stages of release 1.0
+
+PR := power_recovery
+PR_DIR := eco/$(PR)
+PR_OUT := build/$(TOP)_$(PR)
+PR_CONFIG := signoff/$(TOP)_$(PR).toml
+PR_SETTINGS := $(PR_DIR)/settings.tcl
+
+pr_stage = @mkdir -p $(PR_OUT)/logs; echo "$(PR) $(1)"; \
+    OUT_DIR=$(PR_OUT) POWER_SETTINGS=$(PR_SETTINGS) $(2) $(ROUTER) $(3) > $(PR_OUT)/logs/$(1).log 2>&1 || { tail -n 30 $(PR_OUT)/logs/$(1).log; exit 1; }
+
+.PHONY: pr_cts pr_route pr_final pr_views
+
+# Clock tree on the routed database of release 1.1, whose scan chains stay
+PR_START_FILES := $(addprefix $(ECO_OUT)/,5_4_eco.odb scan/chains_cts.txt)
+pr_cts: $(PR_OUT)/4_1_cts.odb
+$(PR_OUT)/stamps/4_1_cts: $(PR_START_FILES) FORCE
+	$(call write_stamp,$(PR_DIR)/clock_tree.tcl $(PR_SETTINGS) $(PR_START_FILES) $(SETTINGS) $(CONSTRAINTS),$(ROUTER_VERSION))
+
+$(PR_OUT)/4_1_cts.odb: $(PR_OUT)/stamps/4_1_cts
+	@mkdir -p $(PR_OUT)/scan
+	@cp $(ECO_OUT)/scan/chains_cts.txt $(PR_OUT)/scan/chains_cts.txt
+	$(call pr_stage,4_1_cts,START_DIR=$(ECO_OUT),$(PR_DIR)/clock_tree.tcl)
+
+# Routing to the final database by the stage scripts of release 1.0, with the
+# RVT recovery in the last repair of the routed layout
+PR_STAGES := \
+    5_1_global_route:flow/global_route.tcl:4_1_cts \
+    5_2_detail_route:flow/detail_route.tcl:5_1_global_route \
+    5_3_route_hold:flow/route_hold.tcl:5_2_detail_route \
+    5_4_eco:$(PR_DIR)/eco.tcl:5_3_route_hold \
+    6_1_fill:flow/fill.tcl:5_4_eco \
+    6_2_final:flow/final.tcl:6_1_fill
+
+define pr_layout_stage
+$(PR_OUT)/stamps/$(1): $(PR_OUT)/$(3).odb FORCE
+	$$(call write_stamp,$(2) $(PR_OUT)/$(3).odb $(PR_SETTINGS) $(SETTINGS) $(CONSTRAINTS),$(ROUTER_VERSION))
+
+$(PR_OUT)/$(1).odb: $(PR_OUT)/stamps/$(1)
+	$$(call pr_stage,$(1),,$(2))
+endef
+$(foreach stage,$(PR_STAGES),$(eval $(call pr_layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+pr_route: $(PR_OUT)/5_4_eco.odb
+pr_final: $(PR_OUT)/6_2_final.odb $(PR_OUT)/6_2_final.gds
+pr_views: pr_final $(patsubst $(OUT)/%,$(PR_OUT)/%,$(VIEWS))
+
+$(PR_OUT)/6_2_final.gds: $(PR_OUT)/6_2_final.odb flow/gds_merge.py
+	@echo "$(PR) gds"
+	@$(LAYOUT_EDITOR) -r flow/gds_merge.py -rd def_file=$(PR_OUT)/6_2_final.def -rd out_file=$@ \
+	    -rd sources=$(PR_OUT)/final/gds_sources.txt -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    > $(PR_OUT)/logs/6_3_gds.log 2>&1 || { tail -n 30 $(PR_OUT)/logs/6_3_gds.log; exit 1; }
+
+$(PR_OUT)/final/$(TOP)_%.lib: $(PR_OUT)/6_2_final.odb flow/views.tcl
+	$(call pr_stage,6_4_views_$*,VIEW_CORNER=$*,flow/views.tcl)
+
+# Power estimates at TT on the activity of the sustained workload: the port
+# waveforms come from the bench on the patched RTL, and the router plays them
+# through a stage's netlist
+PR_WORKLOAD_VCD := $(PR_OUT)/workload/ports.vcd
+$(PR_WORKLOAD_VCD): $(ECO_SRC)/applied $(PR_DIR)/port_dump.sv
+	@mkdir -p $(@D)
+	@python3 -c 'import json; d=json.load(open("$(ECO_DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(@D)/files.f
+	@printf '%s\n' $(MACRO_MODELS) tests/reset_x/icg_model.sv $(PR_DIR)/port_dump.sv >> $(@D)/files.f
+	$(call check_simulation,$(call simulate,$(@D)/files.f,caiman_ddc_tb) +test=workload +period_ns=0.68 +dump=$@,$(@D)/sim.log,0,workload ports)
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "workload ports: the bench run failed"; exit 1; }
+
+# make pr_estimate ESTIMATE_BUILD=build/... ESTIMATE_STAGE=4_1_cts
+ESTIMATE_BUILD ?= $(PR_OUT)
+ESTIMATE_STAGE ?= 5_4_eco
+.PHONY: pr_estimate
+pr_estimate: $(PR_WORKLOAD_VCD)
+	@echo "power estimate $(ESTIMATE_BUILD) $(ESTIMATE_STAGE)"
+	@OUT_DIR=$(ESTIMATE_BUILD) ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_OUT=$(ESTIMATE_BUILD)/estimate/$(ESTIMATE_STAGE) \
+	    WORKLOAD_VCD=$(PR_WORKLOAD_VCD) POWER_HOOKS=$(POWER_HOOKS) $(ROUTER) $(PR_DIR)/estimate.tcl \
+	    > $(ESTIMATE_BUILD)/logs/estimate_$(ESTIMATE_STAGE).log 2>&1 || { tail -n 30 $(ESTIMATE_BUILD)/logs/estimate_$(ESTIMATE_STAGE).log; exit 1; }
+	@sed -n '/^Group/,/^Total/p' $(ESTIMATE_BUILD)/estimate/$(ESTIMATE_STAGE)/summary.txt
