@@ -157,9 +157,10 @@ include eco/power_recovery/power.mk
 # Continuous integration: sources and bench, the flow to GDS and views with
 # its gates, the own checks, each once on a bad input, the SRAM enable test,
 # the pin table against the committed one, the early sign-off on the placement
-# and the equivalence of the routed netlist; then the ECO's sources and bench,
-# and its layout through routing with its gates and equivalence. Any failure
-# stops it.
+# and the equivalence of the routed netlist; then the ECO's sources, model
+# test and layout through routing with its gates and equivalence, and its
+# bench; release 1.2's layout through routing with its gates and equivalence
+# runs beside the benches of both. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
 ci:
@@ -177,16 +178,21 @@ ci:
 	$(MAKE) --no-print-directory eco_src && \
 	$(MAKE) --no-print-directory eco_model_test && \
 	$(MAKE) --no-print-directory eco_model_test_selftest && \
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(MAKE) --no-print-directory eco_ci && \
+	echo "== release 1.2, layout in the background to $(PR_OUT)/logs/ci.log" && \
+	mkdir -p $(PR_OUT)/logs && \
+	{ $(MAKE) --no-print-directory pr_ci > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
+	$(SIGNOFF) run $(PR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(PR) -j 8 && \
+	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: release 1.2 failed"; exit 1; }; } && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: release 1.0 and the flag mask ECO again from the sources to GDS and
-# views, then the own checks, equivalence and simulations of each, and the
-# whole sign-off run of each, one after the other. Each step after the layouts
+# Sign-off: release 1.0, the flag mask ECO and release 1.2 again from the
+# sources to GDS and views, then the own checks, equivalence and simulations of
+# each, and the whole sign-off run of each, one after the other. Each step after the layouts
 # runs even if one before it failed; the target fails if any did. The
-# configurations name the files they judge, so they must read $(OUT) and
-# $(ECO_OUT).
+# configurations name the files they judge, so they must read $(OUT),
+# $(ECO_OUT) and $(PR_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
 SIGNOFF_JOBS := 4
 # --record to renew runs/signoff.csv, --release for the release bars
@@ -194,11 +200,13 @@ SIGNOFF_FLAGS :=
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
 	@grep -q '"$(ECO_OUT)/' $(ECO_CONFIG) || { echo "signoff: $(ECO_CONFIG) does not judge $(ECO_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT)
+	@grep -q '"$(PR_OUT)/' $(PR_CONFIG) || { echo "signoff: $(PR_CONFIG) does not judge $(PR_OUT)"; exit 1; }
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT)
 	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
 	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
+	@$(MAKE) --no-print-directory pr_views || { echo "signoff: the layout of release 1.2 failed"; exit 1; }
 	@failed=""; \
-	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS); do \
+	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -206,6 +214,8 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	echo "== sign-off, flag mask ECO"; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed eco-sign-off"; \
+	echo "== sign-off, release 1.2"; \
+	$(SIGNOFF) run $(PR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed power-recovery-sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 

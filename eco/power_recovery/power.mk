@@ -76,3 +76,63 @@ pr_estimate: $(PR_WORKLOAD_VCD)
 	    WORKLOAD_VCD=$(PR_WORKLOAD_VCD) POWER_HOOKS=$(POWER_HOOKS) $(ROUTER) $(PR_DIR)/estimate.tcl \
 	    > $(ESTIMATE_BUILD)/logs/estimate_$(ESTIMATE_STAGE).log 2>&1 || { tail -n 30 $(ESTIMATE_BUILD)/logs/estimate_$(ESTIMATE_STAGE).log; exit 1; }
 	@sed -n '/^Group/,/^Total/p' $(ESTIMATE_BUILD)/estimate/$(ESTIMATE_STAGE)/summary.txt
+
+# Own checks on the layout of release 1.2. The outline, the grid and its feed
+# points are those of release 1.0, so those two checks read the 1.0 build.
+PR_TEST_OUT := build/tests_$(PR)
+pr_tests_vars = DESIGN_JSON=$(ECO_DESIGN_JSON) TEST_OUT=$(PR_TEST_OUT) \
+    TEST_NETLIST=$(PR_OUT)/final/$(TOP).v SCAN_CHAINS=$(PR_OUT)/scan/chains_cts.txt
+
+.PHONY: pr_checks pr_routed_check pr_equiv pr_view_checks pr_tests pr_compare_views pr_floorplan_picture pr_ci
+pr_checks: $(PR_OUT)/5_4_eco.odb
+	@failed=0; for check in $(CHECKS); do \
+	    if echo " $(ECO_INHERITED_CHECKS) " | grep -q " $$check "; then build=$(OUT); db=; \
+	    else build=$(PR_OUT); db=$(PR_OUT)/5_4_eco.odb; fi; \
+	    case $$check in \
+	        *.py) OUT_DIR=$$build python3 $$check $$build ;; \
+	        *.tcl) OUT_DIR=$$build CHECK_DB=$${db:-$$build/2_4_grid.odb} $(ROUTER) $$check ;; \
+	    esac > $(PR_OUT)/logs/$$(basename $$check).log 2>&1; \
+	    status=$$?; tail -n 3 $(PR_OUT)/logs/$$(basename $$check).log; \
+	    [ $$status -eq 0 ] || { echo "FAILED $$check"; failed=1; }; \
+	done; exit $$failed
+
+pr_routed_check: $(PR_OUT)/5_4_eco.odb
+	@failed=0; for mode in $(CHECK_MODES); do \
+	    log=$(PR_OUT)/logs/routed_$$mode.log; \
+	    OUT_DIR=$(PR_OUT) CHECK_MODE=$$mode $(ROUTER) flow/checks/routed.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(FAIL|LISTED|routed_)|^[a-z]+ (SS|TT|FF): |^[0-9]+ macros' $$log || tail -n 5 $$log; \
+	done; exit $$failed
+
+# The routed netlist against the patched RTL of release 1.1
+pr_equiv: $(PR_OUT)/5_4_eco.odb
+	@$(MAKE) --no-print-directory equiv DESIGN_JSON=$(ECO_DESIGN_JSON) EQUIV_NETLIST=$(PR_OUT)/5_4_eco.v EQUIV_DIR=$(PR_OUT)/equiv
+
+pr_view_checks: pr_views
+	@$(handoff_settings) bash flow/handoff/view_checks.sh check $(PR_OUT) $(PR_OUT)/handoff
+
+pr_tests: pr_final
+	@failed=""; for target in $(ECO_TESTS); do \
+	    echo "== $(PR) $$target"; \
+	    $(MAKE) --no-print-directory $$target $(pr_tests_vars) || failed="$$failed $$target"; \
+	done; [ -z "$$failed" ] || { echo "pr_tests: failed:$$failed"; exit 1; }
+
+# Hand-off views against those of release 1.1: pins, die, arcs and constraints
+# must be equal, and the largest change of a Liberty table is reported
+PR_COMPARE_REPORT := $(PR_OUT)/reports/compare_releases.txt
+pr_compare_views: pr_views
+	@mkdir -p $(dir $(PR_COMPARE_REPORT))
+	@$(compare_releases) $(ECO_OUT) $(PR_OUT) > $(PR_COMPARE_REPORT) 2>&1; \
+	    status=$$?; cat $(PR_COMPARE_REPORT); exit $$status
+
+pr_floorplan_picture: $(PR_OUT)/final/$(TOP)_floorplan.png
+$(PR_OUT)/final/$(TOP)_floorplan.png: $(PR_OUT)/6_2_final.def flow/floorplan_picture.py
+	@mkdir -p $(@D)
+	@python3 flow/floorplan_picture.py $(PR_OUT)/6_2_final.def $@ > $(PR_OUT)/logs/floorplan_picture.log 2>&1 || { tail -n 30 $(PR_OUT)/logs/floorplan_picture.log; exit 1; }
+
+# Release 1.2 in CI: through routing, with its gates and equivalence
+pr_ci: pr_route
+	@$(MAKE) --no-print-directory pr_routed_check
+	@$(MAKE) --no-print-directory pr_equiv
+
+# Own checks and simulations of release 1.2 in make signoff
+PR_SIGNOFF_TARGETS := pr_checks pr_routed_check pr_equiv pr_tests pr_view_checks pr_compare_views
