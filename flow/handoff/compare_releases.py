@@ -383,6 +383,52 @@ def arc_class(kind, table):
     return "other tables"
 
 
+def table_points(index, values):
+    """((x, y), value) at each point of a scalar, one- or two-axis table."""
+    axes = [axis for axis in index if axis]
+    if not axes:
+        return [((), values[0])]
+    if len(axes) == 1:
+        return [((x,), value) for x, value in zip(axes[0], values)]
+    width = len(axes[1])
+    return [((x, y), values[row * width + column])
+            for row, x in enumerate(axes[0]) for column, y in enumerate(axes[1])]
+
+
+def interpolate(axis, x):
+    """Index of the segment of an axis that holds x, and the share of the way along it; beyond
+    the ends the nearest segment extends."""
+    if len(axis) == 1:
+        return 0, 0.0
+    segment = min(max(bisect.bisect_right(axis, x) - 1, 0), len(axis) - 2)
+    return segment, (x - axis[segment]) / (axis[segment + 1] - axis[segment])
+
+
+def table_value(index, values, point):
+    axes = [axis for axis in index if axis]
+    if not axes:
+        return values[0]
+    if len(axes) != len(point):
+        raise ParseError("tables of different dimensions")
+    if len(axes) == 1:
+        segment, share = interpolate(axes[0], point[0])
+        if len(axes[0]) == 1:
+            return values[0]
+        return values[segment] + share * (values[segment + 1] - values[segment])
+    width = len(axes[1])
+    row, row_share = interpolate(axes[0], point[0])
+    column, column_share = interpolate(axes[1], point[1])
+    rows = [row] if len(axes[0]) == 1 else [row, row + 1]
+    columns = [column] if width == 1 else [column, column + 1]
+
+    def at(r, c):
+        return values[r * width + c]
+
+    along = [at(r, columns[0]) + (column_share * (at(r, columns[1]) - at(r, columns[0])) if width > 1 else 0.0)
+             for r in rows]
+    return along[0] + (row_share * (along[1] - along[0]) if len(rows) > 1 else 0.0)
+
+
 def largest_pin_difference(old, new, attributes):
     """(difference, pin, attribute) of the largest one, over the pins in both."""
     worst = (0.0, None, None)
@@ -415,6 +461,7 @@ def compare_liberty(corner, old, new, fail):
     arc_changes = []
     worst = {}
     index_worst = (0.0, None)
+    reshaped = 0
     for key in sorted(set(old["arcs"]) | set(new["arcs"])):
         before, after = old["arcs"].get(key), new["arcs"].get(key)
         if before is None or after is None:
@@ -426,16 +473,19 @@ def compare_liberty(corner, old, new, fail):
             continue
         for table in sorted(before):
             (old_index, old_values), (new_index, new_values) = before[table], after[table]
+            group = arc_class(key[2], table)
             if [len(axis) for axis in old_index] != [len(axis) for axis in new_index] \
                     or len(old_values) != len(new_values):
-                arc_changes.append(f"arc table {table} changed shape: {arc_text(key)}")
-                continue
-            for old_axis, new_axis in zip(old_index, new_index):
-                for a, b in zip(old_axis, new_axis):
-                    if abs(a - b) > index_worst[0]:
-                        index_worst = (abs(a - b), f"{arc_text(key)}, {table}")
-            group = arc_class(key[2], table)
-            difference = max((abs(a - b) for a, b in zip(old_values, new_values)), default=0.0)
+                # A table sampled at other points is compared at the old points
+                reshaped += 1
+                difference = max(abs(value - table_value(new_index, new_values, point))
+                                 for point, value in table_points(old_index, old_values))
+            else:
+                for old_axis, new_axis in zip(old_index, new_index):
+                    for a, b in zip(old_axis, new_axis):
+                        if abs(a - b) > index_worst[0]:
+                            index_worst = (abs(a - b), f"{arc_text(key)}, {table}")
+                difference = max((abs(a - b) for a, b in zip(old_values, new_values)), default=0.0)
             if group not in worst or difference > worst[group][0]:
                 worst[group] = (difference, f"{arc_text(key)}, {table}")
     for change in arc_changes:
@@ -449,6 +499,8 @@ def compare_liberty(corner, old, new, fail):
         print(f"    {group:<24} {difference:8.3f}" + (f"  {where}" if difference else ""))
     difference, where = index_worst
     print(f"    {'table index points':<24} {difference:8.3f}" + (f"  {where}" if difference else ""))
+    if reshaped:
+        print(f"  tables sampled at other points: {reshaped}, compared at the old points")
     for label, attributes in (("pin capacitance", CAPACITANCES), ("pin limits", LIMITS)):
         difference, name, attribute = largest_pin_difference(old["pins"], new["pins"], attributes)
         print(f"  {label}: largest difference {difference:g}" + (f"  {name} {attribute}" if name else ""))
@@ -461,6 +513,15 @@ def constraint_lines(path):
     """Command lines; comments, such as the writer's header, and blank lines do not count."""
     with open(path) as source:
         return [line.rstrip() for line in source if line.strip() and not line.lstrip().startswith("#")]
+
+
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+
+
+def without_reference_pins(lines):
+    """The lines with each port budget's reference register left out. A new clock tree puts another
+    register nearest the mean arrival, which moves no budget."""
+    return [REFERENCE_PIN.sub("-reference_pin REGISTER", line) for line in lines]
 
 
 def main():
@@ -516,6 +577,9 @@ def main():
         if views:
             if views[0] == views[1]:
                 print(f"  {mode}: equal")
+            elif without_reference_pins(views[0]) == without_reference_pins(views[1]):
+                moved = sum(old != new for old, new in zip(*views))
+                print(f"  {mode}: equal but for the reference register of the port budgets ({moved} lines)")
             else:
                 fail(f"SDC {mode}: {top}_{mode}.sdc differs")
 
