@@ -70,6 +70,25 @@ foreach inst [$block getInsts] {
 }
 puts "removed $removed_tree tree buffers and $removed_hold hold buffers, kept [llength $macro_leaves] SRAM clock leaves"
 
+# Port nets and the cells on them keep what release 1.1 had, so that the
+# timing views keep each port's capacitance and drive: no repair resizes a port
+# buffer, puts a delay cell in its place or buffers a port net
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_cells 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND CLOCK ANALOG}} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+        incr port_cells
+    }
+}
+puts "$port_cells cells on port nets held as they are"
+
 # New tree: leaves may drive more registers at a slower edge, on smaller buffers
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -sink_clustering_size $tree_leaf_fanout -max_slew $tree_leaf_slew {*}[router_options clock_tree_synthesis]

@@ -1,13 +1,13 @@
 # Release 1.2 settings, on top of the flow settings of release 1.0
 
-# Clock tree. Leaves aim at 80 ps on register clock pins at the slow corner,
-# which gave 50 ps at TT against the sign-off limit of 60 ps. Leaf buffers are
+# Clock tree. Leaves aim at 86 ps on register clock pins at the slow corner;
+# 80 ps gave 47 ps at TT against the sign-off limit of 60 ps. Leaf buffers are
 # at most BUFx8, since most of the tree's own power was in BUFx12f leaves. The
 # clock nets keep twice the spacing to their neighbours.
 set tree_root_buffer BUFx12f_ASAP7_75t_R
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set tree_leaf_fanout 64
-set tree_leaf_slew 80
+set tree_leaf_slew 86
 set tree_spacing *2
 
 # Delay cells that hold repair may use
