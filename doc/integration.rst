@@ -252,6 +252,42 @@ So a top level that was closed with the views of release 1.0 needs no new floorp
 timing moves by less than the 5 ps that the view checks allow between the model and flat timing. The chain
 order for the tester changes in chain 10 only.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 at lower power: a new clock tree and hold repair on the same placement, the
+routing laid again and cells with setup slack in RVT or smaller sizes. The function, die, pins, pin order,
+macro placement and power grid are those of release 1.1. ``make pr_views`` builds its views under
+``build/caiman_ddc_power_recovery/`` with the same names, and ``make pr_compare_views`` compares them with
+release 1.1's. Pins, die, timing arcs and constraints must be equal and the Liberty tables may differ. The
+comparison of the release layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - LEF abstract
+     - die and all 701 pins equal; obstructions differ on M2 to M7 and in the threshold implant layers,
+       since the layout is routed anew
+   * - Liberty, SS, TT and FF
+     - the same 699 pins and 1,398 arcs a corner. Clock insertion to the registers is up to 25 ps later at SS
+       (17 ps at TT), the port tables move by up to 103 ps (input setup at SS), 81 ps (input hold) and 78 ps
+       (clock to output), and output transitions by up to 185 ps where a port that a hold buffer drove in
+       release 1.1 is now driven by its stronger port buffer. The minimum period of ``hclk`` in the model is
+       1.34 ns at SS (1.03 ns before), against its 2.5 ns. Pin capacitances move with the new wiring of the
+       port nets: ``clk`` from 2.6 to 11.0 fF at TT, with the new tree's first stage, and the other pins by 4.3
+       fF at most
+   * - Constraints, ``func`` and ``shift``
+     - equal but for the reference register of the port budgets, which the new tree's mean arrival picks
+   * - Netlist, SPEF, GDS, clock insertion report
+     - new files of the new layout
+
+The port budgets hold as before, so a top level closed against the views of release 1.1 keeps its port
+timing, and should read the new clock insertion (``caiman_ddc_*_clocks.rpt``) for its own tree. The scan chains
+keep the order of release 1.1. The block draws 95.28 mW on the workload at TT (97.83 mW in release 1.1), and
+its static drop is 1.50% on the worse rail (10.5 mV), within its 1.5% share of the chip's budget.
+
 Open items
 ----------
 

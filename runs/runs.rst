@@ -108,6 +108,60 @@ Area is the core's, with the utilization of cells, taps and macros.
      - as runs 8 and 9
      - 0
      - 24,494 um\ :sup:`2`, 69%
+   * - 11 (``r11_power_breakdown``)
+     - ab00b7c, on run 10
+     - power estimate of release 1.1 and its breakdown, no layout change
+     - +13.5 (sign-off, run 10)
+     - 0
+     - +9.5 (FF)
+     - as run 10
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 12 (``r12_power_tree_hold``)
+     - 14d2580 with the first scripts of release 1.2
+     - tree and hold repair again, routed; sign-off timing and power, 95.879 mW
+     - +12.5 (sign-off)
+     - 0
+     - +7.8 (FF)
+     - 0 after routing
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - 13 (``r13_power_trials``)
+     - working trees up to a10b1b3
+     - trial trees and recovery, routed, judged on the power estimate
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 14 (``r14_power_signoff``)
+     - d484e9f without its port buffer setting
+     - whole sign-off, SIGNOFF FAIL (port skew 35.8 ps at SS, power 95.573 mW)
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - 15 (``r14_power_signoff``)
+     - d484e9f with leaves at 86 ps
+     - whole sign-off, SIGNOFF PASS, 95.275 mW, hold 4.8 ps at FF under the block's 6 ps
+     - +10.0 (sign-off)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - 16 (``r14_power_signoff``)
+     - a10b1b3
+     - whole sign-off of release 1.2 with ``--record``, SIGNOFF PASS, 95.278 mW
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

@@ -33,3 +33,21 @@ caiman_ddc_flag_mask,setup_slack_ns,0.013514
 caiman_ddc_flag_mask,synth_cells,47211
 caiman_ddc_flag_mask,timed_endpoints,50314
 caiman_ddc_flag_mask,wire_length_um,402671
+caiman_ddc_power_recovery,bench_cycles,69441
+caiman_ddc_power_recovery,bench_cycles_per_pixel,8
+caiman_ddc_power_recovery,bench_latency_cycles,8247
+caiman_ddc_power_recovery,bench_latency_presented_cycles,8254
+caiman_ddc_power_recovery,cell_area_um2,9164.48
+caiman_ddc_power_recovery,core_area_um2,24493.6
+caiman_ddc_power_recovery,die_area_um2,25875.5
+caiman_ddc_power_recovery,excepted_endpoints,5482
+caiman_ddc_power_recovery,exceptions,16
+caiman_ddc_power_recovery,hold_slack_ns,0.008183
+caiman_ddc_power_recovery,logic_power_mw,37.164
+caiman_ddc_power_recovery,max_delays_ns,34.54
+caiman_ddc_power_recovery,period_ns,0.68
+caiman_ddc_power_recovery,power_mw,95.2783
+caiman_ddc_power_recovery,setup_slack_ns,0.009399
+caiman_ddc_power_recovery,synth_cells,47211
+caiman_ddc_power_recovery,timed_endpoints,50314
+caiman_ddc_power_recovery,wire_length_um,405513

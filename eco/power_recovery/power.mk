@@ -13,14 +13,14 @@ pr_stage = @mkdir -p $(PR_OUT)/logs; echo "$(PR) $(1)"; \
 .PHONY: pr_cts pr_route pr_final pr_views
 
 # Clock tree on the routed database of release 1.1, whose scan chains stay
-PR_START_FILES := $(addprefix $(ECO_OUT)/,5_4_eco.odb scan/chains_cts.txt)
+PR_START_FILES := $(addprefix $(ECO_OUT)/,5_4_eco.odb scan/chains.txt scan/chains_cts.txt)
 pr_cts: $(PR_OUT)/4_1_cts.odb
 $(PR_OUT)/stamps/4_1_cts: $(PR_START_FILES) FORCE
 	$(call write_stamp,$(PR_DIR)/clock_tree.tcl $(PR_SETTINGS) $(PR_START_FILES) $(SETTINGS) $(CONSTRAINTS),$(ROUTER_VERSION))
 
 $(PR_OUT)/4_1_cts.odb: $(PR_OUT)/stamps/4_1_cts
 	@mkdir -p $(PR_OUT)/scan
-	@cp $(ECO_OUT)/scan/chains_cts.txt $(PR_OUT)/scan/chains_cts.txt
+	@cp $(ECO_OUT)/scan/chains.txt $(ECO_OUT)/scan/chains_cts.txt $(PR_OUT)/scan/
 	$(call pr_stage,4_1_cts,START_DIR=$(ECO_OUT),$(PR_DIR)/clock_tree.tcl)
 
 # Routing to the final database by the stage scripts of release 1.0, with the

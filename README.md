@@ -6,25 +6,49 @@ convolutional network (3x3 1-to-8, 3x3 8-to-8 on eight MAC columns, 1x1 8-to-2),
 against that prediction at one pixel every eight cycles. It is built as one hardened block, `caiman_ddc`, on
 ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixteen abutted copies on the chip.
 
-![Placed and routed layout](runs/layout.png)
+![Floorplan of release 1.2: SRAMs outlined, cells coloured by unit, the through-bus band hatched](runs/floorplan.png)
 
 ## Releases
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
+| 1.2 | RELCOMMIT | run 16, SIGNOFF PASS (a10b1b3); release run 17 below | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8 and 10 rebuilt it with the same figures) | the slice, signed off at full size |
 
-**Status: release 1.1.** Bit [63] of a coefficient entry, reserved in release 1.0, is now the flag mask of its
-region class: a masked class keeps its scores but is never flagged on them, and a lost measured pixel is still
-flagged. The change lives in `eco/flag_mask/` as patches against the frozen RTL, model and testbench and as an
-ECO script on the routed database of release 1.0, which stays buildable and signed off. `make signoff` with the
-release bars from a clean checkout of the release commit bc3b2ee rebuilt both releases, ran every own script on
-each and gave SIGNOFF PASS for both with nothing open (run 10, 69 min for the whole sequence). The die is
-203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035. The release notes, CAIMAN-DDC release 1.0 and CAIMAN-DDC release 1.1, are in
-`doc/`; what is still open is listed at the end.
+**Status: release 1.2.** Release 1.2 draws 95.28 mW on the sustained workload at TT against 97.83 mW for release
+1.1, with the same function, die, pins, macro placement and power grid, so the chip takes it in place of 1.1
+with only its power and timing views changed. Its clock tree is built again on the placement of release 1.1
+with slower leaves on smaller buffers, hold repair may use delay cells, and cells with setup slack to spare
+take their RVT twins and smaller sizes; the logic, port nets and port buffers stay those of release 1.1. The
+scripts live in `eco/power_recovery/`, and releases 1.0 and 1.1 stay buildable and signed off. Run 16, the whole sign-off run of `signoff/caiman_ddc_power_recovery.toml` on the layout of commit a10b1b3, gave SIGNOFF PASS with its goals; RUN17. The
+die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035. The release
+notes for 1.0, 1.1 and 1.2 are in `doc/`; what is still open is listed at the end.
 
 ## Targets and results
+
+### Release 1.2
+
+Figures from run 16 (commit a10b1b3). The targets stand in its sign-off configuration as goals, set before its first run. SRAM
+timing and power rest on the kit's abstract views, so figures that involve them are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Power on the workload at TT | <= 95.3 mW (97.834 mW in 1.1) | 95.278 mW | sign-off power, goal |
+| SRAM power (estimate) | within 0.1 mW of 1.1 (58.116 mW) | 58.114 mW | sign-off power, goal |
+| Power outside the SRAMs | <= 37.2 mW (39.718 mW in 1.1) | 37.164 mW | sign-off power, goal |
+| Logic, ports, pins, pin order, outline of 1.1 | unchanged | unchanged; 3,075 cells added, 3,920 removed (the old tree and hold buffers), 12,693 resized, 3,371 moved, 42,238 nets routed again | sign-off frozen |
+| Equivalence with the resynthesized patched RTL | proved | proved | sign-off equiv, `make pr_equiv` |
+| Setup at SS, both modes, 5% OCV, 20 ps uncertainty | >= 0 | +9.4 ps (func), +142 ps (shift) | sign-off slack |
+| Hold at FF and SS, both modes | >= 6 ps for the top | +8.2 ps (FF), +25.8 ps (SS) | sign-off slack |
+| Clock-pin slew and skew at TT | <= 60 ps, port registers within 30 ps | 52.6 ps; 19.7 ps at the port registers (clock skew 38.6 ps) | sign-off clocks |
+| Window and weight register fanout after placement | <= 24 | 12 | `make pr_checks` |
+| SLVT share | <= 32% | 0.1% (69 cells) | routed-stage gate |
+| Static IR drop per rail | <= 3% | 1.50% (10.5 mV), within the block's 1.5% share | sign-off ir |
+| Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 | bench `workload` |
+| Port timing in the views | within the port budgets | view checks pass; constraints equal but for the budgets' reference register | `make pr_view_checks`, `make pr_compare_views` |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
+| Own scripts of 1.1 | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks and routed gates pass (run 16 layout); the rest in run 17 | `make signoff` |
 
 ### Release 1.1
 
@@ -94,9 +118,12 @@ views with the routed-stage gate (unmatched constraints, unconstrained endpoints
 supplies, unrouted nets, router violations and negative slack that `signoff/pending` does not list), the
 floorplan checks, the view checks, the SRAM enable test, every self-test of the own checks on bad inputs, the
 pin table against the committed one, the early sign-off run on the placed design and the equivalence of the
-routed netlist with the RTL. It then runs the lock, design, bench, coverage and mutant checks of release 1.1 on
-the patched sources, builds the ECO through routing with its routed-stage gate, and proves the ECO netlist
-equal to the patched RTL. It fails if any of them fails. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run`
+routed netlist with the RTL. For release 1.1 it then runs the model test on the patched sources with its
+self-test, builds the ECO through routing with its routed-stage gate, proves the ECO netlist equal to the
+patched RTL, and runs the lock, design, bench, coverage and mutant checks on the patched sources. Release 1.2
+shares those sources; CI builds its layout through routing with its routed-stage gate and equivalence beside
+those checks, and then runs the lock, design and bench checks of its configuration. It fails if any of them
+fails. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run`
 passed on the release commit bc3b2ee in 24 min 55 s (with a whole sign-off run sharing the cores) and on
 commit d145f2b, which changes documents only, in 24 min 44 s.
 
@@ -115,21 +142,29 @@ commit d145f2b, which changes documents only, in 24 min 44 s.
 | `make eco_route`, `make eco_views` | the ECO on the routed 1.0 database, then fill, GDS and views in `build/caiman_ddc_flag_mask/` |
 | `make eco_checks`, `make eco_routed_check`, `make eco_equiv`, `make eco_tests`, `make eco_view_checks` | the own scripts of release 1.0 on the ECO layout, netlist and patched sources |
 | `make eco_compare_views`, `make eco_compare_views_selftest` | the views of 1.1 against those of 1.0, and the comparison on a bad copy |
-| `make signoff` | a clean rebuild of both releases to GDS and views, every own script above on each, then the whole sign-off run of each |
+| `make model_test`, `make eco_model_test` | the reference model's own test on 1.0 and on the patched copy, each with a self-test on a broken model |
+| `make pr_route`, `make pr_views` | release 1.2: clock tree and hold repair on the 1.1 placement, routing, recovery, fill, GDS and views in `build/caiman_ddc_power_recovery/` |
+| `make pr_checks`, `make pr_routed_check`, `make pr_equiv`, `make pr_tests`, `make pr_view_checks` | the own scripts on the layout, netlist and sources of release 1.2 |
+| `make pr_compare_views` | the views of 1.2 against those of 1.1 |
+| `make pr_estimate` | power estimate at TT on the workload's activity, for any stage (`ESTIMATE_BUILD`, `ESTIMATE_STAGE`); `eco/power_recovery/breakdown.py` splits it by group and unit |
+| `make signoff` | a clean rebuild of the three releases to GDS and views, every own script above on each, then the whole sign-off run of each |
+| `make floorplan_picture`, `make pr_floorplan_picture` | the floorplan picture of the README |
 | `make picture`, `make ir_maps`, `make clock_slews`, `make bus_tracks`, `make pin_table` | layout picture, drop maps, worst clock-pin slews, M6 tracks of the bus, generated pin table |
 
-Each stage saves its database under `build/caiman_ddc/` (release 1.1 under `build/caiman_ddc_flag_mask/`) and
+Each stage saves its database under `build/caiman_ddc/` (release 1.1 under `build/caiman_ddc_flag_mask/`, 1.2
+under `build/caiman_ddc_power_recovery/`) and
 reruns only when the content of its inputs changes.
 `build/` may be a link to a scratch disk.
 
 ## Tools
 
 The flow needs the installed sign-off command `signoff`, which judges the design (configurations in
-`signoff/caiman_ddc.toml` for release 1.0 and `signoff/caiman_ddc_flag_mask.toml` for release 1.1, with their
+`signoff/caiman_ddc.toml` for release 1.0, `signoff/caiman_ddc_flag_mask.toml` for release 1.1 and
+`signoff/caiman_ddc_power_recovery.toml` for release 1.2, with their
 shared settings in `signoff/caiman_ddc.common.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open
 items in `signoff/pending`, empty at present). Synthesis, place and route, simulation and equivalence run on the tools that the tools notes in `tools/`
-name with their versions; everything that names them lives in `tools/`. OpenROAD draws the layout picture and
-KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
+name with their versions; everything that names them lives in `tools/`. KLayout draws the floorplan picture and
+merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 
 ## Contents
 
@@ -142,7 +177,7 @@ KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, `flow/checks/` and the hand-off view checks in `flow/handoff/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `eco/` | release 1.1: patches, the patched design's description, the ECO script and its make targets |
+| `eco/` | release 1.1 (`flag_mask/`: patches, the patched design's description, the ECO script) and release 1.2 (`power_recovery/`: clock tree, recovery and power estimate scripts), with their make targets |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `doc/` | specification, interface, design review, testbench plan, integration notes, pin table, release notes |
 | `runs/` | run table, run records, latency record, layout picture and report excerpts |
@@ -162,4 +197,9 @@ KLayout merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 - The mask register joins the nearest flop of the shortest core chains (35 um away), not the nearest flop of
   any chain (0.4 um away, in a chain one longer), so that the chain lengths stay within one and the longest
   chain keeps its length.
+- Release 1.2 meets its power goal by 0.02 mW (95.278 mW against 95.3). The registers' clock pins draw most
+  of the remaining power outside the SRAMs; about 1,370 registers are clocked in most cycles with nothing to do
+  (2.4 mW on the workload, run 11), which only clock gating in the RTL can recover, in a later release.
+- Release 1.2's power figures rest on the bench's workload; the SRAM share is an estimate from the abstract
+  views, as in every release.
 - No locked limit was found to misstate the requirements.
