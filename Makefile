@@ -189,7 +189,7 @@ ci:
 
 # Sign-off: release 1.0, the flag mask ECO and release 1.2 again from the
 # sources to GDS and views, then the own checks, equivalence and simulations of
-# each, and the whole sign-off run of each, one after the other. Each step after the layouts
+# each, and the whole sign-off run of each, the newest release first. Each step after the layouts
 # runs even if one before it failed; the target fails if any did. The
 # configurations name the files they judge, so they must read $(OUT),
 # $(ECO_OUT) and $(PR_OUT).
@@ -210,12 +210,12 @@ signoff:
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	echo "== sign-off, release 1.2"; \
+	$(SIGNOFF) run $(PR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed power-recovery-sign-off"; \
 	echo "== sign-off, release 1.0"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	echo "== sign-off, flag mask ECO"; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed eco-sign-off"; \
-	echo "== sign-off, release 1.2"; \
-	$(SIGNOFF) run $(PR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed power-recovery-sign-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
