@@ -527,3 +527,15 @@ two cells on free sites next to ``coef_q[62]`` and ``limit_off_q`` with every ce
 clocks the register from its neighbour's clock leaf, stitches it into the nearest of the shortest core chains
 and routes the eight changed nets again. The chain lengths thus stay within one of each other, and the longest
 chain keeps its length.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function, the floorplan, the pins and the power grid of release 1.1 and draws less power
+on the sustained workload. The clock tree is built again on the placement of release 1.1, with leaves aimed at
+86 ps at the slow corner on buffers up to BUFx8 and twice the spacing on the clock nets. Hold repair may use the
+kit's delay cells, which pad the through-bus inputs with one cell where six buffers stood. On the routed layout,
+LVT cells with setup slack to spare take their RVT twins and then smaller sizes, each only while every path
+through it keeps 12 ps of setup and its hold. The logic, the port nets and the port buffers stay those of
+release 1.1, so no repair rebuilds cones of logic, and the scan chains keep their order. The margins of release
+1.0 hold as they were, the block's 6 ps of hold at FF and SS for the top level among them.
