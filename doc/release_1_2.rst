@@ -6,8 +6,10 @@ placement and the power grid are those of release 1.1, so the chip takes release
 its power and timing views changed. Releases 1.0 and 1.1 stay as they were, buildable, and signed off by ``make
 signoff``.
 
-The release commit and its release run are named in the README. Run 16 of the run records, on the layout of
-commit a10b1b3, is the first whole sign-off run of this configuration that passed.
+The release commit is f55e690. Its release run is run 17 in the run records: ``make signoff`` with the release
+bars from a clean checkout rebuilt the three releases, ran every own script on each and gave SIGNOFF PASS for
+release 1.2 with nothing open, with the same figures as run 16, the first whole sign-off run of this
+configuration that passed.
 
 Where the power went
 --------------------
@@ -50,7 +52,7 @@ What changed
 Figures
 -------
 
-.. list-table:: Release 1.2 figures (run 16)
+.. list-table:: Release 1.2 figures (run 17, equal to run 16)
    :header-rows: 1
 
    * - Figure

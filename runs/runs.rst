@@ -162,6 +162,15 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 0
      - 0
      - 24,494 um\ :sup:`2`, 68%
+   * - 17 (``r17_release_1_2``)
+     - f55e690, clean checkout
+     - three releases rebuilt, whole sign-off of each with the release bars, SIGNOFF PASS for all three; 1.2 at 95.278 mW
+     - +9.4 (sign-off, 1.2)
+     - 0
+     - +8.2 (FF, 1.2)
+     - as run 16
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

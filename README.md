@@ -12,16 +12,16 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 1.2 | RELCOMMIT | run 16, SIGNOFF PASS (a10b1b3); release run 17 below | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
-| 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
-| 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8 and 10 rebuilt it with the same figures) | the slice, signed off at full size |
+| 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars, nothing open (run 16 first, on a10b1b3) | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
+| 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e; run 17 rebuilt it with the same figures) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
+| 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8, 10 and 17 rebuilt it with the same figures) | the slice, signed off at full size |
 
 **Status: release 1.2.** Release 1.2 draws 95.28 mW on the sustained workload at TT against 97.83 mW for release
 1.1, with the same function, die, pins, macro placement and power grid, so the chip takes it in place of 1.1
 with only its power and timing views changed. Its clock tree is built again on the placement of release 1.1
 with slower leaves on smaller buffers, hold repair may use delay cells, and cells with setup slack to spare
 take their RVT twins and smaller sizes; the logic, port nets and port buffers stay those of release 1.1. The
-scripts live in `eco/power_recovery/`, and releases 1.0 and 1.1 stay buildable and signed off. Run 16, the whole sign-off run of `signoff/caiman_ddc_power_recovery.toml` on the layout of commit a10b1b3, gave SIGNOFF PASS with its goals; RUN17. The
+scripts live in `eco/power_recovery/`, and releases 1.0 and 1.1 stay buildable and signed off. Run 16, the whole sign-off run of `signoff/caiman_ddc_power_recovery.toml` on the layout of commit a10b1b3, gave SIGNOFF PASS with its goals; `make signoff` with the release bars from a clean checkout of the release commit f55e690 then rebuilt the three releases, ran every own script on each and gave SIGNOFF PASS for release 1.2 with nothing open (run 17), and again for releases 1.0 and 1.1, in 113 minutes for the whole sequence. The
 die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035. The release
 notes for 1.0, 1.1 and 1.2 are in `doc/`; what is still open is listed at the end.
 
@@ -29,7 +29,7 @@ notes for 1.0, 1.1 and 1.2 are in `doc/`; what is still open is listed at the en
 
 ### Release 1.2
 
-Figures from run 16 (commit a10b1b3). The targets stand in its sign-off configuration as goals, set before its first run. SRAM
+Figures from run 17 (commit f55e690), equal to those of run 16: the record check compared 20 figures. The targets stand in its sign-off configuration as goals, set before its first run. SRAM
 timing and power rest on the kit's abstract views, so figures that involve them are estimates.
 
 | Target | Limit | Measured | Source |
@@ -48,7 +48,7 @@ timing and power rest on the kit's abstract views, so figures that involve them 
 | Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 | bench `workload` |
 | Port timing in the views | within the port budgets | view checks pass; constraints equal but for the budgets' reference register | `make pr_view_checks`, `make pr_compare_views` |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
-| Own scripts of 1.1 | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks and routed gates pass (run 16 layout); the rest in run 17 | `make signoff` |
+| Own scripts of 1.1 | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates, scan shift through all 16 chains, four-state runs, SRAM enables, view checks, views against 1.1: all pass | `make signoff` |
 
 ### Release 1.1
 
@@ -124,8 +124,9 @@ patched RTL, and runs the lock, design, bench, coverage and mutant checks on the
 shares those sources; CI builds its layout through routing with its routed-stage gate and equivalence beside
 those checks, and then runs the lock, design and bench checks of its configuration. It fails if any of them
 fails. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run`
-passed on the release commit bc3b2ee in 24 min 55 s (with a whole sign-off run sharing the cores) and on
-commit d145f2b, which changes documents only, in 24 min 44 s.
+passed on commit a10b1b3 in 31 min 30 s, with a whole sign-off run sharing the cores; the commits after it
+change the scan files that release 1.2 copies, the order of `make signoff` and documents, and the release run
+17 built them.
 
 | Target | What it does |
 |---|---|
