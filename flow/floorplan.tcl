@@ -62,7 +62,11 @@ if {[info exists frozen_outline]} {
         -die_area [list 0 0 [expr {$die_sites * $site_width}] [expr {$die_rows * $row_height}]] \
         -core_area [list $core_x $core_y [expr {$core_x + $sites * $site_width}] [expr {$core_y + $rows * $row_height}]]
 } else {
-    initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+    initialize_floorplan -site $site_name \
+        -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 }
 source $platform_dir/openRoad/make_tracks.tcl
 router_step track_alignment

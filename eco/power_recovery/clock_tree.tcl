@@ -15,7 +15,7 @@ set cells_before [count_cells]
 # The logic of release 1.1 stays: no later repair rebuilds cones, swaps pins or
 # takes out a port buffer. The settings are kept in the database for the
 # routing stages.
-set_opt_config -keep_logic 1 -keep_port_buffers 1
+router_step keep_logic_and_port_buffers
 
 # Every wire goes, since the router lays the whole block again behind the new tree
 foreach net [$block getNets] {
@@ -91,7 +91,7 @@ puts "$port_cells cells on port nets held as they are"
 
 # New tree: leaves may drive more registers at a slower edge, on smaller buffers
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
-    -sink_clustering_size $tree_leaf_fanout -max_slew $tree_leaf_slew {*}[router_options clock_tree_synthesis]
+    -sink_clustering_size $tree_leaf_fanout {*}[router_options clock_tree_leaves]
 
 # Every clock net keeps twice the spacing to its neighbours, which takes the
 # coupling off the wires that switch in every cycle
