@@ -153,14 +153,16 @@ include eco/flag_mask/eco.mk
 include eco/flag_mask/views.mk
 include tests/model/model.mk
 include eco/power_recovery/power.mk
+include eco/spares/spares.mk
 
 # Continuous integration: sources and bench, the flow to GDS and views with
 # its gates, the own checks, each once on a bad input, the SRAM enable test,
 # the pin table against the committed one, the early sign-off on the placement
 # and the equivalence of the routed netlist; then the ECO's sources, model
 # test and layout through routing with its gates and equivalence, and its
-# bench; release 1.2's layout through routing with its gates and equivalence
-# runs beside the benches of both. Any failure stops it.
+# bench; the layouts of releases 1.2 and 1.3 through routing, with their gates,
+# equivalence and 1.3's spare check, run beside the benches of all three. Any
+# failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
 ci:
@@ -179,20 +181,21 @@ ci:
 	$(MAKE) --no-print-directory eco_model_test && \
 	$(MAKE) --no-print-directory eco_model_test_selftest && \
 	$(MAKE) --no-print-directory eco_ci && \
-	echo "== release 1.2, layout in the background to $(PR_OUT)/logs/ci.log" && \
+	echo "== releases 1.2 and 1.3, layouts in the background to $(PR_OUT)/logs/ci.log" && \
 	mkdir -p $(PR_OUT)/logs && \
-	{ $(MAKE) --no-print-directory pr_ci > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
+	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci; } > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(SIGNOFF) run $(PR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(PR) -j 8 && \
-	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: release 1.2 failed"; exit 1; }; } && \
+	$(SIGNOFF) run $(SP_CONFIG) --only lock,design,bench --out build/signoff/ci_$(SP) -j 8 && \
+	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 and 1.3 failed"; exit 1; }; } && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: release 1.0, the flag mask ECO and release 1.2 again from the
-# sources to GDS and views, then the own checks, equivalence and simulations of
+# Sign-off: release 1.0, the flag mask ECO and releases 1.2 and 1.3 again from
+# the sources to GDS and views, then the own checks, equivalence and simulations of
 # each, and the whole sign-off run of each, the newest release first. Each step after the layouts
 # runs even if one before it failed; the target fails if any did. The
 # configurations name the files they judge, so they must read $(OUT),
-# $(ECO_OUT) and $(PR_OUT).
+# $(ECO_OUT), $(PR_OUT) and $(SP_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
 SIGNOFF_JOBS := 4
 # --record to renew runs/signoff.csv, --release for the release bars
@@ -201,15 +204,19 @@ signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
 	@grep -q '"$(ECO_OUT)/' $(ECO_CONFIG) || { echo "signoff: $(ECO_CONFIG) does not judge $(ECO_OUT)"; exit 1; }
 	@grep -q '"$(PR_OUT)/' $(PR_CONFIG) || { echo "signoff: $(PR_CONFIG) does not judge $(PR_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT)
+	@grep -q '"$(SP_OUT)/' $(SP_CONFIG) || { echo "signoff: $(SP_CONFIG) does not judge $(SP_OUT)"; exit 1; }
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT)
 	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
 	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
 	@$(MAKE) --no-print-directory pr_views || { echo "signoff: the layout of release 1.2 failed"; exit 1; }
+	@$(MAKE) --no-print-directory sp_views || { echo "signoff: the layout of release 1.3 failed"; exit 1; }
 	@failed=""; \
-	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS); do \
+	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	echo "== sign-off, release 1.3"; \
+	$(SIGNOFF) run $(SP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed spares-sign-off"; \
 	echo "== sign-off, release 1.2"; \
 	$(SIGNOFF) run $(PR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed power-recovery-sign-off"; \
 	echo "== sign-off, release 1.0"; \
