@@ -79,6 +79,9 @@ Figures
    * - Clock-pin slew at TT; skew at the port registers
      - 52.6 ps; 19.7 ps
      - 27.4 ps; 11.9 ps
+   * - Clock skew at TT, specification's tree target 30 ps
+     - 38.6 ps, missed
+     - 22.8 ps
    * - Static IR drop
      - 1.50% (10.5 mV)
      - 1.36% (9.5 mV)
@@ -103,6 +106,13 @@ keep their order. The CAIMAN-DDC integration notes give the comparison.
 
 Known limits
 ------------
+
+The clock tree misses the specification's skew target of 30 ps: run 17 measured 38.6 ps at TT, against
+22.8 ps in release 1.1. The leaves were built for 86 ps of slew on smaller buffers to save power, and the
+slower edges spread the arrivals. Setup and hold are met at both corners with the 5% OCV derates, and the port
+registers, which set the budgets that the chip sees, lie within 19.7 ps of each other, so the miss costs no
+timing. Release 1.3 keeps this tree, so the miss stands there too.
+
 
 The limits of release 1.1 stand: the SRAM figures are estimates from the kit's abstract views, and the
 sign-off mutation check counts the two survivors that change only SRAM enables, which the own SRAM enable test

@@ -458,6 +458,12 @@ built for a skew of at most 30 ps, and the constraints are read again once it is
 budgets count from the mean clock arrival at the port registers. Run 7 (release 1.0) measured 222 ps of insertion on
 ``clk`` at TT and 22.8 ps of skew.
 
+The tree of release 1.2 misses that target: run 17 measured 38.6 ps of skew at TT. Its leaves were built for
+86 ps of slew on smaller buffers to save power, and the slower edges spread the arrivals further than the
+fast leaves of release 1.0 did. Setup and hold are met at both corners with the 5% OCV derates, so the miss
+costs no timing inside the block, and the port registers, which set the budgets that the chip sees, lie
+within 19.7 ps of each other. Release 1.3 keeps this tree, so the miss stands there too.
+
 Power
 -----
 
@@ -539,3 +545,62 @@ LVT cells with setup slack to spare take their RVT twins and then smaller sizes,
 through it keeps 12 ps of setup and its hold. The logic, the port nets and the port buffers stay those of
 release 1.1, so no repair rebuilds cones of logic, and the scan chains keep their order. The margins of release
 1.0 hold as they were, the block's 6 ps of hold at FF and SS for the top level among them.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare cells, so that a functional fix found after the base layers are made can
+be done by changing metal and vias alone. Every cell, wire and via of release 1.2 stays where it is. The spares
+sit in 47 groups of twelve cells and two tie cells, 658 cells in all, which is 1.2% of the 56,252 logic cells
+and registers.
+
+Each group holds the cells that the fixes of this block would take. The flag mask of release 1.1 took a scan
+flip-flop and a NAND2; a changed compare takes XOR and NAND or NOR gates, a changed mux select an AND-OR-invert
+and an inverter, and a gated enable a NAND, a NOR or an AOI/OAI. So a group has two ``SDFHx1_ASAP7_75t_R``,
+the block's own register type, two ``INVx1``, two ``NAND2x1``, one each of ``NOR2x1``, ``AOI21x1``,
+``AOI22x1``, ``OAI21x1`` and ``XOR2x2``, and a ``BUFx2`` for a longer wire. All are RVT, whose leakage is a
+tenth of LVT's, because release 1.2 met its power target by only 0.022 mW; a fix cannot change a cell's Vt in
+metal anyway. Sizes are the block's own most common ones, and the thin xp cells stay out as in the flow.
+
+Groups are shared out by registers: 1% of the logic cells over 14 cells a group gives 40 groups, and each unit
+gets its share of them by its register count (MAC array 14, configuration 12, scorer 3, line buffer and
+through bus 2 each, one each for layer 1, layer 3, the three requantizers, the measured delay line and the
+sequencer). A unit with less than half a group's share gets none and is reached from its neighbours. Within a
+unit, the groups go to the centres of its cells by k-means, moved to the nearest cell outside the macro
+keep-outs and outside the through-bus band, where the bus holds the M4 to M7 tracks that a fix would need.
+Then a group is added wherever a cell is still further than D from every group, at the middle of the cells
+that it must reach, which gave 7 more; four of those stand inside the band's west end, where layer 1, the first
+bus stage and part of the configuration sit under the bus and no place outside the band is close enough.
+
+D is 25 um, Manhattan from the centre of a group. A spare of size x1 driving 25 um of M2 or M3 at SS adds
+30.6 ps (NAND2x1) or 30.2 ps (INVx1), which is just under 5% of the 680 ps clock, and 30 um would add 37 ps
+(``eco/spares/reach_cost.py`` from the kit's Liberty and the layout's wire estimate of 32 ohm and 0.17 fF a
+micron). A fix that takes a signal to a spare and back thus costs at most about 9% of the clock in wire, and
+the ``BUFx2`` halves that on the longer side. The cells of a group lie within 8 um of its centre. The largest
+distance from any logic cell to its nearest group is 24.0 um (``make sp_spare_check``).
+
+A spare goes on free sites of the routed layout where no M2 wire of release 1.2 touches the spare's own M2
+(the scan flip-flop has pins and obstructions on five of the six M2 tracks of its row), where every M1 pin
+that its tie reaches has a free M2 track above it, and with two free sites on each side where the area allows.
+M3 wire over the cell counts as extra distance. Each group's ``TIELOx1`` drives the flip-flops' D, SI, SE and
+CLK, the inverters, the NOR, the XOR and the buffer (15 pins), and its ``TIEHIx1`` drives the two NANDs, the
+AOI21, the AOI22 and the OAI21 (14 pins), so a fix finds both levels in every group. Outputs are open. The
+flip-flops' clocks are held low, so they draw no clock power and the tree of release 1.2 keeps its cells and
+sinks, and their scan pins are tied, so the chains keep their order. The tie nets were routed with every wire
+of release 1.2 held as a fixed shape, and the stage compares every old wire after routing: none moved.
+
+Names follow ``spare_gNN_ROLE`` for the spares (``spare_g07_nand1``), ``spare_gNN_tielo`` and
+``spare_gNN_tiehi`` for the ties, and ``spare_gNN_lo`` and ``spare_gNN_hi`` for the tie nets. Groups are
+numbered south to north and then west to east, and ``build/caiman_ddc_spares/reports/spares.rpt`` lists each
+group's unit and centre.
+
+A metal-only fix then goes as follows. The nearest group that holds the cells is taken. For each input that the
+fix uses, the via from the pin to the tie net is cut and the pin is wired to its new driver; the inputs that it
+does not use stay tied, and the output is wired to its loads. A spare flip-flop joins the clock tree by cutting
+CLK from the low tie and wiring it to the nearest leaf net of its clock, where the leaf buffer then drives one
+more sink. It joins a scan chain between two neighbouring flip-flops of the nearest chain: the wire from the
+first one's QN to the second one's SI is cut, the first QN drives the spare's SI and the spare's QN drives the
+second SI, and SE moves from the tie to the scan-enable net of a neighbour. The chain then gets one more
+inversion, which the chain file and the scan test must follow. The fix is judged with ``[frozen]`` keeping
+``base_layers`` (the same cells in the same places, fill included) besides the ports, pins, pin order and
+outline, so nothing below the metal may change.

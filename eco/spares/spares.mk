@@ -60,7 +60,7 @@ $(SP_OUT)/final/$(TOP)_%.lib: $(SP_OUT)/6_2_final.odb flow/views.tcl
 # points are those of release 1.0, so those two checks read the 1.0 build.
 SP_TEST_OUT := build/tests_$(SP)
 sp_tests_vars = DESIGN_JSON=$(ECO_DESIGN_JSON) TEST_OUT=$(SP_TEST_OUT) \
-    TEST_NETLIST=$(SP_OUT)/final/$(TOP).v SCAN_CHAINS=$(SP_OUT)/scan/chains_cts.txt
+    TEST_NETLIST=$(SP_OUT)/final/$(TOP).v SCAN_CHAINS=$(SP_OUT)/scan/chains_cts.txt SCAN_SPARES='spare_g*_sdfh*'
 
 .PHONY: sp_checks sp_routed_check sp_equiv sp_view_checks sp_tests sp_compare_views sp_spare_check \
     sp_spare_check_selftest sp_ci
@@ -70,16 +70,17 @@ sp_checks: $(SP_OUT)/5_4_eco.odb
 	    else build=$(SP_OUT); db=$(SP_OUT)/5_4_eco.odb; fi; \
 	    case $$check in \
 	        *.py) OUT_DIR=$$build python3 $$check $$build ;; \
-	        *.tcl) OUT_DIR=$$build CHECK_DB=$${db:-$$build/2_4_grid.odb} $(ROUTER) $$check ;; \
+	        *.tcl) OUT_DIR=$$build CHECK_DB=$${db:-$$build/2_4_grid.odb} CHECK_SPARES='spare_g*_sdfh*' $(ROUTER) $$check ;; \
 	    esac > $(SP_OUT)/logs/$$(basename $$check).log 2>&1; \
 	    status=$$?; tail -n 3 $(SP_OUT)/logs/$$(basename $$check).log; \
 	    [ $$status -eq 0 ] || { echo "FAILED $$check"; failed=1; }; \
 	done; exit $$failed
 
+# The spare flip-flops' clock pins are tied low, so the gate lists them
 sp_routed_check: $(SP_OUT)/5_4_eco.odb
 	@failed=0; for mode in $(CHECK_MODES); do \
 	    log=$(SP_OUT)/logs/routed_$$mode.log; \
-	    OUT_DIR=$(SP_OUT) CHECK_MODE=$$mode $(ROUTER) flow/checks/routed.tcl > $$log 2>&1 || failed=1; \
+	    OUT_DIR=$(SP_OUT) CHECK_MODE=$$mode CHECK_UNCLOCKED='spare_g*_sdfh*/CLK' $(ROUTER) flow/checks/routed.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^(FAIL|LISTED|routed_)|^[a-z]+ (SS|TT|FF): |^[0-9]+ macros' $$log || tail -n 5 $$log; \
 	done; exit $$failed
 

@@ -118,10 +118,23 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 
 # Every flop is scanned but the reset synchronizers' asynchronous pairs, and
 # every scan enable hangs on scan_en
+# Spare flip-flops (CHECK_SPARES names them) stay out of the chains with their
+# scan enable on a tie cell
 set plain {}
+set spares 0
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+        incr spares
+        if {[dict exists $in_chains [$inst getName]]} { fail "spare [$inst getName] is in a chain" }
+        set driver [[[$inst findITerm SE] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            fail "spare [$inst getName] has its scan enable on no tie cell"
+        }
+        continue
+    }
     if {[string match SDF* [$master getName]]} {
         if {![dict exists $in_chains [string map {\\ {}} [$inst getName]]]} { fail "[$inst getName] is in no chain" }
         lassign [source_of [[$inst findITerm SE] getNet]] kind what inverted
@@ -150,6 +163,6 @@ proc enable_depth {net depth} {
 set depth [enable_depth [[$block findBTerm scan_en] getNet] 0]
 if {$depth > $scan_enable_levels} { fail "scan_en passes $depth buffers on its way to an enable, over $scan_enable_levels" }
 puts "scan_en tree: $depth levels"
-puts "chains: $clk_chains on clk ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops), $hclk_chains on hclk; [dict size $in_chains] flops scanned, [llength $plain] plain"
+puts "chains: $clk_chains on clk ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops), $hclk_chains on hclk; [dict size $in_chains] flops scanned, [llength $plain] plain, $spares spare"
 
 finish check_scan

@@ -36,6 +36,32 @@ read_spef $out_dir/$stage.spef
 # Unconstrained endpoints, unclocked registers, ports without delays, loops
 with_output_to_variable setup_log { check_setup -verbose }
 set setup_lines [lmap line [split [string trim $setup_log] \n] { expr {[string trim $line] eq "" ? [continue] : $line} }]
+
+# Spare flip-flops have their clock tied off on purpose; CHECK_UNCLOCKED names
+# their pins, and the count line goes only when every pin under it is named
+if {[info exists ::env(CHECK_UNCLOCKED)] && $::env(CHECK_UNCLOCKED) ne ""} {
+    set kept {}
+    set listed 0
+    set header ""
+    set under 0
+    foreach line $setup_lines {
+        set text [string trim $line]
+        if {[regexp {There are (\d+) unclocked register/latch pins} $text -> count]} {
+            set header $line
+            set under $count
+            continue
+        }
+        if {$under > 0 && [string match $::env(CHECK_UNCLOCKED) $text]} {
+            incr listed
+            incr under -1
+            continue
+        }
+        lappend kept $line
+    }
+    if {$header ne "" && $listed != [lindex [regexp -inline {\d+} $header] 0]} { set kept [linsert $kept 0 $header] }
+    if {$listed} { puts "LISTED: $mode check_setup: $listed unclocked pins matching $::env(CHECK_UNCLOCKED), tied off on purpose" }
+    set setup_lines $kept
+}
 foreach line [lrange $setup_lines 0 19] { fail "$mode check_setup: [string trim $line]" }
 if {[llength $setup_lines] > 20} { fail "$mode check_setup: [expr {[llength $setup_lines] - 20}] more lines" }
 

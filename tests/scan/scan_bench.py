@@ -1,6 +1,8 @@
 # Scan shift testbench for the layout netlist, after a check of the chain file
 # against it: scan_bench.py NETLIST CHAINS OUT_DIR MODEL...
 
+import fnmatch
+import os
 import pathlib
 import re
 import sys
@@ -48,6 +50,13 @@ top = re.search(r"^module caiman_ddc \(.*?\);(.*?)^endmodule", text, re.S | re.M
 if not top:
     sys.exit(f"FAIL: no module caiman_ddc in {netlist_path}")
 scan_flops = set(re.findall(r"^\s*SDFH\w+ \\?(\S+)\s+\(", top.group(1), re.M))
+
+# Spare flip-flops, named by SCAN_SPARES, stay out of the chains
+spare_pattern = os.environ.get("SCAN_SPARES", "")
+spares = {name for name in scan_flops if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern)}
+if spares:
+    print(f"{len(spares)} spare flip-flops outside the chains")
+scan_flops -= spares
 listed = [name for chain in chains for name in chain["flops"]]
 unknown = [name for name in listed if name not in scan_flops]
 if unknown or len(set(listed)) != len(listed) or len(listed) != len(scan_flops):

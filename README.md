@@ -41,7 +41,8 @@ timing and power rest on the kit's abstract views, so figures that involve them 
 | Equivalence with the resynthesized patched RTL | proved | proved | sign-off equiv, `make pr_equiv` |
 | Setup at SS, both modes, 5% OCV, 20 ps uncertainty | >= 0 | +9.4 ps (func), +142 ps (shift) | sign-off slack |
 | Hold at FF and SS, both modes | >= 6 ps for the top | +8.2 ps (FF), +25.8 ps (SS) | sign-off slack |
-| Clock-pin slew and skew at TT | <= 60 ps, port registers within 30 ps | 52.6 ps; 19.7 ps at the port registers (clock skew 38.6 ps) | sign-off clocks |
+| Clock-pin slew at TT | <= 60 ps | 52.6 ps | sign-off clocks |
+| Clock skew at TT, tree target of the specification | <= 30 ps | **missed: 38.6 ps** (22.8 ps in 1.1); the slower leaves of the power recovery spread the arrivals. Setup and hold are met at both corners with OCV, and the port registers lie within 19.7 ps | sign-off clocks |
 | Window and weight register fanout after placement | <= 24 | 12 | `make pr_checks` |
 | SLVT share | <= 32% | 0.1% (69 cells) | routed-stage gate |
 | Static IR drop per rail | <= 3% | 1.50% (10.5 mV), within the block's 1.5% share | sign-off ir |
