@@ -288,6 +288,46 @@ timing, and should read the new clock insertion (``caiman_ddc_*_clocks.rpt``) fo
 keep the order of release 1.1. The block draws 95.28 mW on the workload at TT (97.83 mW in release 1.1), and
 its static drop is 1.50% on the worse rail (10.5 mV), within its 1.5% share of the chip's budget.
 
+The static drop deserves a closer look. Release 1.2 reads 1.498% (10.49 mV) on VSS, 0.002 points inside the
+block's 1.5% share, and a single point sets it: the 4.7 um of VSS rail past the last strap at the west end of
+the bank row (66.474, 19.98), where bank 0's SRAM clock buffer draws 37 uA, unchanged since release 1.0. The
+rise from 1.36% in release 1.1 comes from how the sign-off solver meshes that short piece of rail, not from
+more current: the block draws 2.6 mW less and its drop fell almost everywhere else. A model of that rail with
+a node at every via cut puts the point near 1.56% in release 1.2 and 1.58% in release 1.1 (record 18), so the
+chip should budget the block at 1.6% of drop on VSS, not 1.5%, until the block gets a strap near x = 66 um or
+that buffer moves.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 47 groups of spare cells for metal-only fixes (the specification, section
+"Release 1.3"). Every cell, wire and via of release 1.2 stays where it is; the spares and their ties sit on
+sites that were fill, and only their 94 tie nets are new wiring. ``make sp_views`` builds the views under
+``build/caiman_ddc_spares/`` with the same names, and ``make sp_compare_views`` compares them with release
+1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - LEF abstract
+     - die and all 701 pins equal; obstructions differ on M3 to M5, where the tie wires run, and in the
+       threshold implant layers over the spares
+   * - Liberty, SS, TT and FF
+     - the same 699 pins and 1,398 arcs a corner; the largest table change is 1.31 ps (clock to output of
+       ``bus_out_data[91]`` at SS, a neighbour of a tie wire), clock insertion moves by 0.02 ps at most, and
+       the cell area grows by 83.6 um\ :sup:`2`
+   * - Constraints, ``func`` and ``shift``
+     - equal
+   * - Netlist, SPEF, GDS
+     - the netlist holds the 658 spares with their outputs open and the 94 tie nets
+
+So the chip takes release 1.3 in place of release 1.2 with only its LEF obstructions and timing views
+changed, and a top level closed against release 1.2 needs nothing new. The spare flip-flops are in no scan
+chain and their clocks are tied low, so they draw no clock power and the chains keep the order of release
+1.2. A metal-only fix on them changes the block's metal masks and its views again, but not its base layers.
+
 Open items
 ----------
 

@@ -37,6 +37,8 @@ UNITS = [
 ]
 OTHER_UNIT = ("other units", 0x607d8b)
 BUFFERS = ("buffers, top level", 0xb8b8b8)
+SPARE_GROUP = re.compile(r"spare_(g\d+)_")
+SPARES_COLOR = 0xffee00
 MAC_SHADES = [0x6f9fd8, 0x2f5f9e]
 MAC_COLUMN = re.compile(r"u_mac\.[^.]*?(\d+)[^.]*\.")
 BAND_COLOR = 0xe02020
@@ -138,6 +140,7 @@ def main():
     # Macros, unit cells and buffers
     macros = []
     cells = {}
+    spares = {}
     unknown = set()
     for name, master, x, y, orient in components:
         if PHYSICAL.match(name) or PHYSICAL.match(master):
@@ -150,7 +153,11 @@ def main():
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
         unit = name.split(".")[0] if "." in name else None
-        if name.endswith("u_macro"):
+        spare = SPARE_GROUP.match(name)
+        if spare:
+            group = spares.setdefault(spare.group(1), db.DBox(box))
+            spares[spare.group(1)] = group + box
+        elif name.endswith("u_macro"):
             macros.append((name, unit, box))
         elif unit is None:
             cells.setdefault(BUFFERS[0], []).append(box)
@@ -209,6 +216,9 @@ def main():
             legend.append((label, [[layer(color, boxes=cells[label])]]))
     if BUFFERS[0] in cells:
         legend.append((BUFFERS[0], [[buffers]]))
+    if spares:
+        groups = [box.enlarged(db.DVector(1.0, 1.0)) for box in spares.values()]
+        legend.append((f"spare groups ({len(groups)})", [[layer(SPARES_COLOR, 0x000000, boxes=groups)]]))
 
     # Through-bus band. The bus runs from stage 1 to stage 2 at the height of
     # the bank row, so the band spans the bus cells west to east and takes its

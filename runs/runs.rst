@@ -171,6 +171,43 @@ Area is the core's, with the utilization of cells, taps and macros.
      - as run 16
      - 0
      - 24,494 um\ :sup:`2`, 68%
+   * - 18 (``r18_ir_drop_1_2``)
+     - f55e690, run 17's outputs
+     - no new run: the static drop of releases 1.1 and 1.2 read from run 17's sign-off outputs; the rise to
+       1.498% lies in the solver's mesh of one VSS rail end, not in the current
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - spare trials 1 to 5 (``r19_spares``)
+     - working tree before 0a0e677
+     - the spare stage alone on the routed 1.2 database; nets of 1.2 routed again fell from 132 to 0
+     - +6.7 (router, all trials)
+     - 0
+     - +9.7 (router)
+     - 0
+     - 0 (router)
+     - 24,494 um\ :sup:`2`, 68%
+   * - 19 (``r19_spares``)
+     - 0a0e677
+     - whole sign-off of release 1.3; every check and goal passed, the record missing
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - 20 (``r19_spares``)
+     - c1adc4e, layout of d1020f9
+     - whole sign-off of release 1.3 with ``--record``, SIGNOFF PASS, 95.281 mW, figures equal to run 19
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

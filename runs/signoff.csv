@@ -51,3 +51,20 @@ caiman_ddc_power_recovery,setup_slack_ns,0.009399
 caiman_ddc_power_recovery,synth_cells,47211
 caiman_ddc_power_recovery,timed_endpoints,50314
 caiman_ddc_power_recovery,wire_length_um,405513
+caiman_ddc_spares,bench_cycles,69441
+caiman_ddc_spares,bench_cycles_per_pixel,8
+caiman_ddc_spares,bench_latency_cycles,8247
+caiman_ddc_spares,bench_latency_presented_cycles,8254
+caiman_ddc_spares,cell_area_um2,9248.08
+caiman_ddc_spares,core_area_um2,24493.6
+caiman_ddc_spares,die_area_um2,25875.5
+caiman_ddc_spares,excepted_endpoints,5482
+caiman_ddc_spares,exceptions,16
+caiman_ddc_spares,hold_slack_ns,0.0082
+caiman_ddc_spares,max_delays_ns,34.54
+caiman_ddc_spares,period_ns,0.68
+caiman_ddc_spares,power_mw,95.2807
+caiman_ddc_spares,setup_slack_ns,0.009404
+caiman_ddc_spares,synth_cells,47211
+caiman_ddc_spares,timed_endpoints,50314
+caiman_ddc_spares,wire_length_um,406231

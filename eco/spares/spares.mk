@@ -63,7 +63,7 @@ sp_tests_vars = DESIGN_JSON=$(ECO_DESIGN_JSON) TEST_OUT=$(SP_TEST_OUT) \
     TEST_NETLIST=$(SP_OUT)/final/$(TOP).v SCAN_CHAINS=$(SP_OUT)/scan/chains_cts.txt SCAN_SPARES='spare_g*_sdfh*'
 
 .PHONY: sp_checks sp_routed_check sp_equiv sp_view_checks sp_tests sp_compare_views sp_spare_check \
-    sp_spare_check_selftest sp_ci
+    sp_spare_check_selftest sp_floorplan_picture sp_ci
 sp_checks: $(SP_OUT)/5_4_eco.odb
 	@failed=0; for check in $(CHECKS); do \
 	    if echo " $(ECO_INHERITED_CHECKS) " | grep -q " $$check "; then build=$(OUT); db=; \
@@ -120,6 +120,11 @@ sp_spare_check_selftest: $(SP_OUT)/$(SP_CHECK_STAGE).odb
 	    if [ $$status -ne 0 ] && grep -q '^FAIL: reach' $(SP_SELFTEST)/half_groups.log; then \
 	        echo "check_spares on half the groups: failed as it must"; \
 	    else echo "check_spares passed a layout with half the groups"; exit 1; fi
+
+sp_floorplan_picture: $(SP_OUT)/final/$(TOP)_floorplan.png
+$(SP_OUT)/final/$(TOP)_floorplan.png: $(SP_OUT)/6_2_final.odb flow/floorplan_picture.py
+	@mkdir -p $(@D)
+	@python3 flow/floorplan_picture.py $(SP_OUT)/6_2_final.def $@ > $(SP_OUT)/logs/floorplan_picture.log 2>&1 || { tail -n 30 $(SP_OUT)/logs/floorplan_picture.log; exit 1; }
 
 # Release 1.3 in CI: through routing, with its gates, equivalence and the
 # spare check on the routed layout, once on a bad one

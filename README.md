@@ -6,26 +6,53 @@ convolutional network (3x3 1-to-8, 3x3 8-to-8 on eight MAC columns, 1x1 8-to-2),
 against that prediction at one pixel every eight cycles. It is built as one hardened block, `caiman_ddc`, on
 ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixteen abutted copies on the chip.
 
-![Floorplan of release 1.2: SRAMs outlined, cells coloured by unit, the through-bus band hatched](runs/floorplan.png)
+![Floorplan of release 1.3: SRAMs outlined, cells coloured by unit, spare groups in yellow, the through-bus band hatched](runs/floorplan.png)
 
 ## Releases
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
+| 1.3 | candidate | run 20, SIGNOFF PASS with its goals (run 19 first, on 0a0e677, all but the missing record); the release run with the release bars is open | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars, nothing open (run 16 first, on a10b1b3) | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e; run 17 rebuilt it with the same figures) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8, 10 and 17 rebuilt it with the same figures) | the slice, signed off at full size |
 
-**Status: release 1.2.** Release 1.2 draws 95.28 mW on the sustained workload at TT against 97.83 mW for release
-1.1, with the same function, die, pins, macro placement and power grid, so the chip takes it in place of 1.1
-with only its power and timing views changed. Its clock tree is built again on the placement of release 1.1
-with slower leaves on smaller buffers, hold repair may use delay cells, and cells with setup slack to spare
-take their RVT twins and smaller sizes; the logic, port nets and port buffers stay those of release 1.1. The
-scripts live in `eco/power_recovery/`, and releases 1.0 and 1.1 stay buildable and signed off. Run 16, the whole sign-off run of `signoff/caiman_ddc_power_recovery.toml` on the layout of commit a10b1b3, gave SIGNOFF PASS with its goals; `make signoff` with the release bars from a clean checkout of the release commit f55e690 then rebuilt the three releases, ran every own script on each and gave SIGNOFF PASS for release 1.2 with nothing open (run 17), and again for releases 1.0 and 1.1, in 113 minutes for the whole sequence. The
-die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035. The release
-notes for 1.0, 1.1 and 1.2 are in `doc/`; what is still open is listed at the end.
+**Status: release 1.3.** Release 1.3 is release 1.2 with spare cells: 47 groups of two scan flip-flops and ten
+gates each, with a low and a high tie, 658 cells in all, so that a functional fix found after the base layers
+are made can be done by changing metal and vias alone. Every cell, wire and via of release 1.2 stays where it
+is, so the chip takes release 1.3 in place of 1.2 with only its LEF obstructions and timing views changed. The
+scripts live in `eco/spares/`. Run 20, the whole sign-off run of `signoff/caiman_ddc_spares.toml` with `--record`, gave SIGNOFF PASS with every goal met; the release run from a clean checkout is still open. Releases 1.0, 1.1 and 1.2 stay buildable and signed off by `make
+signoff`. The die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035.
+The release notes for 1.0 to 1.3 are in `doc/`; what is still open is listed at the end.
 
 ## Targets and results
+
+### Release 1.3
+
+Figures from run 19 (commit 0a0e677), the first whole sign-off run of release 1.3, whose only failure was the
+missing record; run 20 gave the same figures and SIGNOFF PASS. The targets stand in its sign-off configuration as goals, set before its
+first run. SRAM timing and power rest on the kit's abstract views, so figures that involve them are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Spare groups | about 1% of the logic cells, by registers per unit, none in a keep-out | 47 groups, 658 cells (1.17% of 56,252); 40 by registers, 7 for reach; 4 in the bus band's west end, where no place outside reaches | `make sp_spare_check`, `spares.rpt` |
+| Reach D (specification, section "Release 1.3") | <= 25 um from every logic cell and register to a group | 24.0 um; the check fails with every other group taken out (53.0 um) | `make sp_spare_check`, `sp_spare_check_selftest` |
+| Ties | <= 24 pins a tie, outputs open, clocks and scan pins tied | 15 pins at most; all outputs open; chains of 1.2 unchanged | `make sp_spare_check`, `sp_checks`, `sp_tests` |
+| Cells added, removed, resized, moved | 658; 0; 0; 0 | 658; 0; 0; 0 | sign-off frozen, goals |
+| Nets routed again | <= 94, the new tie nets | 94; no wire of release 1.2 changed | sign-off frozen, goal; the stage compares every wire |
+| Ports, pins, pin order, outline, logic, placement, clock tree of 1.2 | unchanged (spares excepted) | unchanged | sign-off frozen |
+| Power on the workload at TT | <= 95.3 mW | 95.281 mW (SRAMs 58.114 mW, estimate) | sign-off power, goal |
+| Setup at SS, both modes, 5% OCV, 20 ps uncertainty | >= 0 | +9.4 ps (func), +141 ps (shift) | sign-off slack |
+| Hold at FF and SS, both modes | >= 6 ps for the top | +8.2 ps (FF), +25.9 ps (SS) | sign-off slack |
+| Clock-pin slew at TT | <= 60 ps | 52.6 ps | sign-off clocks |
+| Clock skew at TT, tree target of the specification | <= 30 ps | **missed: 38.6 ps**, the tree of 1.2, kept; port registers within 19.7 ps | sign-off clocks |
+| Fanout, SLVT share | <= 24; <= 32% | 12 (window and weight registers), 15 (ties); 0.1% | `make sp_checks`, sign-off electrical |
+| Static IR drop per rail | <= 3%, within the block's 1.5% share | 1.498% (10.49 mV, VSS); see the integration notes for the chip's margin | sign-off ir |
+| Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 | bench `workload` |
+| Port timing in the views | within the port budgets; views against 1.2 | view checks pass; pins, die, arcs and constraints equal; largest table change 1.31 ps | `make sp_view_checks`, `make sp_compare_views` |
+| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
+| Equivalence with the resynthesized patched RTL | proved | proved | sign-off equiv, `make sp_equiv` |
+| Own scripts of 1.2 | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates, scan shift through all 16 chains, four-state runs, SRAM enables, view checks: all pass | `make signoff` |
 
 ### Release 1.2
 
@@ -121,13 +148,11 @@ floorplan checks, the view checks, the SRAM enable test, every self-test of the 
 pin table against the committed one, the early sign-off run on the placed design and the equivalence of the
 routed netlist with the RTL. For release 1.1 it then runs the model test on the patched sources with its
 self-test, builds the ECO through routing with its routed-stage gate, proves the ECO netlist equal to the
-patched RTL, and runs the lock, design, bench, coverage and mutant checks on the patched sources. Release 1.2
-shares those sources; CI builds its layout through routing with its routed-stage gate and equivalence beside
-those checks, and then runs the lock, design and bench checks of its configuration. It fails if any of them
-fails. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run`
-passed on commit a10b1b3 in 31 min 30 s, with a whole sign-off run sharing the cores; the commits after it
-change the scan files that release 1.2 copies, the order of `make signoff` and documents, and the release run
-17 built them.
+patched RTL, and runs the lock, design, bench, coverage and mutant checks on the patched sources. Releases 1.2
+and 1.3 share those sources; CI builds the layout of 1.2 through routing with its routed-stage gate and
+equivalence, and then the spares of 1.3 on it with their routed-stage gate, equivalence, spare check, the
+check's self-test on a layout with half the groups and its small cases, all beside those checks, and then runs
+the lock, design and bench checks of both configurations. It fails if any of them fails. With release 1.3 added, CI has not yet been timed from a clean clone; `.ci/run` passed on commit a10b1b3 in 31 min 30 s, with a whole sign-off run sharing the cores.
 
 | Target | What it does |
 |---|---|
@@ -149,12 +174,16 @@ change the scan files that release 1.2 copies, the order of `make signoff` and d
 | `make pr_checks`, `make pr_routed_check`, `make pr_equiv`, `make pr_tests`, `make pr_view_checks` | the own scripts on the layout, netlist and sources of release 1.2 |
 | `make pr_compare_views` | the views of 1.2 against those of 1.1 |
 | `make pr_estimate` | power estimate at TT on the workload's activity, for any stage (`ESTIMATE_BUILD`, `ESTIMATE_STAGE`); `eco/power_recovery/breakdown.py` splits it by group and unit |
-| `make signoff` | a clean rebuild of the three releases to GDS and views, every own script above on each, then the whole sign-off run of each |
-| `make floorplan_picture`, `make pr_floorplan_picture` | the floorplan picture of the README |
+| `make sp_route`, `make sp_views` | release 1.3: the spare plan and stage on the routed 1.2 database, fill, GDS and views in `build/caiman_ddc_spares/` |
+| `make sp_checks`, `make sp_routed_check`, `make sp_equiv`, `make sp_tests`, `make sp_view_checks` | the own scripts on the layout, netlist and sources of release 1.3 |
+| `make sp_compare_views` | the views of 1.3 against those of 1.2 |
+| `make sp_spare_check`, `make sp_spare_check_selftest`, `make sp_spare_check_cases` | reach, group size, ties and open outputs of the spares; the check on a layout with every other group taken out, and on small cases |
+| `make signoff` | a clean rebuild of the four releases to GDS and views, every own script above on each, then the whole sign-off run of each |
+| `make floorplan_picture`, `make pr_floorplan_picture`, `make sp_floorplan_picture` | the floorplan picture of the README (release 1.3's now) |
 | `make picture`, `make ir_maps`, `make clock_slews`, `make bus_tracks`, `make pin_table` | layout picture, drop maps, worst clock-pin slews, M6 tracks of the bus, generated pin table |
 
 Each stage saves its database under `build/caiman_ddc/` (release 1.1 under `build/caiman_ddc_flag_mask/`, 1.2
-under `build/caiman_ddc_power_recovery/`) and
+under `build/caiman_ddc_power_recovery/`, 1.3 under `build/caiman_ddc_spares/`) and
 reruns only when the content of its inputs changes.
 `build/` may be a link to a scratch disk.
 
@@ -162,7 +191,8 @@ reruns only when the content of its inputs changes.
 
 The flow needs the installed sign-off command `signoff`, which judges the design (configurations in
 `signoff/caiman_ddc.toml` for release 1.0, `signoff/caiman_ddc_flag_mask.toml` for release 1.1 and
-`signoff/caiman_ddc_power_recovery.toml` for release 1.2, with their
+`signoff/caiman_ddc_power_recovery.toml` for release 1.2 and `signoff/caiman_ddc_spares.toml` for release
+1.3, with their
 shared settings in `signoff/caiman_ddc.common.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open
 items in `signoff/pending`, empty at present). Synthesis, place and route, simulation and equivalence run on the tools that the tools notes in `tools/`
 name with their versions; everything that names them lives in `tools/`. KLayout draws the floorplan picture and
@@ -179,12 +209,22 @@ merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, `flow/checks/` and the hand-off view checks in `flow/handoff/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `eco/` | release 1.1 (`flag_mask/`: patches, the patched design's description, the ECO script) and release 1.2 (`power_recovery/`: clock tree, recovery and power estimate scripts), with their make targets |
+| `eco/` | release 1.1 (`flag_mask/`: patches, the patched design's description, the ECO script), release 1.2 (`power_recovery/`: clock tree, recovery and power estimate scripts) and release 1.3 (`spares/`: plan, stage, settings, spare check), with their make targets |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `doc/` | specification, interface, design review, testbench plan, integration notes, pin table, release notes |
 | `runs/` | run table, run records, latency record, layout picture and report excerpts |
 
 ## Open items
+
+- The clock tree of release 1.2, which release 1.3 keeps, misses the specification's skew target of 30 ps:
+  38.6 ps at TT (22.8 ps in 1.1). The slower leaves of the power recovery spread the arrivals; setup and hold
+  are met at both corners with OCV, and the port registers lie within 19.7 ps, so it costs no timing.
+- The static drop of releases 1.2 and 1.3, 1.498% on VSS, sits 0.002 points inside the block's 1.5% share.
+  One short VSS rail end west of bank 0 sets it, and a finer model of that rail reads about 1.56% (record 18),
+  so the integration notes ask the chip to take 1.6% for the block; a strap near x = 66 um would fix it in a
+  later release.
+- The tie nets of release 1.3 run beside clock wires at the kit's normal spacing in 65 places, where the clock
+  nets' own rule asks for twice that; the ties are constant, so this adds a little capacitance and no noise.
 
 - The sign-off mutation check still counts two survivors (`u_weights.valid_d[1]` and `u_feat_buf.write_now`
   stuck at 1). They change only when an SRAM is enabled, which no port shows and the sign-off bench may not
@@ -199,7 +239,8 @@ merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 - The mask register joins the nearest flop of the shortest core chains (35 um away), not the nearest flop of
   any chain (0.4 um away, in a chain one longer), so that the chain lengths stay within one and the longest
   chain keeps its length.
-- Release 1.2 meets its power goal by 0.02 mW (95.278 mW against 95.3). The registers' clock pins draw most
+- Release 1.2 meets its power goal by 0.02 mW (95.278 mW against 95.3), and release 1.3 by 0.019 mW
+  (95.281 mW); a metal-only fix has about that much to spend. The registers' clock pins draw most
   of the remaining power outside the SRAMs; about 1,370 registers are clocked in most cycles with nothing to do
   (2.4 mW on the workload, run 11), which only clock gating in the RTL can recover, in a later release.
 - Release 1.2's power figures rest on the bench's workload; the SRAM share is an estimate from the abstract
