@@ -155,8 +155,8 @@ include tests/model/model.mk
 include eco/power_recovery/power.mk
 include eco/spares/spares.mk
 
-# Continuous integration: sources and bench, the flow to GDS and views with
-# its gates, the own checks, each once on a bad input, the SRAM enable test,
+# Continuous integration: sources and bench beside the flow to GDS and views,
+# then the flow's gates, the own checks, each once on a bad input, the SRAM enable test,
 # the pin table against the committed one, the early sign-off on the placement
 # and the equivalence of the routed netlist; then the ECO's sources, model
 # test and layout through routing with its gates and equivalence, and its
@@ -167,8 +167,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
 ci:
 	@start=$$(date +%s); \
+	mkdir -p $(OUT)/logs && \
+	{ $(MAKE) --no-print-directory views > $(OUT)/logs/ci_views.log 2>&1 & } && views=$$! && \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 && \
-	$(MAKE) --no-print-directory views && \
+	{ wait $$views && cat $(OUT)/logs/ci_views.log || { tail -n 40 $(OUT)/logs/ci_views.log; echo "ci: the layout failed"; exit 1; }; } && \
 	for target in routed_check checks view_checks sram_enables model_test $(SELF_TESTS); do \
 	    echo "== $$target"; $(MAKE) --no-print-directory $$target || exit 1; \
 	done && \

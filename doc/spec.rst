@@ -563,7 +563,7 @@ tenth of LVT's, because release 1.2 met its power target by only 0.022 mW; a fix
 metal anyway. Sizes are the block's own most common ones, and the thin xp cells stay out as in the flow.
 
 Groups are shared out by registers: 1% of the logic cells over 14 cells a group gives 40 groups, and each unit
-gets its share of them by its register count (MAC array 14, configuration 12, scorer 3, line buffer and
+gets its share of them by its register count (MAC array 14, configuration 12, scorer 3, feature buffer and
 through bus 2 each, one each for layer 1, layer 3, the three requantizers, the measured delay line and the
 sequencer). A unit with less than half a group's share gets none and is reached from its neighbours. Within a
 unit, the groups go to the centres of its cells by k-means, moved to the nearest cell outside the macro
