@@ -152,7 +152,11 @@ patched RTL, and runs the lock, design, bench, coverage and mutant checks on the
 and 1.3 share those sources; CI builds the layout of 1.2 through routing with its routed-stage gate and
 equivalence, and then the spares of 1.3 on it with their routed-stage gate, equivalence, spare check, the
 check's self-test on a layout with half the groups and its small cases, all beside those checks, and then runs
-the lock, design and bench checks of both configurations. It fails if any of them fails. With release 1.3 added, CI has not yet been timed from a clean clone; `.ci/run` passed on commit a10b1b3 in 31 min 30 s, with a whole sign-off run sharing the cores.
+the lock, design and bench checks of both configurations. It fails if any of them fails. The flow to views runs beside the first sign-off checks, and the layouts of 1.2
+and 1.3 beside the ECO's checks, which keeps the chain of four releases near half an hour: from a clean clone
+with an empty `HOME` and an empty build folder, `.ci/run` passed on commit a0fee33 in 33 min 11 s, with a
+whole sign-off run sharing the cores (35 min 0 s on 98c9a1b, before the flow moved beside the first checks;
+31 min 30 s on a10b1b3 with three releases).
 
 | Target | What it does |
 |---|---|
