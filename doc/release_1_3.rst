@@ -7,8 +7,11 @@ tree and every placed cell and wire of release 1.2 stay as they are, so the chip
 1.2 with only its LEF obstructions and timing views changed. Releases 1.0, 1.1 and 1.2 stay buildable and
 signed off by ``make signoff``.
 
-Run 20, the whole sign-off run of its configuration, gave SIGNOFF PASS with every goal met; the release run
-with the release bars from a clean checkout is still open.
+The release commit is 543decb. Run 21 in the run records, ``make signoff`` with the release bars from a clean
+checkout of d1020f9, rebuilt the four releases and ran every own script on each; releases 1.0, 1.1 and 1.2
+gave SIGNOFF PASS, and release 1.3 passed every check but the record, whose rows that commit lacked. In the same
+checkout moved to 543decb, which adds the rows and changes no input of the layout, run 22 gave SIGNOFF PASS
+for release 1.3 with nothing open and every figure of run 20.
 
 The spares
 ----------
@@ -55,7 +58,7 @@ Results
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 (run 20)
+     - Release 1.3 (runs 20 and 22)
      - Release 1.2 (run 17)
    * - Spare groups, cells; largest reach
      - 47, 658; 24.0 um (D = 25 um)

@@ -208,6 +208,25 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 0
      - 0
      - 24,494 um\ :sup:`2`, 68%
+   * - 21 (``r21_release_1_3``)
+     - d1020f9, clean checkout
+     - four releases rebuilt, own scripts of each, whole sign-off of each with the release bars; 1.0, 1.1, 1.2
+       SIGNOFF PASS, 1.3 all but the record that d1020f9 lacked
+     - +9.4 (sign-off, 1.3)
+     - 0
+     - +8.2 (FF, 1.3)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - 22 (``r21_release_1_3``)
+     - 543decb, the checkout of run 21
+     - whole sign-off of release 1.3 with the release bars, SIGNOFF PASS, nothing open, record equal
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

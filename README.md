@@ -12,7 +12,7 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 1.3 | candidate | run 20, SIGNOFF PASS with its goals (run 19 first, on 0a0e677, all but the missing record); the release run with the release bars is open | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
+| 1.3 | 543decb | run 22, SIGNOFF PASS with the release bars, nothing open (runs 19 and 20 first; run 21 rebuilt all four releases from a clean checkout of d1020f9) | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars, nothing open (run 16 first, on a10b1b3) | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e; run 17 rebuilt it with the same figures) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8, 10 and 17 rebuilt it with the same figures) | the slice, signed off at full size |
@@ -21,7 +21,7 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 gates each, with a low and a high tie, 658 cells in all, so that a functional fix found after the base layers
 are made can be done by changing metal and vias alone. Every cell, wire and via of release 1.2 stays where it
 is, so the chip takes release 1.3 in place of 1.2 with only its LEF obstructions and timing views changed. The
-scripts live in `eco/spares/`. Run 20, the whole sign-off run of `signoff/caiman_ddc_spares.toml` with `--record`, gave SIGNOFF PASS with every goal met; the release run from a clean checkout is still open. Releases 1.0, 1.1 and 1.2 stay buildable and signed off by `make
+scripts live in `eco/spares/`. Run 20, the whole sign-off run of `signoff/caiman_ddc_spares.toml` with `--record`, gave SIGNOFF PASS with every goal met. `make signoff` with the release bars from a clean checkout of d1020f9 then rebuilt the four releases, ran every own script on each and gave SIGNOFF PASS for releases 1.2, 1.0 and 1.1 (run 21, 175 minutes); release 1.3 passed every check there but the record, whose rows d1020f9 lacked, and in the same checkout moved to 543decb, with the rows and no change to the layout, it gave SIGNOFF PASS with nothing open (run 22). Releases 1.0, 1.1 and 1.2 stay buildable and signed off by `make
 signoff`. The die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035.
 The release notes for 1.0 to 1.3 are in `doc/`; what is still open is listed at the end.
 
@@ -30,7 +30,7 @@ The release notes for 1.0 to 1.3 are in `doc/`; what is still open is listed at 
 ### Release 1.3
 
 Figures from run 19 (commit 0a0e677), the first whole sign-off run of release 1.3, whose only failure was the
-missing record; run 20 gave the same figures and SIGNOFF PASS. The targets stand in its sign-off configuration as goals, set before its
+missing record; runs 20 and 22 gave the same figures and SIGNOFF PASS, run 22 with the release bars. The targets stand in its sign-off configuration as goals, set before its
 first run. SRAM timing and power rest on the kit's abstract views, so figures that involve them are estimates.
 
 | Target | Limit | Measured | Source |
