@@ -2,8 +2,8 @@ Record 18: why the static drop of release 1.2 rose
 ==================================================
 
 This record is an analysis of run 17's sign-off outputs. Nothing was built or run again. It reads the release
-run's outputs for release 1.1 (``caiman_ddc_flag_mask``) and release 1.2 (``caiman_ddc_power_recovery``) under
-``/var/cache/caiman/rel_build/signoff``: the voltage and current tables of the IR check, the analysis scripts
+run's outputs for release 1.1 (``caiman_ddc_flag_mask``) and release 1.2 (``caiman_ddc_power_recovery``) in
+the sign-off output folders of that run: the voltage and current tables of the IR check, the analysis scripts
 that the check ran, the instance power table and ``report.json``. It also reads the two final DEFs. The static
 drop rose from 1.3576% to 1.498% while power fell from 97.834 to 95.278 mW. The worst drop is on VSS in both
 releases.
