@@ -154,6 +154,7 @@ include eco/flag_mask/views.mk
 include tests/model/model.mk
 include eco/power_recovery/power.mk
 include eco/spares/spares.mk
+include eco/flags_off/flags_off.mk
 
 # Continuous integration: sources and bench beside the flow to GDS and views,
 # then the flow's gates, the own checks, each once on a bad input, the SRAM enable test,

@@ -90,7 +90,7 @@ Every port is a scalar or a packed vector. Inputs on ``clk`` are sampled at the 
      - 1
      - clk
      - the score is above the threshold of its region class and the class is not masked, or the measured
-       pixel was dropped
+       pixel was dropped; 0 for every score while ``FLAGS_OFF`` is set
    * - ``bus_in_valid``
      - in
      - 1
@@ -229,10 +229,11 @@ Register map
      - write [2:0] model set of the next swath; read [2:0] pending set, [8] a request is pending
    * - 0x0108
      - ``CORE_STATUS``
-     - R
+     - R, W [10]
      - clk
      - [2:0] active set, [3] a swath is active, [6:4] pending set, [7] a request is pending, [8] idle,
-       [9] flush in progress, [31:16] line of the last render pixel
+       [9] flush in progress, [10] ``FLAGS_OFF`` (read-write, reset 0, from release 1.4), [31:16] line of the
+       last render pixel; a write with bit 11 clear changes bit 10 alone, one with bit 11 set is refused
    * - 0x010C
      - ``ERROR_STATUS``
      - R, W1C
@@ -381,6 +382,63 @@ or by a write to another entry. Each score reads its entry once. Scores whose en
 half's OKAY use the new entry, those read before its first wait state use the old one, and those in between use
 one or the other whole. The table is not reset.
 
+Flags off
+~~~~~~~~~
+
+From release 1.4, bit 10 of ``CORE_STATUS`` (``FLAGS_OFF``) turns ``score_flag`` off for every score, lost pixels
+included. Scores keep streaming, and ``score_valid`` and ``score_value`` do not depend on the bit. It serves
+calibration swaths, whose scores are collected to fit the coefficients, and a slice that the tool has taken out of
+service, with one write in place of 256 coefficient writes. The bit acts at once, without a swath request, so it is
+not a staging register. A write to ``CORE_STATUS`` with bit 11 clear sets the bit to bit 10 of the write data,
+leaves the status bits as they are and is answered OKAY. A write with bit 11 set is refused with an ERROR and
+changes nothing, as every write to ``CORE_STATUS`` was in release 1.3. A read returns the bit at [10]. A core
+reset clears it, and with it clear the slice behaves as release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``score_value``
+     - ``score_flag``
+   * - ``FLAGS_OFF`` = 0
+     - as in release 1.3
+     - as in release 1.3
+   * - ``FLAGS_OFF`` = 1, measured pixel kept
+     - as in release 1.3
+     - 0, whatever the score and the mask bit *m*
+   * - ``FLAGS_OFF`` = 1, measured pixel dropped
+     - 65535
+     - 0
+
+The bit is applied as a score leaves, so it also covers scores that were already in the pipeline when it was
+written. Every score that leaves in a ``clk`` cycle that begins after the ``hclk`` edge that ends the write's
+OKAY response carries the new setting. Every score that left before the write's first wait state carries the old
+one. A score in between carries one or the other, and once one score has left with the new setting every later
+one has it too, so no score is ever undefined.
+
+The bit lives in ``CORE_STATUS`` because that register concerns the core outside the swaths, and because release 1.3
+refused every write to it with an ERROR, so no host written for release 1.3 has a reason to write it. Such a host
+sees release 1.3: its writes to every other register act as before, ``CORE_STATUS`` reads 0 at [10], and a write of
+all ones to ``CORE_STATUS``, as in a register sweep, still gets an ERROR and changes nothing. The one difference is
+that a write to ``CORE_STATUS`` with bit 11 clear is now answered OKAY. It sets the bit only if its bit 10 is set,
+so a host that writes 0 there, or any value with bits 10 and 11 clear, still sees the flags of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``FLAGS_OFF``
+     - Access in the first cycle after the reset ends
+   * - ``rst_n`` alone
+     - cleared to 0; flags leave as in release 1.3 from the first score after the reset. A write that is
+       waiting when the reset begins gets an ERROR and, if it acts at all, acts before the reset, so the bit
+       is 0 afterwards in either case
+     - a transfer to ``CORE_STATUS`` gets an ERROR until the synchronized core reset has cleared (at most four
+       ``hclk`` cycles), as for every ``clk`` register; the first read after that returns 0 at [10]
+   * - ``hresetn`` alone
+     - kept, and scores stay unflagged if it was 1; a write in flight is either completed or not started
+     - a transfer to ``CORE_STATUS`` waits behind the read of ``SETS_IN_USE``; a read then returns the kept bit
+
 Order of requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -396,6 +454,8 @@ Order of requests that meet
      - Refused until the bridge read that frees the set, taken afterwards.
    * - Coefficient entry and a score of that class
      - Old or new entry, whole, as above.
+   * - ``FLAGS_OFF`` write and scores leaving
+     - Old setting before the first wait state, new setting after the response, one change in between.
    * - Staging write and a request
      - A write answered before the request is in the request's copy; a later one is not.
    * - Request and the end of a flush
@@ -427,13 +487,14 @@ asserted asynchronously and released in step with their clock, two cycles after 
        reset values (``SWATH_LINES`` 3, all else 0). Measured pixels and through-bus words are ignored until
        release. The ``hclk`` side sees the core in reset through its synchronizer, answers ERROR to ``clk``
        registers, keeps the busy mask, and frees every set by the bridge read once the core is out of reset.
-       Bank writes to free sets go on. The coefficient table and the banks keep their contents.
+       Bank writes to free sets go on. The coefficient table and the banks keep their contents. ``FLAGS_OFF``
+       is cleared.
    * - ``hresetn`` alone
      - ``hclk``
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. The busy mask becomes not valid, so bank writes are
        refused, until the bridge read of ``SETS_IN_USE`` that follows release. A waiting low half of a
        coefficient entry is lost. A bridge operation in flight is either completed by the core or not started,
-       never half done. The core and the running swath go on unchanged.
+       never half done. The core and the running swath go on unchanged, and ``FLAGS_OFF`` keeps its value.
 
 No port takes a transfer while the logic behind it is in reset: the render port through ``render_ready``, the
 measured port and the through bus by ignoring their valid inputs, and the AHB slave by ignoring transfers while

@@ -604,3 +604,175 @@ second SI, and SE moves from the tie to the scan-enable net of a neighbour. The 
 inversion, which the chain file and the scan test must follow. The fix is judged with ``[frozen]`` keeping
 ``base_layers`` (the same cells in the same places, fill included) besides the ports, pins, pin order and
 outline, so nothing below the metal may change.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``FLAGS_OFF``, one control bit that turns ``score_flag`` off for every score, and feeds the VSS
+rail end west of weight bank 0 that set the static drop of releases 1.2 and 1.3. Both changes are made in metal
+and vias alone on the routed and filled layout of release 1.3: no cell is added, removed, resized or moved, and
+no base layer changes. The bit, its read-back, its timing against the write's response and what each reset does
+to it are given in the CAIMAN-DDC interface, section "Flags off". In short, it is bit 10 of ``CORE_STATUS``, a
+write to ``CORE_STATUS`` with bit 11 clear sets it to bit 10 of the data and is answered OKAY where release 1.3
+gave an ERROR, a write with bit 11 set is refused as before, a core reset clears the bit and a fabric reset keeps
+it.
+
+Why ``CORE_STATUS``
+~~~~~~~~~~~~~~~~~~~
+
+The bit must act without a swath request, so it cannot be a staging register. Of the registers that are not
+staged, ``SWATH_REQUEST`` starts a swath on every write and ``ERROR_STATUS`` is written by every host that
+clears an overrun, often with all ones, so a bit in either would be changed by hosts written for release 1.3.
+``SETS_IN_USE`` and ``CORE_STATUS`` were read-only, and a write to them was refused. ``CORE_STATUS`` is the
+core's own control and status word, and the layout already decodes it for the read mux and the refusal: the
+select (net ``_05112_``, its complement ``_05094_``) and the write strobe's parts (``_04745_`` and its
+complement ``_04744_``) exist as nets beside the configuration logic. A new address would have needed an
+eight-bit decode, more than the spares near the configuration logic hold. The nets were found by simulating
+the configuration logic of the release 1.3 netlist on 512 random operations biased to the register words, and
+the change is proved equivalent to the patched RTL.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The RTL change (``eco/flags_off/rtl.patch``) adds the register ``u_config.flags_off``, drops ``CORE_STATUS`` from
+the write refusal, returns the bit at read data bit 10 and gates the scorer's flag register. In gates, with
+``W`` the accepted write of ``CORE_STATUS`` (data bit 11 clear) and ``Q`` the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Inputs
+     - Output
+   * - write_valid and CORE_STATUS selected
+     - ``spare_g02_nor0``
+     - ``_04744_`` (not write_valid), ``_05094_`` (not selected)
+     - ``flags_off_strobe``
+   * - not ``W``, with data bit 11 clear
+     - ``spare_g02_nand1``
+     - ``flags_off_strobe``, ``_00199_`` (QN of ``u_bridge.held_data[11]``)
+     - ``flags_off_write_n``
+   * - ``W``
+     - ``spare_g02_inv0``
+     - ``flags_off_write_n``
+     - ``flags_off_write``
+   * - hold or load: ``W`` ? data[10] : ``Q``
+     - ``spare_g02_aoi22``
+     - ``W`` with ``_00198_`` (QN of ``u_bridge.held_data[10]``), not ``W`` with ``flags_off_q_n``
+     - ``flags_off_hold``
+   * - synchronous core reset
+     - ``spare_g02_nand0``, ``spare_g02_inv1``
+     - ``flags_off_hold``, ``net3989`` (the domain reset, active low, test-mode mux included)
+     - ``flags_off_next``
+   * - register ``Q``
+     - ``spare_g02_sdfh0``
+     - D ``flags_off_next``, CLK ``clknet_leaf_61_clk``, SE ``scan_en_tree_net_384``, SI ``_00164_``
+     - QN ``flags_off_q_n``
+   * - read-back at bit 10
+     - ``spare_g03_oai21``, ``spare_g03_inv0``
+     - ``_05094_``, ``flags_off_q_n``, ``_00150_`` (QN of ``read_weights_q[10]``)
+     - ``flags_off_read`` to ``_07453_`` A2
+   * - accepted write no longer refused
+     - ``spare_g03_nand0``, ``spare_g03_inv1``
+     - ``net2820`` (register operation), ``flags_off_write_n``
+     - ``flags_off_error`` to ``_08775_`` C
+   * - repeater toward the scorer
+     - ``spare_g02_buf0``
+     - ``flags_off_q_n``
+     - ``flags_off_far_n``
+   * - flag gate
+     - ``spare_g37_nand0``, ``spare_g37_inv0``
+     - ``net10000`` (final step, not in reset), ``flags_off_far_n``
+     - ``flags_off_flag`` to ``u_scorer._10415_`` A1, A2, A3
+
+Groups 2 and 3 sit at (131.5, 4.9) and (131.9, 5.1) um, beside the register decode, and group 37 at (183.1,
+96.7) um, 6 um from the scorer's flag register. The read-back goes into the AND term of the AOI21 in front of
+``op_rdata[10]``, so bit 10 reads ``(settings | weights | selected & Q) & valid``. The refusal goes into the
+OA211 in front of ``op_error``, whose register-operation input now also requires that the operation is not an
+accepted ``CORE_STATUS`` write. A write with bit 11 set keeps the refusal of release 1.3. The flag gate goes into the OA33 in front of ``score_flag``, on the side of the final
+step and the reset rather than on the comparator, which is the register's late input. The file
+``eco/flags_off/plan.txt`` is this table as the layout script reads it.
+
+Fourteen spares are taken: in group 2 the NOR2, both inverters, the AOI22, both NAND2s, the buffer and one
+flip-flop, in group 3 the OAI21, both inverters and one NAND2, and in group 37 one NAND2 and one inverter. The
+used inputs are cut from the groups' tie nets, whose wires are routed again. The register joins
+``clknet_leaf_61_clk``, the leaf net with the nearest sink (``read_settings_q[6]``, 1 um away), and the end of
+scan chain 5: it shifts from the QN of ``read_weights_q[24]``, the chain's last flip-flop, and drives the output
+buffer of ``scan_out[5]``. Chains 0 and 5 were the two short ones at 769 flip-flops, so chain 5 goes to 770 like
+the others and the longest keeps its length. Its polarity at ``scan_out[5]`` turns from inverted to true, which
+``make fo_route`` writes into the chain files.
+
+Thirty-one nets are routed: the 14 new nets, the 11 nets of release 1.3 whose pins change (``_04744_``,
+``_05094_``, ``_00198_``, ``_00199_``, ``net3989``, ``clknet_leaf_61_clk``, ``scan_en_tree_net_384``, ``_00164_``,
+``_00150_``, ``net2820``, ``net10000``) and the six tie nets of groups 2, 3 and 37. Every other wire of release
+1.3 is held as a fixed shape while they are routed, and the stage compares each one afterwards.
+
+New paths
+~~~~~~~~~
+
+The estimates use the pin-to-pin distance and the wire cost of the spare check (an x1 driver adds about 30 ps at
+SS on 25 um and the ``BUFx2`` about 17 ps). Slack is from the routed trial at SS for setup and FF for hold,
+with the flow's parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Wire
+     - Estimate
+     - Setup SS
+     - Hold FF
+   * - ``op_valid`` through ``W`` to ``Q``
+     - 3 to 4 um
+     - four gates, short wire
+     - 700 ps (data from ``held_*``, bounded at 1,360 ps)
+     - 65 ps
+   * - ``Q`` to ``Q`` (hold)
+     - under 2 um
+     - AOI22, NAND2, INV
+     - 362 ps
+     - over 65 ps
+   * - ``Q`` to ``op_rdata[10]``
+     - 44 um (net with the scan wire)
+     - about 50 ps of wire
+     - 350 ps
+     - 44 ps (from ``read_weights_q[10]``)
+   * - ``op_valid`` to ``op_error``
+     - 4 to 6 um
+     - two gates more
+     - 328 ps
+     - 95 ps
+   * - ``Q`` through the buffer to ``score_flag``
+     - 143 um, then 17 um
+     - about 100 ps of wire
+     - 139 ps
+     - 155 ps
+   * - ``final_step`` to ``score_flag``
+     - 26 um, then 17 um
+     - two gates more
+     - 46 ps (from ``rst_n`` in test mode)
+     - 114 ps
+   * - ``read_weights_q[24]`` to the register's SI (shift)
+     - 56 um
+     - shift mode, 10 ns
+     - not critical
+     - long wire helps
+
+Hold is met by the gates and the wire alone, so no delay cell is needed, and each new path keeps more than the
+6 ps that the block leaves for the top. The worst slack of the block stays on paths that release 1.4 does not
+touch.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The register's clock pin was held low in release 1.3 and now toggles every cycle, with 3.6 um more leaf wire,
+which is about 1 uW of wire and 2 to 3 uW inside the flip-flop. Its data and the long wire toggle only on a
+write. The flag gate adds two gates and 17 um of wire to the final-step net, which toggles at most once a score,
+under 1 uW. The estimate is 3 to 5 uW in all, and the power target stays at 95.3 mW, 0.019 mW above release
+1.3's figure; the sign-off power run decides. The VSS feed adds metal and vias only, which draw
+no power. Its target, set before the first sign-off run, is that the worst static drop of VSS and that of VDD,
+each taken alone, are within 1.5% of 0.7 V at the sign-off power corner (TT) on the sign-off workload, as the
+sign-off IR check reads them, and that the project's finer rail model (``eco/flags_off/rail_drop.py``, M1 and M2
+linked at every V1 cut, on the same currents and the solver's voltage at the last strap) reads the worst rail
+end within 1.5% too, so that the integration notes need no longer ask the chip for 1.6%.

@@ -4,8 +4,10 @@
 TEST_OUT ?= build/tests
 TEST_NETLIST ?= $(OUT)/final/$(TOP).v
 SCAN_CHAINS ?= $(OUT)/scan/chains_cts.txt
-# Flip-flops left out of the chains on purpose (the spares of release 1.3)
+# Flip-flops left out of the chains on purpose (the spares of release 1.3), and
+# spares that a later fix has put into a chain
 SCAN_SPARES ?=
+SCAN_SPARES_USED ?=
 
 # Cell and macro models. The kit models only the RVT cells; the LVT and SLVT cells
 # behave alike, so they get copies under their own names.
@@ -41,7 +43,7 @@ lvt_models:
 
 # Scan shift with test_mode and scan_en high, both clocks at 10 ns
 scan_sim: lvt_models
-	@SCAN_SPARES="$(SCAN_SPARES)" python3 tests/scan/scan_bench.py $(TEST_NETLIST) $(SCAN_CHAINS) $(TEST_OUT)/scan $(NETLIST_MODELS) || \
+	@SCAN_SPARES="$(SCAN_SPARES)" SCAN_SPARES_USED="$(SCAN_SPARES_USED)" python3 tests/scan/scan_bench.py $(TEST_NETLIST) $(SCAN_CHAINS) $(TEST_OUT)/scan $(NETLIST_MODELS) || \
 	    { echo "scan_sim: FAILED"; exit 1; }
 	$(call check_simulation,$(call simulate_netlist,$(TEST_OUT)/scan/files.f,scan_tb),$(TEST_OUT)/scan/sim.log,16,scan_sim)
 

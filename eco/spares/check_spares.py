@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Spare groups of a placed or routed DEF: reach, group radius, ties and open outputs.
 
-Usage: check_spares.py DEF --settings eco/spares/settings.tcl --lef LEF... [--report FILE]
+Usage: check_spares.py DEF --settings eco/spares/settings.tcl --lef LEF... [--used PLAN] [--report FILE]
+
+Spares that a metal-only fix has taken are named by the "pin" lines of its plan
+(--used); their pins are the fix's, and the reach is also given for what is left.
 """
 
 import argparse
@@ -200,6 +203,26 @@ def is_physical(master, macro):
     return len(cls) > 1 and cls[1] in PHYSICAL_CORE_CLASSES
 
 
+def read_used(path):
+    """Spares named on the "pin" lines of a fix's plan."""
+    try:
+        lines = open(path, encoding="utf-8").read().splitlines()
+    except OSError as err:
+        raise ReadError(f"cannot read plan {path}: {err.strerror}")
+    used = set()
+    for line in lines:
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] == "net":
+            continue
+        if words[0] != "pin" or len(words) != 4:
+            raise ReadError(f"{path}: plan line not understood: {line.strip()}")
+        if words[1].startswith(SPARE_PREFIX):
+            used.add(words[1])
+    if not used:
+        raise ReadError(f"{path}: the plan takes no spare")
+    return used
+
+
 def group_sort_key(group):
     return (int(group[1:]), group)
 
@@ -276,6 +299,12 @@ def check(args, out):
     group_names = sorted(groups, key=group_sort_key)
     spares = {name: group for group in group_names for name in groups[group]}
     ties = {name for name in spares if components[name][0].startswith(TIE_MASTERS)}
+    used = read_used(args.used) if args.used else set()
+    unknown_used = sorted(used - set(spares))
+    if unknown_used:
+        raise ReadError(f"the plan takes cells that are no spares: {', '.join(unknown_used[:SHOWN])}")
+    if used & ties:
+        raise ReadError(f"the plan takes tie cells: {', '.join(sorted(used & ties))}")
 
     centres = {}  # spare -> (x, y)
     group_centre = {}  # group -> (x, y)
@@ -378,6 +407,8 @@ def check(args, out):
                                f"{components[comp][0]} has not"))
     tie_loads = []
     for name in sorted(spares):
+        if name in used:
+            continue
         group = spares[name]
         macro = macros[components[name][0]]
         if name in ties:
@@ -434,6 +465,25 @@ def check(args, out):
         for _, _, text in sorted(issues)[:SHOWN]:
             out(f"FAIL: tieoff:   {text}")
 
+    # 5. what the used spares leave: for each master, the reach of the groups
+    # that still hold an unused one
+    if used:
+        out(f"used: {len(used)} spares taken by the fix")
+        for name in sorted(used, key=lambda n: (group_sort_key(spares[n]), n)):
+            out(f"used:   {name} ({components[name][0]})")
+        if judged:
+            for master in sorted({components[n][0] for n in spares if n not in ties}):
+                left = [(g, group_centre[g][0], group_centre[g][1]) for g in group_names if g in group_centre
+                        and any(components[n][0] == master and n not in used for n in groups[g])]
+                if not left:
+                    out(f"note: left: no unused {master} remains")
+                    continue
+                nearest = nearest_groups(judged, left, max(1.0, reach_limit / 4))
+                distance, group = max(nearest)
+                verdict = "within" if distance <= reach_limit + EPSILON else "note: beyond"
+                out(f"left: {master}: {len(left)} groups, largest reach {distance:.3f} um ({verdict} "
+                    f"spare_reach {reach_limit:g})")
+
     # 4. sanity
     if not groups:
         fail("sanity", f"no spare groups: no component is named {SPARE_PREFIX}<digits>_<role>")
@@ -466,6 +516,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--settings", required=True, help="Tcl file that sets spare_reach and spare_group_radius")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--used", metavar="PLAN", help="plan of a metal-only fix, whose pin lines name the spares it takes")
     parser.add_argument("--report", help="also write the output to this file")
     args = parser.parse_args()
     lines = []

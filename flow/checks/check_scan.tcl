@@ -119,14 +119,16 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 # Every flop is scanned but the reset synchronizers' asynchronous pairs, and
 # every scan enable hangs on scan_en
 # Spare flip-flops (CHECK_SPARES names them) stay out of the chains with their
-# scan enable on a tie cell
+# scan enable on a tie cell, but those that a fix has taken (CHECK_SPARES_USED
+# lists them) are checked as every other flop
 set plain {}
 set spares 0
 set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+set spares_used [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]] && [$inst getName] ni $spares_used} {
         incr spares
         if {[dict exists $in_chains [$inst getName]]} { fail "spare [$inst getName] is in a chain" }
         set driver [[[$inst findITerm SE] getNet] getFirstOutput]

@@ -51,9 +51,12 @@ if not top:
     sys.exit(f"FAIL: no module caiman_ddc in {netlist_path}")
 scan_flops = set(re.findall(r"^\s*SDFH\w+ \\?(\S+)\s+\(", top.group(1), re.M))
 
-# Spare flip-flops, named by SCAN_SPARES, stay out of the chains
+# Spare flip-flops, named by SCAN_SPARES, stay out of the chains, but for
+# those that a fix has taken (SCAN_SPARES_USED)
 spare_pattern = os.environ.get("SCAN_SPARES", "")
-spares = {name for name in scan_flops if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern)}
+spares_used = set(os.environ.get("SCAN_SPARES_USED", "").split())
+spares = {name for name in scan_flops
+          if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern) and name not in spares_used}
 if spares:
     print(f"{len(spares)} spare flip-flops outside the chains")
 scan_flops -= spares
