@@ -161,9 +161,9 @@ include eco/flags_off/flags_off.mk
 # the pin table against the committed one, the early sign-off on the placement
 # and the equivalence of the routed netlist; then the ECO's sources, model
 # test and layout through routing with its gates and equivalence, and its
-# bench; the layouts of releases 1.2 and 1.3 through routing, with their gates,
-# equivalence and 1.3's spare check, run beside the benches of all three. Any
-# failure stops it.
+# bench; the layouts of releases 1.2, 1.3 and 1.4 through routing, with their
+# gates, equivalence and the spare checks of 1.3 and 1.4, run beside the benches
+# of all four. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
 ci:
@@ -184,21 +184,25 @@ ci:
 	$(MAKE) --no-print-directory eco_model_test && \
 	$(MAKE) --no-print-directory eco_model_test_selftest && \
 	$(MAKE) --no-print-directory eco_ci && \
-	echo "== releases 1.2 and 1.3, layouts in the background to $(PR_OUT)/logs/ci.log" && \
+	echo "== releases 1.2 to 1.4, layouts in the background to $(PR_OUT)/logs/ci.log" && \
 	mkdir -p $(PR_OUT)/logs && \
-	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci; } > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
+	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci && $(MAKE) --no-print-directory fo_ci; } \
+	    > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(SIGNOFF) run $(PR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(PR) -j 8 && \
 	$(SIGNOFF) run $(SP_CONFIG) --only lock,design,bench --out build/signoff/ci_$(SP) -j 8 && \
-	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 and 1.3 failed"; exit 1; }; } && \
+	$(MAKE) --no-print-directory fo_src && \
+	$(SIGNOFF) run $(FO_CONFIG) --only lock,design,bench --out build/signoff/ci_$(FO) -j 8 && \
+	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 to 1.4 failed"; exit 1; }; } && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: release 1.0, the flag mask ECO and releases 1.2 and 1.3 again from
+# Sign-off: release 1.0, the flag mask ECO and releases 1.2 to 1.4 again from
 # the sources to GDS and views, then the own checks, equivalence and simulations of
-# each, and the whole sign-off run of each, the newest release first. Each step after the layouts
-# runs even if one before it failed; the target fails if any did. The
-# configurations name the files they judge, so they must read $(OUT),
-# $(ECO_OUT), $(PR_OUT) and $(SP_OUT).
+# each, and the whole sign-off run of each, the newest release first, with the
+# rail model of 1.4 on its run. Each step after the layouts runs even if one
+# before it failed; the target fails if any did. The configurations name the
+# files they judge, so they must read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT)
+# and $(FO_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
 SIGNOFF_JOBS := 4
 # --record to renew runs/signoff.csv, --release for the release bars
@@ -208,16 +212,22 @@ signoff:
 	@grep -q '"$(ECO_OUT)/' $(ECO_CONFIG) || { echo "signoff: $(ECO_CONFIG) does not judge $(ECO_OUT)"; exit 1; }
 	@grep -q '"$(PR_OUT)/' $(PR_CONFIG) || { echo "signoff: $(PR_CONFIG) does not judge $(PR_OUT)"; exit 1; }
 	@grep -q '"$(SP_OUT)/' $(SP_CONFIG) || { echo "signoff: $(SP_CONFIG) does not judge $(SP_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT)
+	@grep -q '"$(FO_OUT)/' $(FO_CONFIG) || { echo "signoff: $(FO_CONFIG) does not judge $(FO_OUT)"; exit 1; }
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT)
 	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
 	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
 	@$(MAKE) --no-print-directory pr_views || { echo "signoff: the layout of release 1.2 failed"; exit 1; }
 	@$(MAKE) --no-print-directory sp_views || { echo "signoff: the layout of release 1.3 failed"; exit 1; }
+	@$(MAKE) --no-print-directory fo_synth fo_views || { echo "signoff: the layout of release 1.4 failed"; exit 1; }
 	@failed=""; \
-	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS); do \
+	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS) \
+	    $(FO_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	echo "== sign-off, release 1.4"; \
+	$(SIGNOFF) run $(FO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed flags-off-sign-off"; \
+	$(MAKE) --no-print-directory fo_rail_drop fo_rail_drop_selftest || failed="$$failed fo_rail_drop"; \
 	echo "== sign-off, release 1.3"; \
 	$(SIGNOFF) run $(SP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed spares-sign-off"; \
 	echo "== sign-off, release 1.2"; \

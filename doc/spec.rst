@@ -705,8 +705,10 @@ the others and the longest keeps its length. Its polarity at ``scan_out[5]`` tur
 
 Thirty-one nets are routed: the 14 new nets, the 11 nets of release 1.3 whose pins change (``_04744_``,
 ``_05094_``, ``_00198_``, ``_00199_``, ``net3989``, ``clknet_leaf_61_clk``, ``scan_en_tree_net_384``, ``_00164_``,
-``_00150_``, ``net2820``, ``net10000``) and the six tie nets of groups 2, 3 and 37. Every other wire of release
-1.3 is held as a fixed shape while they are routed, and the stage compares each one afterwards.
+``_00150_``, ``net2820``, ``net10000``) and the six tie nets of groups 2, 3 and 37. VSS changes too, by the feed
+below, so 32 nets differ from release 1.3 in all. Every other wire of release 1.3 is held as a fixed shape while
+they are routed, and the stage compares each one afterwards. The feed goes in first, so the router takes its
+shapes as fixed.
 
 New paths
 ~~~~~~~~~

@@ -199,3 +199,25 @@ fo_ci: fo_route
 # Own checks and simulations of release 1.4 in make signoff
 FO_SIGNOFF_TARGETS := fo_checks fo_routed_check fo_equiv fo_tests fo_view_checks fo_compare_views \
     fo_spare_check fo_spare_check_selftest fo_mask_list fo_mask_list_selftest
+
+# Finer rail model on the last sign-off run of release 1.4: the worst rail end
+# must stay within the block's 1.5% share. The same run with a limit of 1.2%
+# must fail, and so must the small cases that the case notes give.
+FO_SIGNOFF_RUN := build/signoff/$(TOP)_$(FO)
+FO_RAIL_CASES := tests/cases/flags_off/one_end
+rail_drop = $(PYTHON_EXE) $(FO_DIR)/rail_drop.py $(1) $(2) --limit $(3)
+.PHONY: fo_rail_drop fo_rail_drop_selftest
+fo_rail_drop: $(FO_OUT)/6_2_final.odb
+	@$(call rail_drop,$(FO_OUT)/6_2_final.def,$(FO_SIGNOFF_RUN),1.5) --report $(FO_OUT)/reports/rail_drop.txt | tail -n 4
+
+fo_rail_drop_selftest: $(FO_OUT)/6_2_final.odb
+	@mkdir -p $(FO_TEST_OUT)/rail_drop
+	@failed=0; \
+	for case in "$(FO_OUT)/6_2_final.def $(FO_SIGNOFF_RUN) 1.2 1" "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES)/run 0.87 0" \
+	    "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES)/run 0.86 1" "$(FO_RAIL_CASES)/bad_rail.def $(FO_RAIL_CASES)/run 1.5 2" \
+	    "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES) 1.5 2"; do \
+	    set -- $$case; \
+	    $(call rail_drop,$$1,$$2,$$3) > $(FO_TEST_OUT)/rail_drop/case.log 2>&1; status=$$?; \
+	    if [ $$status -eq $$4 ]; then echo "rail_drop $$(basename $$1) $$(basename $$2) at $$3%: exit $$status, as it must"; \
+	    else echo "rail_drop $$(basename $$1) $$(basename $$2) at $$3%: exit $$status, not $$4"; tail -n 3 $(FO_TEST_OUT)/rail_drop/case.log; failed=1; fi; \
+	done; exit $$failed
