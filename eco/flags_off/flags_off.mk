@@ -213,11 +213,11 @@ fo_rail_drop: $(FO_OUT)/6_2_final.odb
 fo_rail_drop_selftest: $(FO_OUT)/6_2_final.odb
 	@mkdir -p $(FO_TEST_OUT)/rail_drop
 	@failed=0; \
-	for case in "$(FO_OUT)/6_2_final.def $(FO_SIGNOFF_RUN) 1.2 1" "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES)/run 0.87 0" \
-	    "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES)/run 0.86 1" "$(FO_RAIL_CASES)/bad_rail.def $(FO_RAIL_CASES)/run 1.5 2" \
-	    "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES) 1.5 2"; do \
+	for case in "$(FO_OUT)/6_2_final.def $(FO_SIGNOFF_RUN) 1.2 1 VSS VDD" "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES)/run 0.87 0 VSS" \
+	    "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES)/run 0.86 1 VSS" "$(FO_RAIL_CASES)/bad_rail.def $(FO_RAIL_CASES)/run 1.5 2 VSS" \
+	    "$(FO_RAIL_CASES)/rail.def $(FO_RAIL_CASES) 1.5 2 VSS"; do \
 	    set -- $$case; \
-	    $(call rail_drop,$$1,$$2,$$3) > $(FO_TEST_OUT)/rail_drop/case.log 2>&1; status=$$?; \
+	    $(call rail_drop,$$1,$$2,$$3) --nets $${@:5} > $(FO_TEST_OUT)/rail_drop/case.log 2>&1; status=$$?; \
 	    if [ $$status -eq $$4 ]; then echo "rail_drop $$(basename $$1) $$(basename $$2) at $$3%: exit $$status, as it must"; \
 	    else echo "rail_drop $$(basename $$1) $$(basename $$2) at $$3%: exit $$status, not $$4"; tail -n 3 $(FO_TEST_OUT)/rail_drop/case.log; failed=1; fi; \
 	done; exit $$failed
