@@ -142,3 +142,82 @@ that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a se
        about 1,000 cycles late.
      - A line-end job that finds no render transfer at a slot start runs in a slot of its own.
      - Bench run ``line_pause`` (1,000-cycle pause after every line; every score held to the bound from its completing slot): pass.
+
+Release 1.4 plan
+----------------
+
+The plan of release 1.4 (the specification, section "Release 1.4", with ``eco/flags_off/plan.txt``) was reviewed
+before its first layout run against the interface and nothing else, by working the boundary score, each reset
+alone, a host written for release 1.3, every gate of the plan, the scan chain with its new member and the power
+and drop margins through it. Every gate function matched the RTL's intent, and the boundary, the resets and the
+chain worked as specified. The findings below were shown with a case and are fixed in the plan, the interface
+or the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - medium
+     - A host written for release 1.3 that writes all ones to every address, as in a register sweep, expects
+       ERROR from ``CORE_STATUS``, but got OKAY and set ``FLAGS_OFF``, so no defect was flagged again until a
+       core reset and nothing told the host. The interface claimed such a host sees release 1.3 exactly.
+     - A write to ``CORE_STATUS`` with bit 11 set stays refused and changes nothing. The strobe takes one more
+       NAND2 of group 2 (``spare_g02_nand1``) with the QN of ``held_data[11]``; the interface says what a 1.3
+       host sees, and that a write with bits 10 and 11 clear is the one difference (OKAY for ERROR).
+     - Equivalence of the routed netlist with the patched RTL (``make fo_equiv``: proved); bench runs
+       ``flags_off_readback`` and ``flags_off_legacy_host``.
+   * - DR-21
+     - medium
+     - If the select net decoded only the word address, a coefficient write to 0x2108 with data bit 10 set, or
+       a write of another operation kind, could load ``FLAGS_OFF``.
+     - None needed: the select ``_05112_`` includes the register-operation term (kind and address bits 15 to
+       10), and ``W`` includes ``write_valid``. The formal equivalence covers every operation kind and address,
+       and sizes and alignment are refused on the ``hclk`` side before the bridge.
+     - ``make fo_equiv`` (proved, every input free but ``scan_en`` and ``test_mode``); sign-off ``equiv``
+       and ``rtl``, run 23: pass.
+   * - DR-22
+     - medium
+     - A ``CORE_STATUS`` write waiting when ``rst_n`` falls: the interface said only that such a write may or
+       may not take effect, and the reset row did not say the bit is 0 afterwards.
+     - The bridge never starts an operation that was waiting across a core reset (it drains the request), so
+       such a write acts before the reset or not at all, and the bit reads 0 after it. The reset table says so,
+       and that after ``hresetn`` a read returns the kept bit.
+     - Bench runs ``flags_off_core_reset`` and ``flags_off_first_access``.
+   * - DR-23
+     - medium
+     - The table of new paths gave a setup slack of 700 ps on a 680 ps clock (that figure was the
+       ``held_data`` path bounded at 1,360 ps), counted gates wrongly, left out the reset, read-back,
+       ``scan_out[5]`` and shift-hold paths and gave hold at FF only.
+     - The table gives each new path at SS and FF from the routed layout.
+     - Run 23 (``slack``: pass in both modes at SS, TT and FF) and the stage's path report.
+   * - DR-24
+     - low
+     - The power text left out the spare flip-flop's clock pin, tied in release 1.3 and toggling now, and read
+       as if the flag gate saved load.
+     - The text counts the clock pin and the flag gate, 3 to 5 uW against the 19 uW margin.
+     - Run 23: 95.284 mW (+0.003 mW against release 1.3), goal 95.3: pass.
+   * - DR-25
+     - medium
+     - The drop target did not say which supply, voltage, corner or workload it meant, and the plan held no
+       feed geometry, although VSS changes.
+     - The target is each supply alone within 1.5% of 0.7 V at TT on the sign-off workload, by the sign-off
+       solver and by the finer rail model; the feed's shapes are in ``eco/flags_off/grid.tcl`` and the
+       specification, and VSS is counted among the 32 changed nets.
+     - Run 23: VSS 1.272%, goal 1.4: pass; ``make fo_rail_drop`` on run 23: 1.2666% within 1.5%.
+   * - DR-26
+     - low
+     - The estimate for the 143 um leg of the buffer was about 100 ps; the wire alone is about 56 ps and the
+       ``BUFx2`` driving it about 90 ps.
+     - About 150 ps, with the routed slack beside it.
+     - Run 23 and the stage's path report (139 ps of setup slack on that path at SS).
+   * - DR-27
+     - low
+     - The plan counted eleven spares where its list held thirteen (fourteen after DR-20).
+     - Fourteen, by group.
+     - ``make fo_spare_check``: 14 spares taken.

@@ -714,56 +714,61 @@ New paths
 ~~~~~~~~~
 
 The estimates use the pin-to-pin distance and the wire cost of the spare check (an x1 driver adds about 30 ps at
-SS on 25 um and the ``BUFx2`` about 17 ps). Slack is from the routed trial at SS for setup and FF for hold,
-with the flow's parasitics and 5% OCV.
+SS on 25 um). Slack is from the routed layout with the flow's parasitics and 5% OCV (``make fo_paths``, the
+worst path through each new net), setup and hold at SS and FF in mode ``func``. Shift mode runs at 10 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Wire
-     - Estimate
-     - Setup SS
-     - Hold FF
-   * - ``op_valid`` through ``W`` to ``Q``
-     - 3 to 4 um
-     - four gates, short wire
-     - 700 ps (data from ``held_*``, bounded at 1,360 ps)
-     - 65 ps
-   * - ``Q`` to ``Q`` (hold)
-     - under 2 um
-     - AOI22, NAND2, INV
-     - 362 ps
-     - over 65 ps
-   * - ``Q`` to ``op_rdata[10]``
-     - 44 um (net with the scan wire)
-     - about 50 ps of wire
-     - 350 ps
-     - 44 ps (from ``read_weights_q[10]``)
-   * - ``op_valid`` to ``op_error``
+     - Estimate at SS
+     - Setup SS, FF (ps)
+     - Hold SS, FF (ps)
+   * - ``op_valid`` through the strobe, ``W`` and the next-state gates to ``Q``
+     - 3 to 4 um a net
+     - six gates, under 150 ps
+     - 338, 502
+     - 176, 82
+   * - ``held_addr`` and ``held_data`` (``hclk``) to ``Q``, bounded at 1,360 ps
+     - 26 um from ``held_data[10]``
+     - under 250 ps
+     - 672, 1,042
+     - not timed (a qualified crossing)
+   * - ``rst_n`` in test mode through ``net3989`` to ``Q``
+     - 16 um
+     - two gates
+     - 138, 317
+     - 158, 82 (from ``op_valid``)
+   * - ``Q`` to ``op_rdata[10]`` and ``read_weights_q[10]`` to it
+     - 44 um (net with the scan wire), 12 um
+     - about 50 ps of wire, two gates
+     - 351, 515
+     - 106, 44
+   * - ``op_valid`` to ``op_error`` through ``W``
      - 4 to 6 um
-     - two gates more
-     - 328 ps
-     - 95 ps
+     - four gates more than before
+     - 328, 497
+     - 200, 93
    * - ``Q`` through the buffer to ``score_flag``
      - 143 um, then 17 um
-     - about 100 ps of wire
-     - 139 ps
-     - 155 ps
-   * - ``final_step`` to ``score_flag``
+     - about 150 ps (56 ps of wire, 90 ps for the BUFx2)
+     - 139, 403
+     - 344, 155
+   * - ``final_step`` and ``rst_n`` to ``score_flag``
      - 26 um, then 17 um
      - two gates more
-     - 46 ps (from ``rst_n`` in test mode)
-     - 114 ps
-   * - ``read_weights_q[24]`` to the register's SI (shift)
-     - 56 um
-     - shift mode, 10 ns
-     - not critical
-     - long wire helps
+     - 46 (from ``rst_n`` in test mode), 261
+     - 235, 114
+   * - ``Q`` to ``scan_out[5]``
+     - 41 um to the output buffer
+     - about 60 ps
+     - within the port budget (380 at FF)
+     - 180 at SS
 
-Hold is met by the gates and the wire alone, so no delay cell is needed, and each new path keeps more than the
+Hold is met by the gates and the wire alone, so no delay cell is needed, and every new path keeps more than the
 6 ps that the block leaves for the top. The worst slack of the block stays on paths that release 1.4 does not
-touch.
+touch (run 23: setup +9.4 ps at SS, hold +8.2 ps at FF).
 
 Power and drop
 ~~~~~~~~~~~~~~

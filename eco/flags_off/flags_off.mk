@@ -221,3 +221,9 @@ fo_rail_drop_selftest: $(FO_OUT)/6_2_final.odb
 	    if [ $$status -eq $$4 ]; then echo "rail_drop $$(basename $$1) $$(basename $$2) at $$3%: exit $$status, as it must"; \
 	    else echo "rail_drop $$(basename $$1) $$(basename $$2) at $$3%: exit $$status, not $$4"; tail -n 3 $(FO_TEST_OUT)/rail_drop/case.log; failed=1; fi; \
 	done; exit $$failed
+
+# Worst path through each new net, setup and hold at SS and FF
+.PHONY: fo_paths
+fo_paths: $(FO_OUT)/5_4_eco.odb
+	$(call fo_stage,paths,FLAGS_OFF_PLAN=$(FO_PLAN),$(FO_DIR)/paths.tcl)
+	@cat $(FO_OUT)/reports/flags_off_paths.rpt
