@@ -171,7 +171,7 @@ or the RTL patch.
        NAND2 of group 2 (``spare_g02_nand1``) with the QN of ``held_data[11]``; the interface says what a 1.3
        host sees, and that a write with bits 10 and 11 clear is the one difference (OKAY for ERROR).
      - Equivalence of the routed netlist with the patched RTL (``make fo_equiv``: proved); bench runs
-       ``flags_off_readback`` and ``flags_off_legacy_host``.
+       ``flags_off_readback`` and ``host_1_3``.
    * - DR-21
      - medium
      - If the select net decoded only the word address, a coefficient write to 0x2108 with data bit 10 set, or

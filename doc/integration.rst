@@ -295,7 +295,7 @@ rise from 1.36% in release 1.1 comes from how the sign-off solver meshes that sh
 more current: the block draws 2.6 mW less and its drop fell almost everywhere else. A model of that rail with
 a node at every via cut puts the point near 1.56% in release 1.2 and 1.58% in release 1.1 (record 18), so the
 chip should budget the block at 1.6% of drop on VSS, not 1.5%, until the block gets a strap near x = 66 um or
-that buffer moves.
+that buffer moves. Release 1.4 adds that feed, and the 1.6% no longer applies to it (below).
 
 Release 1.3
 -----------
@@ -327,6 +327,44 @@ So the chip takes release 1.3 in place of release 1.2 with only its LEF obstruct
 changed, and a top level closed against release 1.2 needs nothing new. The spare flip-flops are in no scan
 chain and their clocks are tied low, so they draw no clock power and the chains keep the order of release
 1.2. A metal-only fix on them changes the block's metal masks and its views again, but not its base layers.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ``FLAGS_OFF`` (the interface, section "Flags off") and a VSS feed west of bank
+0, made in metal and vias alone: every cell, the fill and every base layer of release 1.3 stay, and the fix
+needs 13 masks, M1 to M7 and V1 to V6 (``make fo_mask_list``, release note 1.4). ``make fo_views`` builds the
+views under ``build/caiman_ddc_flags_off/`` with the same names, and ``make fo_compare_views`` compares them
+with release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.4 against release 1.3
+   * - LEF abstract
+     - die and all 701 pins equal; obstructions differ on M3 to M7, where the new wires run
+   * - Liberty, SS, TT and FF
+     - the same 699 pins and 1,398 arcs a corner. ``scan_out[5]`` now comes from the new register, 41 um from
+       its output buffer, so its clock to output grows by 94.6 ps at SS; the next largest table change is
+       1.5 ps (setup of ``meas_valid``), and clock insertion moves by 0.17 ps at most
+   * - Constraints, ``func`` and ``shift``
+     - equal
+   * - Netlist, SPEF, GDS
+     - the netlist holds the register ``spare_g02_sdfh0`` and 13 more spares wired up, and 14 new nets
+
+A driver turns flags off by writing 0x0000_0400 to ``CORE_STATUS`` (0x0108) and on again by writing 0; each
+write answers OKAY with the usual wait states of a ``clk`` register, and every score that leaves after the
+answer follows it. A write with bit 11 set gets an ERROR and changes nothing, as in release 1.3, so a driver
+written for release 1.3 needs no change. After a core reset flags are on; a fabric reset leaves the bit as it
+was, so a driver that restarts with the fabric should write it again. Scan chain 5 is one flip-flop longer
+(770, like chains 1 to 14), and its output at ``scan_out[5]`` is no longer inverted; the chain file in the
+build's ``scan/`` folder gives the order for pattern generation.
+
+The feed brings the block's worst static drop to 1.272% on VSS (8.9 mV, under bank 3) by the sign-off solver,
+and the finer rail model, which links M1 and M2 at every via cut, reads 1.27% at the worst rail end. The block
+is therefore inside its 1.5% share by both, and the chip can budget it at 1.5% again. Power on the workload is
+95.284 mW at TT (release 1.3: 95.281 mW), 0.016 mW under the target.
 
 Open items
 ----------

@@ -770,6 +770,50 @@ Hold is met by the gates and the wire alone, so no delay cell is needed, and eve
 6 ps that the block leaves for the top. The worst slack of the block stays on paths that release 1.4 does not
 touch (run 23: setup +9.4 ps at SS, hold +8.2 ps at FF).
 
+VSS feed
+~~~~~~~~
+
+Record 18 put the worst drop of releases 1.2 and 1.3 at the east end of the VSS rail pair at y = 19.98 um,
+4.7 um past its last strap stack at x = 62.4 um, beside weight bank 0. The core's VSS stripe on M5 at x = 67.8 um
+stops at the bank's halo, so every rail up to y = 45 um west of the bank ends at x = 67.068 um fed from one
+end. Release 1.4 feeds this one from the VSS M6 stripe at y = 18.333 um, which runs under the rail's end, by a
+stack on tracks that no signal uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape (um)
+     - Via
+   * - V2 at (66.006, 19.98)
+     - rail M2 to M3
+     - ``VIA23_1_3_36_36``, three cuts, as the grid's own
+   * - M3
+     - 65.934, 19.963 to 66.051, 19.997
+     -
+   * - V3 at (65.943, 19.98)
+     - M3 to M4
+     - ``VIA34``, one cut
+   * - M4
+     - 65.672, 19.968 to 65.963, 19.992
+     -
+   * - V4 at (65.724, 19.98)
+     - M4 to M5
+     - ``VIA45_1_2_58_58``
+   * - M5
+     - 65.664, 18.189 to 65.784, 20.003 (0.12 wide)
+     -
+   * - V5 at (65.724, 18.333)
+     - M5 to the M6 stripe
+     - ``via5_6_120_288_1_2_58_322``, as the grid's own
+
+The M5 stub lies 72 nm, the wide-metal spacing, from the signal wires on either side, and the script
+(``eco/flags_off/grid.tcl``) stops if any other net's shape comes within spacing of a new one. It adds the
+shapes as VSS stripes before any routing, so the router takes them as fixed. The piece of rail fed from one end
+is then 1.1 um long. The single V3 cut is the largest resistance of the path (17.2 of about 50 ohm). The other
+rail ends at x = 67.068 um, from y = 24 to 48 um, read up to 1.27% by the finer model and are left as they are.
+The VDD rail at y = 20.25 um has the same geometry but reads 0.72% by the solver, so it is not fed.
+
 Power and drop
 ~~~~~~~~~~~~~~
 

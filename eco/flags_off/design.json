@@ -69,12 +69,12 @@
       "+test=switch",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=ahb",
+      "+test=ahb +then=flags_off",
       "+test=extremes",
       "+test=edges",
       "+test=overrun",
       "+test=coef_rewrite",
-      "+test=line_pause"
+      "+test=line_pause +then=host_1_3"
     ],
     "timescale": "1ns/1ps"
   },

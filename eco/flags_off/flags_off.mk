@@ -198,7 +198,8 @@ fo_ci: fo_route
 
 # Own checks and simulations of release 1.4 in make signoff
 FO_SIGNOFF_TARGETS := fo_checks fo_routed_check fo_equiv fo_tests fo_view_checks fo_compare_views \
-    fo_spare_check fo_spare_check_selftest fo_mask_list fo_mask_list_selftest
+    fo_spare_check fo_spare_check_selftest fo_mask_list fo_mask_list_selftest fo_bench_on_1_3 fo_model_test \
+    fo_model_test_selftest
 
 # Finer rail model on the last sign-off run of release 1.4: the worst rail end
 # must stay within the block's 1.5% share. The same run with a limit of 1.2%
@@ -227,3 +228,37 @@ fo_rail_drop_selftest: $(FO_OUT)/6_2_final.odb
 fo_paths: $(FO_OUT)/5_4_eco.odb
 	$(call fo_stage,paths,FLAGS_OFF_PLAN=$(FO_PLAN),$(FO_DIR)/paths.tcl)
 	@cat $(FO_OUT)/reports/flags_off_paths.rpt
+
+# The bench of release 1.4 on the RTL of releases 1.1 to 1.3, which lacks the
+# bit: the runs of the new cases must fail there and every other run pass.
+# Besides the sign-off runs, each new case runs alone.
+FO_ON_1_3_OUT := $(FO_TEST_OUT)/bench_on_1_3
+FO_ALONE_RUNS := +test=flags_off_boundary +test=flags_off_readback +test=flags_off_core_reset \
+    +test=flags_off_fabric_reset +test=flags_off_first_access +test=host_1_3
+FO_FAIL_ON_1_3 := test=ahb,then=flags_off test=flags_off_boundary test=flags_off_readback test=flags_off_core_reset \
+    test=flags_off_fabric_reset test=flags_off_first_access
+.PHONY: fo_bench_on_1_3
+fo_bench_on_1_3: eco_src fo_src
+	@mkdir -p $(FO_ON_1_3_OUT)
+	@python3 -c 'import json; d=json.load(open("$(FO_DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    | sed 's#$(FO_SRC)/rtl#$(ECO_SRC)/rtl#' > $(FO_ON_1_3_OUT)/files.f
+	@printf '%s\n' $(MACRO_MODELS) tests/reset_x/icg_model.sv >> $(FO_ON_1_3_OUT)/files.f
+	@{ python3 -c 'import json; print("\n".join(json.load(open("$(FO_DESIGN_JSON)"))["bench"]["plusargs"]))'; \
+	    printf '%s\n' $(FO_ALONE_RUNS); } > $(FO_ON_1_3_OUT)/runs.txt
+	@failed=0; while read -r run; do \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	    $(call simulate,$(FO_ON_1_3_OUT)/files.f,caiman_ddc_tb) $$run +period_ns=0.68 > $(FO_ON_1_3_OUT)/$$name.log 2>&1; \
+	    status=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(FO_ON_1_3_OUT)/$$name.log | tail -n 1); \
+	    want="BENCH PASS"; if echo " $(FO_FAIL_ON_1_3) " | grep -q " $$name "; then want="BENCH FAIL"; fi; \
+	    case "$$verdict" in "$$want"*) mark="as it must" ;; *) mark=WRONG; failed=1 ;; esac; \
+	    echo "$$name on 1.3: $${verdict:-no verdict} (exit $$status), $$(grep -c '^ERROR' $(FO_ON_1_3_OUT)/$$name.log) errors, $$mark"; \
+	done < $(FO_ON_1_3_OUT)/runs.txt; exit $$failed
+
+# Own test of the reference model of release 1.4, and once on a copy that
+# ignores FLAGS_OFF
+.PHONY: fo_model_test fo_model_test_selftest
+fo_model_test: fo_src
+	@$(MAKE) --no-print-directory model_test MODEL_DIR=$(FO_SRC)/model MODEL_TEST_OUT=$(FO_OUT)/model_test
+
+fo_model_test_selftest: fo_model_test
+	$(call model_selftest,fo_model_test_selftest,$(FO_SRC)/model,$(FO_OUT)/model_test_selftest,/flag = value > threshold/s/ \&\& !flags_off//,flags off above threshold flag)
