@@ -227,6 +227,25 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 0
      - 0
      - 24,494 um\ :sup:`2`, 68%
+   * - 23 (``r23_flags_off``)
+     - 35241ac
+     - first whole sign-off of release 1.4: every layout check, power and drop passed; the bench of 1.3
+       expected ERROR for a ``CORE_STATUS`` write, and the net goal counted 31 where VSS makes 32
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
+   * - 24 (``r23_flags_off``)
+     - e90e0d3, clean checkout
+     - whole sign-off of release 1.4 with ``--record``, SIGNOFF PASS, every goal met
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

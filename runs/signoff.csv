@@ -33,6 +33,23 @@ caiman_ddc_flag_mask,setup_slack_ns,0.013514
 caiman_ddc_flag_mask,synth_cells,47211
 caiman_ddc_flag_mask,timed_endpoints,50314
 caiman_ddc_flag_mask,wire_length_um,402671
+caiman_ddc_flags_off,bench_cycles,69441
+caiman_ddc_flags_off,bench_cycles_per_pixel,8
+caiman_ddc_flags_off,bench_latency_cycles,8247
+caiman_ddc_flags_off,bench_latency_presented_cycles,8254
+caiman_ddc_flags_off,cell_area_um2,9248.08
+caiman_ddc_flags_off,core_area_um2,24493.6
+caiman_ddc_flags_off,die_area_um2,25875.5
+caiman_ddc_flags_off,excepted_endpoints,5490
+caiman_ddc_flags_off,exceptions,16
+caiman_ddc_flags_off,hold_slack_ns,0.0082
+caiman_ddc_flags_off,max_delays_ns,34.54
+caiman_ddc_flags_off,period_ns,0.68
+caiman_ddc_flags_off,power_mw,95.2841
+caiman_ddc_flags_off,setup_slack_ns,0.009421
+caiman_ddc_flags_off,synth_cells,47181
+caiman_ddc_flags_off,timed_endpoints,50318
+caiman_ddc_flags_off,wire_length_um,406557
 caiman_ddc_power_recovery,bench_cycles,69441
 caiman_ddc_power_recovery,bench_cycles_per_pixel,8
 caiman_ddc_power_recovery,bench_latency_cycles,8247

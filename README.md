@@ -6,26 +6,53 @@ convolutional network (3x3 1-to-8, 3x3 8-to-8 on eight MAC columns, 1x1 8-to-2),
 against that prediction at one pixel every eight cycles. It is built as one hardened block, `caiman_ddc`, on
 ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixteen abutted copies on the chip.
 
-![Floorplan of release 1.3: SRAMs outlined, cells coloured by unit, spare groups in yellow, the through-bus band hatched](runs/floorplan.png)
+![Floorplan of releases 1.3 and 1.4, which keep the same cells in the same places: SRAMs outlined, cells coloured by unit, spare groups in yellow, the through-bus band hatched](runs/floorplan.png)
 
 ## Releases
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
+| 1.4 | e90e0d3 | run 24, SIGNOFF PASS with every goal met, recorded (clean checkout of e90e0d3; run 23 first) | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
 | 1.3 | 543decb | run 22, SIGNOFF PASS with the release bars, nothing open (runs 19 and 20 first; run 21 rebuilt all four releases from a clean checkout of d1020f9) | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars, nothing open (run 16 first, on a10b1b3) | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e; run 17 rebuilt it with the same figures) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8, 10 and 17 rebuilt it with the same figures) | the slice, signed off at full size |
 
-**Status: release 1.3.** Release 1.3 is release 1.2 with spare cells: 47 groups of two scan flip-flops and ten
-gates each, with a low and a high tie, 658 cells in all, so that a functional fix found after the base layers
-are made can be done by changing metal and vias alone. Every cell, wire and via of release 1.2 stays where it
-is, so the chip takes release 1.3 in place of 1.2 with only its LEF obstructions and timing views changed. The
-scripts live in `eco/spares/`. Run 20, the whole sign-off run of `signoff/caiman_ddc_spares.toml` with `--record`, gave SIGNOFF PASS with every goal met. `make signoff` with the release bars from a clean checkout of d1020f9 then rebuilt the four releases, ran every own script on each and gave SIGNOFF PASS for releases 1.2, 1.0 and 1.1 (run 21, 175 minutes); release 1.3 passed every check there but the record, whose rows d1020f9 lacked, and in the same checkout moved to 543decb, with the rows and no change to the layout, it gave SIGNOFF PASS with nothing open (run 22). Releases 1.0, 1.1 and 1.2 stay buildable and signed off by `make
-signoff`. The die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit fad8035.
-The release notes for 1.0 to 1.3 are in `doc/`; what is still open is listed at the end.
+**Status: release 1.4.** Release 1.4 adds one control bit, `FLAGS_OFF` (bit 10 of `CORE_STATUS`), which
+turns `score_flag` off for every score while the scores stream on, for calibration swaths and for a slice taken out
+of service, and a VSS feed west of weight bank 0 that brings the static drop from 1.498% to 1.272%. Both are
+made in metal and vias alone on the routed and filled layout of release 1.3, from 14 of its spare cells: every
+cell and base layer of release 1.3 stays, and the fix needs 13 metal and via masks. A driver written for release
+1.3 runs unchanged. The scripts live in `eco/flags_off/`. Releases 1.0 to 1.3 stay buildable and signed off by
+`make signoff`. The die is 203.472 x 127.170 um at 1.6:1, and the RTL of release 1.0 is frozen as of commit
+fad8035. The release notes for 1.0 to 1.4 are in `doc/`; what is still open is listed at the end.
 
 ## Targets and results
+
+### Release 1.4
+
+Figures from run 23 (commit 35241ac) and run 24 (a clean checkout of e90e0d3, with the bench of 1.4), which gave SIGNOFF PASS with every goal met and recorded the figures; run 24's layout figures equal run 23's. The targets stand in its sign-off configuration as goals,
+set before its first run, and in the specification, section "Release 1.4". SRAM timing and power rest on the
+kit's abstract views, so figures that involve them are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Function | `FLAGS_OFF` as the interface gives it; a 1.3 host sees 1.3 | bench: six new cases pass on the 1.4 RTL and netlists; the five `FLAGS_OFF` cases fail on the 1.3 RTL, the 1.3 host's sequence passes | sign-off bench, gatesim; `make fo_bench_on_1_3` |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off frozen, goals |
+| Base layers, placement, ports, pins, pin order, outline of 1.3 | unchanged | unchanged; 13 masks differ (M1 to M7, V1 to V6) | sign-off frozen; `make fo_mask_list` |
+| Nets routed again | <= 32, the plan's 31 and VSS | 32, each named in run record 23; no other wire of 1.3 changed | sign-off goal; the stage compares every wire |
+| Spares | the plan's 14; reach of those left <= 25 um | 14 taken; 24.0 um for every kind left | `make fo_spare_check` |
+| Scan chains | within one of each other, longest kept | 13 of 770 and 2 of 769 on `clk`; chain 5 ends on the new register; scan shift passes through all 16 | `make fo_checks`, `fo_tests` |
+| Power on the workload at TT | <= 95.3 mW | 95.284 mW (SRAMs estimate) | sign-off power, goal |
+| Static IR drop per rail | each rail within the block's 1.5% share by sign-off and by the finer rail model; goal 1.4% | 1.272% (8.9 mV, VSS); finer model 1.267% | sign-off ir, goal; `make fo_rail_drop` |
+| Setup at SS, both modes, 5% OCV | >= 0 | +9.4 ps (func), +141 ps (shift); new paths +46 ps or more | sign-off slack; `make fo_paths` |
+| Hold at FF and SS, both modes | >= 6 ps for the top | +8.2 ps (FF), +25.9 ps (SS); new paths +44 ps or more | sign-off slack; `make fo_paths` |
+| Clock skew at TT, tree target of the specification | <= 30 ps | **missed: 38.6 ps**, the tree of 1.2 with one sink more; port registers within 19.8 ps | sign-off clocks |
+| Fanout, SLVT share, slew | <= 24; <= 32%; clock pins <= 60 ps | 12; 0.1%; 52.6 ps | `make fo_checks`, sign-off electrical, clocks |
+| Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 | bench `workload` |
+| Views against 1.3 | pins, die, arcs and constraints equal | equal; largest Liberty change 94.6 ps on `scan_out[5]`, now driven by the new register; all others 1.5 ps or less | `make fo_compare_views`, `fo_view_checks` |
+| DRC, LVS, routing, equivalence | clean; proved | clean; proved | sign-off; `make fo_equiv` |
+| Own scripts of 1.3 | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates, scan shift, four-state runs with the bit known after reset, SRAM enables, view checks, spare check: all pass | `make signoff` targets of 1.4 |
 
 ### Release 1.3
 
@@ -151,8 +178,9 @@ self-test, builds the ECO through routing with its routed-stage gate, proves the
 patched RTL, and runs the lock, design, bench, coverage and mutant checks on the patched sources. Releases 1.2
 and 1.3 share those sources; CI builds the layout of 1.2 through routing with its routed-stage gate and
 equivalence, and then the spares of 1.3 on it with their routed-stage gate, equivalence, spare check, the
-check's self-test on a layout with half the groups and its small cases, all beside those checks, and then runs
-the lock, design and bench checks of both configurations. It fails if any of them fails. The flow to views runs beside the first sign-off checks, and the layouts of 1.2
+check's self-test on a layout with half the groups and its small cases, and then the metal-only fix of 1.4 on
+that layout with its routed-stage gate, equivalence, spare check and its self-test, all beside those checks,
+and then runs the lock, design and bench checks of the three configurations. It fails if any of them fails. The flow to views runs beside the first sign-off checks, and the layouts of 1.2
 and 1.3 beside the ECO's checks, which keeps the chain of four releases near half an hour: from a clean clone
 with an empty `HOME` and an empty build folder, `.ci/run` passed on commit a0fee33 in 33 min 11 s, with a
 whole sign-off run sharing the cores (35 min 0 s on 98c9a1b, before the flow moved beside the first checks;
@@ -182,12 +210,21 @@ whole sign-off run sharing the cores (35 min 0 s on 98c9a1b, before the flow mov
 | `make sp_checks`, `make sp_routed_check`, `make sp_equiv`, `make sp_tests`, `make sp_view_checks` | the own scripts on the layout, netlist and sources of release 1.3 |
 | `make sp_compare_views` | the views of 1.3 against those of 1.2 |
 | `make sp_spare_check`, `make sp_spare_check_selftest`, `make sp_spare_check_cases` | reach, group size, ties and open outputs of the spares; the check on a layout with every other group taken out, and on small cases |
-| `make signoff` | a clean rebuild of the four releases to GDS and views, every own script above on each, then the whole sign-off run of each |
+| `make fo_src`, `make fo_synth` | release 1.4: the copy with the patches of 1.1 and 1.4, and its synthesis (the equivalence reference) |
+| `make fo_route`, `make fo_views` | the metal-only fix and the VSS feed on the final 1.3 database, then final, GDS and views in `build/caiman_ddc_flags_off/` |
+| `make fo_checks`, `make fo_routed_check`, `make fo_equiv`, `make fo_tests`, `make fo_view_checks`, `make fo_compare_views` | the own scripts on the layout, netlist and sources of release 1.4, and its views against 1.3 |
+| `make fo_paths` | the worst path through each new net, setup and hold at SS and FF |
+| `make fo_spare_check`, `make fo_spare_check_selftest` | the spares taken and the reach of those left, and the check without the plan, which must fail |
+| `make fo_mask_list`, `make fo_mask_list_selftest` | the masks that differ between the GDS of 1.3 and 1.4 (fails on a base layer), and on bad inputs |
+| `make fo_rail_drop`, `make fo_rail_drop_selftest` | the finer rail model on the last sign-off run of 1.4, and on hand cases |
+| `make fo_bench_on_1_3`, `make fo_model_test`, `make fo_model_test_selftest` | the 1.4 bench on the RTL of 1.3, and the model's own test |
+| `make signoff` | a clean rebuild of the five releases to GDS and views, every own script above on each, then the whole sign-off run of each |
 | `make floorplan_picture`, `make pr_floorplan_picture`, `make sp_floorplan_picture` | the floorplan picture of the README (release 1.3's now) |
 | `make picture`, `make ir_maps`, `make clock_slews`, `make bus_tracks`, `make pin_table` | layout picture, drop maps, worst clock-pin slews, M6 tracks of the bus, generated pin table |
 
 Each stage saves its database under `build/caiman_ddc/` (release 1.1 under `build/caiman_ddc_flag_mask/`, 1.2
-under `build/caiman_ddc_power_recovery/`, 1.3 under `build/caiman_ddc_spares/`) and
+under `build/caiman_ddc_power_recovery/`, 1.3 under `build/caiman_ddc_spares/`, 1.4 under
+`build/caiman_ddc_flags_off/`) and
 reruns only when the content of its inputs changes.
 `build/` may be a link to a scratch disk.
 
@@ -195,8 +232,8 @@ reruns only when the content of its inputs changes.
 
 The flow needs the installed sign-off command `signoff`, which judges the design (configurations in
 `signoff/caiman_ddc.toml` for release 1.0, `signoff/caiman_ddc_flag_mask.toml` for release 1.1 and
-`signoff/caiman_ddc_power_recovery.toml` for release 1.2 and `signoff/caiman_ddc_spares.toml` for release
-1.3, with their
+`signoff/caiman_ddc_power_recovery.toml` for release 1.2, `signoff/caiman_ddc_spares.toml` for release
+1.3 and `signoff/caiman_ddc_flags_off.toml` for release 1.4, with their
 shared settings in `signoff/caiman_ddc.common.toml`, locked limits in `signoff/caiman_ddc.limits.toml`, open
 items in `signoff/pending`, empty at present). Synthesis, place and route, simulation and equivalence run on the tools that the tools notes in `tools/`
 name with their versions; everything that names them lives in `tools/`. KLayout draws the floorplan picture and
@@ -213,20 +250,20 @@ merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, `flow/checks/` and the hand-off view checks in `flow/handoff/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `eco/` | release 1.1 (`flag_mask/`: patches, the patched design's description, the ECO script), release 1.2 (`power_recovery/`: clock tree, recovery and power estimate scripts) and release 1.3 (`spares/`: plan, stage, settings, spare check), with their make targets |
+| `eco/` | release 1.1 (`flag_mask/`: patches, the patched design's description, the ECO script), release 1.2 (`power_recovery/`: clock tree, recovery and power estimate scripts) and release 1.3 (`spares/`: plan, stage, settings, spare check) and release 1.4 (`flags_off/`: patches, plan, stage, VSS feed, mask list, rail model), with their make targets |
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `doc/` | specification, interface, design review, testbench plan, integration notes, pin table, release notes |
 | `runs/` | run table, run records, latency record, layout picture and report excerpts |
 
 ## Open items
 
-- The clock tree of release 1.2, which release 1.3 keeps, misses the specification's skew target of 30 ps:
-  38.6 ps at TT (22.8 ps in 1.1). The slower leaves of the power recovery spread the arrivals; setup and hold
+- The clock tree of release 1.2, which releases 1.3 and 1.4 keep, misses the specification's skew target of
+  30 ps: 38.6 ps at TT (22.8 ps in 1.1). The slower leaves of the power recovery spread the arrivals; setup and hold
   are met at both corners with OCV, and the port registers lie within 19.7 ps, so it costs no timing.
-- The static drop of releases 1.2 and 1.3, 1.498% on VSS, sits 0.002 points inside the block's 1.5% share.
-  One short VSS rail end west of bank 0 sets it, and a finer model of that rail reads about 1.56% (record 18),
-  so the integration notes ask the chip to take 1.6% for the block; a strap near x = 66 um would fix it in a
-  later release.
+- The static drop of releases 1.2 and 1.3, 1.498% on VSS, sits 0.002 points inside the block's 1.5% share,
+  and a finer model of its rail end reads about 1.56% (record 18), so the chip should take 1.6% for those
+  releases. Release 1.4 feeds that rail end and reads 1.272% (finer model 1.267%); the other rail ends west of
+  the bank row past the strap at x = 62.4 um read up to 1.27% and are not fed.
 - The tie nets of release 1.3 run beside clock wires at the kit's normal spacing in 65 places, where the clock
   nets' own rule asks for twice that; the ties are constant, so this adds a little capacitance and no noise.
 
@@ -243,10 +280,15 @@ merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 - The mask register joins the nearest flop of the shortest core chains (35 um away), not the nearest flop of
   any chain (0.4 um away, in a chain one longer), so that the chain lengths stay within one and the longest
   chain keeps its length.
-- Release 1.2 meets its power goal by 0.02 mW (95.278 mW against 95.3), and release 1.3 by 0.019 mW
-  (95.281 mW); a metal-only fix has about that much to spend. The registers' clock pins draw most
+- Release 1.2 meets its power goal by 0.02 mW (95.278 mW against 95.3), release 1.3 by 0.019 mW and release 1.4
+  by 0.016 mW (95.284 mW); a further metal-only fix has about that much to spend. The registers' clock pins draw most
   of the remaining power outside the SRAMs; about 1,370 registers are clocked in most cycles with nothing to do
   (2.4 mW on the workload, run 11), which only clock gating in the RTL can recover, in a later release.
 - Release 1.2's power figures rest on the bench's workload; the SRAM share is an estimate from the abstract
   views, as in every release.
+- Release 1.4's goal on rerouted nets was first set to the plan's 31 signal nets; run 23 counted 32, since
+  sign-off also counts VSS, which the feed changes. The plan and the goal now count 32 (run record 23).
+- The sign-off bench takes twelve runs at most, and release 1.3 had twelve, so the six new cases of release 1.4
+  run after the `ahb` and `line_pause` runs in their simulations, each from a fresh reset, and alone in
+  `make fo_bench_on_1_3`.
 - No locked limit was found to misstate the requirements.
