@@ -7,8 +7,9 @@ drop back inside the block's share. Both are made in metal and vias alone on the
 release 1.3: no cell is added, removed, resized or moved, and no base layer changes. Releases 1.0 to 1.3 stay
 as they are, buildable and signed off by ``make signoff``.
 
-The release run is run 24 in the run records: ``signoff run signoff/caiman_ddc_flags_off.toml --release
---record`` on a clean checkout of e90e0d3.
+The release commit is 65a9a0a. Its release run is run 25 in the run records: ``signoff run
+signoff/caiman_ddc_flags_off.toml --release`` on a clean checkout, SIGNOFF PASS with nothing open and all 19
+recorded figures equal to those of run 24, which recorded them on a clean checkout of e90e0d3.
 
 The change
 ----------
@@ -66,7 +67,7 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Release 1.4 (runs 23 and 24)
+     - Release 1.4 (runs 23 to 25)
      - Release 1.3 (run 22)
    * - Cells added, removed, resized, moved; nets routed again
      - 0, 0, 0, 0; 32 (31 of the plan and VSS)

@@ -1,5 +1,5 @@
-Runs 23 and 24: release 1.4
-===========================
+Runs 23 to 25: release 1.4
+==========================
 
 Release 1.4 was built from the plan of the specification, section "Release 1.4", after the review of that plan
 (design review, DR-20 to DR-27). Its goals stood in ``signoff/caiman_ddc_flags_off.toml`` before run 23.
@@ -60,6 +60,18 @@ final database was not rebuilt). It wrote the 17 main figures into ``runs/signof
 
 Every layout figure equals run 23's: 95.284 mW, 1.272% on VSS, setup +9.421 ps, hold +8.2 ps, 32 nets routed
 again. The bench, coverage, mutant and gate-simulation checks pass with the six new cases.
+
+Run 25
+------
+
+Run 25 is ``signoff run signoff/caiman_ddc_flags_off.toml -j 8 --release`` in the checkout of run 24 moved to
+65a9a0a, which adds the recorded rows and documents; ``make fo_synth fo_views`` there rebuilt nothing:
+
+.. code-block:: text
+
+   PASS  goals        10 of 10 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS caiman_ddc_flags_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Before and after
 ----------------

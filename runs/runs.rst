@@ -246,6 +246,15 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 0
      - 0
      - 24,494 um\ :sup:`2`, 68%
+   * - 25 (``r23_flags_off``)
+     - 65a9a0a, the checkout of run 24
+     - whole sign-off of release 1.4 with the release bars, SIGNOFF PASS, nothing open, record equal
+     - +9.4 (sign-off)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 24,494 um\ :sup:`2`, 68%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

@@ -12,13 +12,13 @@ ASAP7 at 680 ps (1.47 GHz) at the SS corner, with fifteen SRAM macros, for sixte
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 1.4 | e90e0d3 | run 24, SIGNOFF PASS with every goal met, recorded (clean checkout of e90e0d3; run 23 first) | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
+| 1.4 | 65a9a0a | run 25, SIGNOFF PASS with the release bars, nothing open, record 19 of 19 (run 23 first; run 24 recorded on e90e0d3) | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
 | 1.3 | 543decb | run 22, SIGNOFF PASS with the release bars, nothing open (runs 19 and 20 first; run 21 rebuilt all four releases from a clean checkout of d1020f9) | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars, nothing open (run 16 first, on a10b1b3) | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars, nothing open (run 9 first, on 8498c5e; run 17 rebuilt it with the same figures) | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars, nothing open (runs 8, 10 and 17 rebuilt it with the same figures) | the slice, signed off at full size |
 
-**Status: release 1.4.** Release 1.4 adds one control bit, `FLAGS_OFF` (bit 10 of `CORE_STATUS`), which
+**Status: release 1.4, signed off by run 25 (`signoff run --release` on a clean checkout of 65a9a0a: SIGNOFF PASS, nothing open).** Release 1.4 adds one control bit, `FLAGS_OFF` (bit 10 of `CORE_STATUS`), which
 turns `score_flag` off for every score while the scores stream on, for calibration swaths and for a slice taken out
 of service, and a VSS feed west of weight bank 0 that brings the static drop from 1.498% to 1.272%. Both are
 made in metal and vias alone on the routed and filled layout of release 1.3, from 14 of its spare cells: every
@@ -31,7 +31,7 @@ fad8035. The release notes for 1.0 to 1.4 are in `doc/`; what is still open is l
 
 ### Release 1.4
 
-Figures from run 23 (commit 35241ac) and run 24 (a clean checkout of e90e0d3, with the bench of 1.4), which gave SIGNOFF PASS with every goal met and recorded the figures; run 24's layout figures equal run 23's. The targets stand in its sign-off configuration as goals,
+Figures from run 23 (commit 35241ac) and run 24 (a clean checkout of e90e0d3, with the bench of 1.4), which gave SIGNOFF PASS with every goal met and recorded the figures; run 24's layout figures equal run 23's, and run 25, with the release bars on 65a9a0a, gave SIGNOFF PASS with all 19 recorded figures equal. The targets stand in its sign-off configuration as goals,
 set before its first run, and in the specification, section "Release 1.4". SRAM timing and power rest on the
 kit's abstract views, so figures that involve them are estimates.
 
