@@ -297,4 +297,7 @@ merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
   layouts in the background (1.2, 1.3 and 1.4 one after the other) is likely the long pole, though the split
   was not measured; running the layout of 1.4
   beside that of 1.2 is not possible, since 1.4 starts from 1.3. Not yet restructured.
+- `make signoff` now rebuilds and judges five releases, but it has not yet been run whole with release 1.4 in
+  it (about four hours); run 21 ran it with four. Every target that it adds for 1.4 passed on the layout that
+  run 25 signed off, and run 25 itself is the whole sign-off run of 1.4.
 - No locked limit was found to misstate the requirements.
