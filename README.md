@@ -181,12 +181,11 @@ equivalence, and then the spares of 1.3 on it with their routed-stage gate, equi
 check's self-test on a layout with half the groups and its small cases, and then the metal-only fix of 1.4 on
 that layout with its routed-stage gate, equivalence, spare check and its self-test, all beside those checks,
 and then runs the lock, design and bench checks of the three configurations. It fails if any of them fails. The flow to views runs beside the first sign-off checks, and the layouts of 1.2
-and 1.3 beside the ECO's checks, From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on commit e90e0d3, with
-five releases, in 43 min 13 s, while a whole sign-off run of release 1.4 at eight threads shared the 15 cores
-(33 min 11 s on a0fee33 with four releases and the same kind of sharing; 31 min 30 s on a10b1b3 with three).
-Release 1.4 adds its bench checks to the foreground and its layout, which needs the final stage of 1.3, to
-the background chain; the time without a sharing run was not measured, and 43 minutes is over the
-half-hour aim (open items).
+and 1.3 beside the ECO's checks, From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on commit 66dc7e4, with
+five releases, in 27 min 12 s with the cores to itself, and on e90e0d3 in 43 min 13 s while a whole sign-off
+run at eight threads shared the 15 cores (33 min 11 s on a0fee33 with four releases and the same kind of
+sharing). Release 1.4 adds its bench checks to the foreground and its layout, which starts from the final stage
+of 1.3, to the background chain.
 
 | Target | What it does |
 |---|---|
@@ -293,10 +292,6 @@ merges the GDS. The ASAP7 kit comes from `$FLOW_HOME/platforms/asap7`.
 - The sign-off bench takes twelve runs at most, and release 1.3 had twelve, so the six new cases of release 1.4
   run after the `ahb` and `line_pause` runs in their simulations, each from a fresh reset, and alone in
   `make fo_bench_on_1_3`.
-- CI took 43 min 13 s on e90e0d3 with a sign-off run sharing the cores, over its half-hour aim. The chain of
-  layouts in the background (1.2, 1.3 and 1.4 one after the other) is likely the long pole, though the split
-  was not measured; running the layout of 1.4
-  beside that of 1.2 is not possible, since 1.4 starts from 1.3. Not yet restructured.
 - `make signoff` now rebuilds and judges five releases, but it has not yet been run whole with release 1.4 in
   it (about four hours); run 21 ran it with four. Every target that it adds for 1.4 passed on the layout that
   run 25 signed off, and run 25 itself is the whole sign-off run of 1.4.
