@@ -13,7 +13,7 @@ RTL_FILES = $(call design_list,files)
 RTL_INCLUDES = $(call design_list,inc)
 RTL_DEFINES = $(call design_list,defines)
 
-SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS)
+SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS) $(GRADE_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(OUT)/synth/$(TOP).v
 
@@ -155,6 +155,7 @@ include tests/model/model.mk
 include eco/power_recovery/power.mk
 include eco/spares/spares.mk
 include eco/flags_off/flags_off.mk
+include grade/1600/grade.mk
 
 # Continuous integration: sources and bench beside the flow to GDS and views,
 # then the flow's gates, the own checks, each once on a bad input, the SRAM enable test,

@@ -12,8 +12,10 @@ set fabric_sync_stages {
 set reset_sync_stages {u_rst_core.sync_* u_rst_fabric.sync_*}
 set held_fabric_registers {u_bridge.held_kind* u_bridge.held_addr* u_bridge.held_data*}
 set held_core_registers {u_bridge.answer_rdata* u_bridge.answer_error*}
-set crossing_max_delay 680
-set qualified_max_delay 1360
+# Crossings settle within one functional core cycle, which the mode file gives
+# as core_cycle in both modes (shift mode included, so that its bounds equal func's)
+set crossing_max_delay $core_cycle
+set qualified_max_delay [expr {2 * $core_cycle}]
 
 # A renamed register must stop the run rather than leave an exception empty
 proc crossing_objects {kind patterns} {

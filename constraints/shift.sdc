@@ -3,6 +3,8 @@
 # Clocks
 set clk_period 10000
 set hclk_period 10000
+# Functional core cycle of the 1.47 GHz grade, which bounds the crossings
+set core_cycle 680
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 

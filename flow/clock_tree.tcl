@@ -204,6 +204,7 @@ set hold_before [count_hold_buffers]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 swap_to_slvt $setup_margin
+recover_slvt
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 repair_design
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]

@@ -230,6 +230,67 @@ proc swap_to_slvt {margin} {
     return $swapped
 }
 
+# SLVT recovery, for a grade that lets repair take SLVT (slvt_recovery_steps
+# set): SLVT cells whose outputs have setup slack at or above each step take
+# their LVT twins, in rounds from the most slack down, until SLVT is within
+# slvt_recovery_share of the cells. A cell goes back to SLVT while a path
+# through its outputs falls under slvt_recovery_guard. Clock cells and flops
+# are left as they are. Returns the count recovered.
+proc recover_slvt {} {
+    global slvt_recovery_steps slvt_recovery_share slvt_recovery_guard
+    if {![info exists slvt_recovery_steps]} { return 0 }
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set recovered 0
+    foreach threshold $slvt_recovery_steps {
+        lassign [slvt_share] slvt cells
+        if {$slvt <= $slvt_recovery_share * $cells} break
+        set round {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+            if {[$inst isDoNotTouch] || [$master isSequential] || [on_clock_net $inst]} continue
+            set twin [$db findMaster [regsub {_ASAP7_75t_SL$} [$master getName] _ASAP7_75t_L]]
+            if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+            set slack [output_setup_slack $inst]
+            if {$slack eq "INF" || $slack < $threshold} continue
+            lappend round [list $inst $master $twin]
+        }
+        foreach entry $round { [lindex $entry 0] swapMaster [lindex $entry 2] }
+        while 1 {
+            set kept {}
+            set back 0
+            foreach entry $round {
+                set slack [output_setup_slack [lindex $entry 0]]
+                if {$slack ne "INF" && $slack < $slvt_recovery_guard} {
+                    [lindex $entry 0] swapMaster [lindex $entry 1]
+                    incr back
+                } else {
+                    lappend kept $entry
+                }
+            }
+            set round $kept
+            if {!$back} break
+        }
+        incr recovered [llength $round]
+    }
+    lassign [slvt_share] slvt cells
+    puts [format "SLVT recovery: %d cells to LVT, SLVT %d of %d cells (%.1f %%)" $recovered $slvt $cells \
+        [expr {100.0 * $slvt / $cells}]]
+    return $recovered
+}
+
+proc output_setup_slack {inst} {
+    set worst INF
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [string map {\[ \\[ \] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        set slack [get_property $pin slack_max]
+        if {$slack ni {"" INF} && ($worst eq "INF" || $slack < $worst)} { set worst $slack }
+    }
+    return $worst
+}
+
 # Detailed route of the changed nets. Any violation that the router leaves, or
 # an antenna fault, stops the stage; NAME_drc.rpt and NAME_summary.rpt hold them.
 proc route_and_check {name} {

@@ -41,6 +41,7 @@ repair_timing -setup -setup_margin $place_setup_margin
 # SLVT on the paths that repair left short. It comes last, since repair would
 # size the swapped cells back to the flavours it may use.
 swap_to_slvt $place_setup_margin
+recover_slvt
 detailed_placement
 improve_placement
 check_placement -verbose

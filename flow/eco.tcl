@@ -16,6 +16,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
+    recover_slvt
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

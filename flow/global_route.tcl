@@ -18,6 +18,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 repair_design
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
+recover_slvt
 set hold_added [expr {[count_hold_buffers] - $hold_before}]
 detailed_placement
 check_placement -verbose

@@ -46,6 +46,9 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen -failed_via_report $report_dir/grid_failed_vias.rpt
+# Feeds of single rail ends that the grid leaves long, where the settings
+# name them (grid_feeds: scripts that add their shapes)
+foreach feed $grid_feeds { source $feed }
 check_power_grid -net VDD
 check_power_grid -net VSS
 source flow/power_sources.tcl

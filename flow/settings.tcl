@@ -116,6 +116,8 @@ set supply_top_layer M9
 set bump_pitch 50.0
 set bump_pad 16.0
 set upper_strap_pitch 10.0
+# Scripts that add feeds to single rail ends after the grid is built
+set grid_feeds {}
 
 # Scan
 set scan_chains_clk 15
@@ -156,3 +158,7 @@ set port_margin 25
 set global_route_adjustment 0.25
 set detail_route_iterations 64
 set antenna_diode {}
+
+# A speed grade's settings, given by the file that GRADE_SETTINGS names, come
+# last and replace those above that it sets
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }

@@ -1,13 +1,5 @@
-# Sign-off settings that release 1.0 and its ECOs share
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Sign-off settings that release 1.0, its ECOs and the 1.6 GHz grade share;
+# each grade's modes stand in a file of their own
 
 # SRAM macros: the kit's views with the project's own simulation models
 [[macro]]

@@ -3,6 +3,7 @@ include = [
     "signoff/caiman_ddc.limits.toml",
     "signoff/caiman_ddc.power.toml",
     "signoff/caiman_ddc.common.toml",
+    "signoff/caiman_ddc.modes.toml",
 ]
 design = "eco/flag_mask/design.json"
 patience = 3

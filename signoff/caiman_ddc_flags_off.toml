@@ -3,6 +3,7 @@ include = [
     "signoff/caiman_ddc.limits.toml",
     "signoff/caiman_ddc.power.toml",
     "signoff/caiman_ddc.common.toml",
+    "signoff/caiman_ddc.modes.toml",
 ]
 name = "caiman_ddc_flags_off"
 design = "eco/flags_off/design.json"

@@ -4,6 +4,7 @@ include = [
     "signoff/caiman_ddc.limits.toml",
     "signoff/caiman_ddc.power.toml",
     "signoff/caiman_ddc.common.toml",
+    "signoff/caiman_ddc.modes.toml",
 ]
 name = "caiman_ddc_power_recovery"
 design = "eco/flag_mask/design.json"

@@ -2,6 +2,8 @@
 # four-state runs after reset of the RTL and the netlist
 
 TEST_OUT ?= build/tests
+# Clock period of the bench runs, ns: the grade's clk
+BENCH_PERIOD_NS ?= 0.68
 TEST_NETLIST ?= $(OUT)/final/$(TOP).v
 SCAN_CHAINS ?= $(OUT)/scan/chains_cts.txt
 # Flip-flops left out of the chains on purpose (the spares of release 1.3), and
@@ -68,7 +70,7 @@ bench_x:
 	    > $(TEST_OUT)/bench_x/files.f
 	@printf '%s\n' $(MACRO_MODELS) tests/reset_x/icg_model.sv >> $(TEST_OUT)/bench_x/files.f
 	@failed=0; for run in $(FOUR_STATE_RUNS); do \
-	    $(call simulate,$(TEST_OUT)/bench_x/files.f,caiman_ddc_tb) +test=$$run +period_ns=0.68 \
+	    $(call simulate,$(TEST_OUT)/bench_x/files.f,caiman_ddc_tb) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
 	        > $(TEST_OUT)/bench_x/$$run.log 2>&1; status=$$?; \
 	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(TEST_OUT)/bench_x/$$run.log | tail -n 1); \
 	    echo "$$run: $${last:-no verdict} (exit $$status)"; \
@@ -85,7 +87,7 @@ SRAM_ENABLES_CHECKERS := $(addprefix tests/sram_enables/,sram_enables_pkg.sv ram
     slot_schedule.sv ahb_writes.sv binds.sv)
 
 define sram_enables_run
-	$(call check_simulation,$(call simulate,$(TEST_OUT)/sram_enables/files.f,caiman_ddc_tb) +$(subst $(comma), +,$(1)) +period_ns=0.68,$(TEST_OUT)/sram_enables/$(1).log,16,sram_enables $(1))
+	$(call check_simulation,$(call simulate,$(TEST_OUT)/sram_enables/files.f,caiman_ddc_tb) +$(subst $(comma), +,$(1)) +period_ns=$(BENCH_PERIOD_NS),$(TEST_OUT)/sram_enables/$(1).log,16,sram_enables $(1))
 	@grep -q '^BENCH PASS' $(TEST_OUT)/sram_enables/$(1).log || { echo "sram_enables $(1): bench run failed"; exit 1; }
 
 endef

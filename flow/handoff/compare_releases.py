@@ -529,6 +529,9 @@ def main():
     parser.add_argument("old_build")
     parser.add_argument("new_build")
     parser.add_argument("--top", help="design name, by default the old build's folder name")
+    parser.add_argument("--other-grade", action="store_true",
+                        help="the new build is another speed grade, whose constraints differ by its period: "
+                             "the lines that differ are listed and do not fail")
     arguments = parser.parse_args()
     top = arguments.top or os.path.basename(os.path.normpath(arguments.old_build))
     old_final = os.path.join(arguments.old_build, "final")
@@ -580,6 +583,11 @@ def main():
             elif without_reference_pins(views[0]) == without_reference_pins(views[1]):
                 moved = sum(old != new for old, new in zip(*views))
                 print(f"  {mode}: equal but for the reference register of the port budgets ({moved} lines)")
+            elif arguments.other_grade and len(views[0]) == len(views[1]):
+                changed = [(old, new) for old, new in zip(*map(without_reference_pins, views)) if old != new]
+                print(f"  {mode}: {len(changed)} of {len(views[1])} lines differ, as the other grade's period makes them:")
+                for old, new in changed:
+                    print(f"    old: {old}\n    new: {new}")
             else:
                 fail(f"SDC {mode}: {top}_{mode}.sdc differs")
 

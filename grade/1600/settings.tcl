@@ -1,0 +1,30 @@
+# Release 2.0, the 1.6 GHz grade: settings on top of the flow settings of
+# release 1.0, read when GRADE_SETTINGS names this file
+
+# Seven threads a run, so that a run of the grade and one of eight threads of
+# the 1.47 GHz releases share the fifteen cores
+set threads 7
+
+# Constraints of the grade: clk at 625 ps
+set sdc_file(func) constraints/1600/func.sdc
+set sdc_file(shift) constraints/1600/shift.sdc
+
+# SLVT: repair may take it, as the swap after each repair does, up to the
+# specification's share of 32% of the cells
+set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
+# Repair sizes every cell for slack and area, and SLVT costs it no area, so
+# after each repair the SLVT cells with setup slack to spare take their LVT
+# twins again, from the most slack down, until SLVT is within 30% of the cells
+set slvt_recovery_steps {80 60 45 35 25}
+set slvt_recovery_share 0.30
+set slvt_recovery_guard 15
+
+# The tree cost about 34 ps of setup at 625 ps (placement +27 ps with ideal
+# clocks, -7 ps after the tree), so placement aims further ahead, and so does
+# the repair behind the tree
+set place_setup_margin 45
+set setup_margin 10
+
+# The VSS feed of release 1.4 west of weight bank 0, built with the grid, so
+# that placement and routing take it as a fixed shape from the start
+set grid_feeds {eco/flags_off/grid.tcl}
