@@ -13,7 +13,7 @@ RTL_FILES = $(call design_list,files)
 RTL_INCLUDES = $(call design_list,inc)
 RTL_DEFINES = $(call design_list,defines)
 
-SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS) $(GRADE_SETTINGS)
+SETTINGS := flow/settings.tcl flow/common.tcl $(ROUTER_HOOKS) $(GRADE_SETTINGS) $(GRADE_INPUTS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 NETLIST := $(OUT)/synth/$(TOP).v
 
@@ -164,13 +164,17 @@ include grade/1600/grade.mk
 # test and layout through routing with its gates and equivalence, and its
 # bench; the layouts of releases 1.2, 1.3 and 1.4 through routing, with their
 # gates, equivalence and the spare checks of 1.3 and 1.4, run beside the benches
-# of all four. Any failure stops it.
+# of all four. The 1.6 GHz grade's layout runs through detailed routing and
+# its spares from the start, beside all of that, with its routed gates and
+# equivalence; its lock, design and bench checks and its early sign-off run
+# come last. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
 ci:
 	@start=$$(date +%s); \
 	mkdir -p $(OUT)/logs && \
 	{ $(MAKE) --no-print-directory views > $(OUT)/logs/ci_views.log 2>&1 & } && views=$$! && \
+	mkdir -p build/ci && { $(MAKE) --no-print-directory gr_ci > build/ci/grade.log 2>&1 & } && grade=$$! && \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 && \
 	{ wait $$views && cat $(OUT)/logs/ci_views.log || { tail -n 40 $(OUT)/logs/ci_views.log; echo "ci: the layout failed"; exit 1; }; } && \
 	for target in routed_check checks view_checks sram_enables model_test $(SELF_TESTS); do \
@@ -195,49 +199,76 @@ ci:
 	$(MAKE) --no-print-directory fo_src && \
 	$(SIGNOFF) run $(FO_CONFIG) --only lock,design,bench --out build/signoff/ci_$(FO) -j 8 && \
 	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 to 1.4 failed"; exit 1; }; } && \
+	echo "== release 2.0, the 1.6 GHz grade" && \
+	$(SIGNOFF) run $(GR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(GR) -j 8 && \
+	{ wait $$grade && cat build/ci/grade.log || { tail -n 40 build/ci/grade.log; echo "ci: the grade's layout failed"; exit 1; }; } && \
+	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_BASE)/3_3_place.def --out build/signoff/early_$(GR) -j 8 && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: release 1.0, the flag mask ECO and releases 1.2 to 1.4 again from
-# the sources to GDS and views, then the own checks, equivalence and simulations of
-# each, and the whole sign-off run of each, the newest release first, with the
-# rail model of 1.4 on its run. Each step after the layouts runs even if one
-# before it failed; the target fails if any did. The configurations name the
-# files they judge, so they must read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT)
-# and $(FO_OUT).
+# Sign-off: release 1.0, the flag mask ECO, releases 1.2 to 1.4 and the 1.6 GHz
+# grade (release 2.0) again from the sources to GDS and views, then the own
+# checks, equivalence and simulations of each, and the whole sign-off run of
+# each. The layouts of the 1.47 GHz releases, which build on one another, run
+# beside the grade's; the sign-off runs go two at a time, each at
+# $(SIGNOFF_JOBS) threads, in two lanes that take the newest releases first.
+# Each step after the layouts runs even if one before it failed; the target
+# fails if any did. The configurations name the files they judge, so they must
+# read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT), $(FO_OUT) and $(GR_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 7
 # --record to renew runs/signoff.csv, --release for the release bars
 SIGNOFF_FLAGS :=
+SIGNOFF_LOGS := build/signoff_logs
+signoff_lane_a := $(GR_CONFIG) $(SP_CONFIG) $(SIGNOFF_CONFIG)
+signoff_lane_b := $(FO_CONFIG) $(PR_CONFIG) $(ECO_CONFIG)
+signoff_run = for config in $(1); do \
+	    name=$$(basename $$config .toml); echo "== sign-off $$name"; \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 \
+	        || echo "$$name-sign-off" >> $(SIGNOFF_LOGS)/failed; \
+	    tail -n 1 $(SIGNOFF_LOGS)/$$name.log; \
+	done
+
+.PHONY: signoff_layouts_147 signoff_lane_a signoff_lane_b
+signoff_layouts_147:
+	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
+	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
+	@$(MAKE) --no-print-directory pr_views || { echo "signoff: the layout of release 1.2 failed"; exit 1; }
+	@$(MAKE) --no-print-directory sp_views || { echo "signoff: the layout of release 1.3 failed"; exit 1; }
+	@$(MAKE) --no-print-directory fo_synth fo_views || { echo "signoff: the layout of release 1.4 failed"; exit 1; }
+
+signoff_lane_a:
+	@$(call signoff_run,$(signoff_lane_a))
+
+signoff_lane_b:
+	@$(call signoff_run,$(signoff_lane_b))
+	@$(MAKE) --no-print-directory fo_rail_drop fo_rail_drop_selftest || echo fo_rail_drop >> $(SIGNOFF_LOGS)/failed
+
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
 	@grep -q '"$(ECO_OUT)/' $(ECO_CONFIG) || { echo "signoff: $(ECO_CONFIG) does not judge $(ECO_OUT)"; exit 1; }
 	@grep -q '"$(PR_OUT)/' $(PR_CONFIG) || { echo "signoff: $(PR_CONFIG) does not judge $(PR_OUT)"; exit 1; }
 	@grep -q '"$(SP_OUT)/' $(SP_CONFIG) || { echo "signoff: $(SP_CONFIG) does not judge $(SP_OUT)"; exit 1; }
 	@grep -q '"$(FO_OUT)/' $(FO_CONFIG) || { echo "signoff: $(FO_CONFIG) does not judge $(FO_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT)
-	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
-	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
-	@$(MAKE) --no-print-directory pr_views || { echo "signoff: the layout of release 1.2 failed"; exit 1; }
-	@$(MAKE) --no-print-directory sp_views || { echo "signoff: the layout of release 1.3 failed"; exit 1; }
-	@$(MAKE) --no-print-directory fo_synth fo_views || { echo "signoff: the layout of release 1.4 failed"; exit 1; }
-	@failed=""; \
+	@grep -q '"$(GR_OUT)/' $(GR_CONFIG) || { echo "signoff: $(GR_CONFIG) does not judge $(GR_OUT)"; exit 1; }
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(GR_BASE) $(GR_OUT) $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory signoff_layouts_147 > $(SIGNOFF_LOGS)/layouts_147.log 2>&1 & } ; chain=$$!; \
+	$(MAKE) --no-print-directory gr_views > $(SIGNOFF_LOGS)/layouts_1600.log 2>&1; grade=$$?; \
+	wait $$chain; chain=$$?; \
+	tail -n 3 $(SIGNOFF_LOGS)/layouts_147.log $(SIGNOFF_LOGS)/layouts_1600.log; \
+	[ $$chain -eq 0 ] && [ $$grade -eq 0 ] || { echo "signoff: a layout failed"; exit 1; }; \
+	echo "signoff: layouts in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory -j 2 signoff_lane_a signoff_lane_b; \
+	echo "signoff: sign-off runs done at $$(( $$(date +%s) - start )) s"; \
+	failed="$$(cat $(SIGNOFF_LOGS)/failed 2>/dev/null | tr '\n' ' ')"; \
 	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS) \
-	    $(FO_SIGNOFF_TARGETS); do \
+	    $(FO_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	echo "== sign-off, release 1.4"; \
-	$(SIGNOFF) run $(FO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed flags-off-sign-off"; \
-	$(MAKE) --no-print-directory fo_rail_drop fo_rail_drop_selftest || failed="$$failed fo_rail_drop"; \
-	echo "== sign-off, release 1.3"; \
-	$(SIGNOFF) run $(SP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed spares-sign-off"; \
-	echo "== sign-off, release 1.2"; \
-	$(SIGNOFF) run $(PR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed power-recovery-sign-off"; \
-	echo "== sign-off, release 1.0"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	echo "== sign-off, flag mask ECO"; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed eco-sign-off"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: finished in $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
 clean:

@@ -24,7 +24,7 @@ Every port is a scalar or a packed vector. Inputs on ``clk`` are sampled at the 
      - in
      - 1
      -
-     - core clock, 680 ps
+     - core clock, 680 ps (625 ps in the 1.6 GHz grade, release 2.0)
    * - ``hclk``
      - in
      - 1

@@ -827,3 +827,250 @@ each taken alone, are within 1.5% of 0.7 V at the sign-off power corner (TT) on 
 sign-off IR check reads them, and that the project's finer rail model (``eco/flags_off/rail_drop.py``, M1 and M2
 linked at every V1 cut, on the same currents and the solver's voltage at the last strap) reads the worst rail
 end within 1.5% too, so that the integration notes need no longer ask the chip for 1.6%.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.6 GHz grade of the slice: ``clk`` at 625 ps at SS (0.63 V, 100 C), 200 Mpixel/s at
+C = 8. It has the function of release 1.4 (the flag mask and ``FLAGS_OFF``), the same bench and model, the same
+die (203.472 x 127.170 um), pins and pin order, and it is laid out anew at 625 ps, so that the chip can take
+either grade in the same place. Its limits are those of the 1.47 GHz grade but for the period of ``clk``. The
+RTL is the frozen RTL with the patches of releases 1.1 and 1.4; the grade needs no patch of its own (below).
+The flow is the stage scripts of release 1.0 with the grade's settings beside them (``grade/1600/settings.tcl``)
+and the grade's constraints (``constraints/1600/``), then the spare groups of release 1.3 on the routed layout,
+fill, GDS and views. Releases 1.0 to 1.4 keep their settings, which the grade's file only adds to.
+
+Figures in this section name the run that gave them (runs table and run record r26_grade_1600). SRAM timing and
+power rest on the kit's abstract views, so figures that involve them are estimates.
+
+Release 1.4 at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout of release 1.4, timed at 625 ps with its own parasitics and no rebuild (``make
+gr_timing_1_4``, router's timer, SS, 5% OCV, 20 ps uncertainty), misses on 2,009 endpoints, worst -48.3 ps.
+Every unit with long arithmetic misses by 35 to 48 ps. The period loses 55 ps; sign-off read release 1.4 at
++9.4 ps, and the router's timer reads it up to 3 ps worse, so -45.6 ps is not quite the floor. The cells on the
+worst paths are RVT and LVT only (release 1.4 has 0.1% SLVT); the RVT share runs from 29% (``u_layer1``) to all
+of the path (``u_meas_delay``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Ends
+     - Worst (ps)
+     - Worst path
+   * - ``u_mac``
+     - register to register
+     - 1,055
+     - -45.0
+     - product register through five full adders (``FAx1``), 9 LVT and 4 RVT cells
+   * - ``u_mac``
+     - SRAM to register
+     - 3
+     - -32.2
+     - bank read data through three full adders to ``offset_q``
+   * - ``u_scorer``
+     - register to register
+     - 197
+     - -44.6
+     - square pair register through five full adders
+   * - ``u_layer1``
+     - register to register
+     - 163
+     - -46.1
+     - product tree (``MAJ``, ``NAND2``), 12 LVT and 5 RVT
+   * - ``u_meas_delay``
+     - register to register
+     - 151
+     - -36.9
+     - queue register through ``AO32``, all RVT
+   * - ``u_rq1``, ``u_rq2``, ``u_rq3``
+     - register to register
+     - 93, 64, 71
+     - -44.7, -46.2, -45.5
+     - carry-save reduction, three or four full adders
+   * - ``u_seq``
+     - register to register
+     - 87
+     - -35.8
+     - last-line decode (``AND5``, ``AND3``)
+   * - ``u_layer3``
+     - register to register
+     - 72
+     - -48.3
+     - product sum through three full adders
+   * - ``u_config``
+     - register to register
+     - 24
+     - -31.9
+     - working-copy select to a clock gate's enable
+   * - ``u_feat_buf``
+     - register to SRAM, register to register
+     - 17, 3
+     - -24.5, -13.5
+     - address register to the feature RAM's ``addr_in``
+   * - ``u_cov_buf``
+     - register to register
+     - 8
+     - -20.3
+     - window register through ``AO21``
+   * - ``u_config``
+     - input to register
+     - 1
+     - -0.1
+     - ``rst_n`` in test mode to a clock gate's enable
+
+No port path and no crossing misses there. The fix for every group is the same in kind: the paths are short
+in cells (9 to 17) and long in slow ones, so cell speed, not depth, sets them.
+
+Port budgets at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the same fractions of the period, counted from the mean clock arrival at the port registers
+once the tree is built. What is left inside the block is the period less the budget and the 20 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - At 625 ps
+     - Left inside the block
+   * - ``render_*`` in and out
+     - 40%
+     - 250 ps
+     - 355 ps
+   * - ``meas_*``, ``bus_in_*`` in
+     - 50%
+     - 312.5 ps
+     - 292.5 ps
+   * - ``score_*`` out
+     - 45%
+     - 281.25 ps
+     - 323.75 ps
+   * - ``bus_out_*`` out
+     - 50%
+     - 312.5 ps
+     - 292.5 ps
+   * - ``scan_in[0..14]``, ``scan_out[0..14]``, ``rst_n`` in ``func``
+     - 20%
+     - 125 ps
+     - 480 ps
+   * - ``ahb_*`` (``hclk``, 2.5 ns), ``scan_*[15]``, ``hresetn``
+     - 1.0 ns; 20%
+     - unchanged: 1,000 ps; 500 ps
+     - unchanged
+   * - every port in ``shift`` (10 ns)
+     - as in ``func``
+     - unchanged
+     - unchanged
+
+The crossings are bounded by the grade's core cycle in both modes: 625 ps for a synchronizer's first stage and
+1,250 ps for held data (``core_cycle`` in the grade's mode files, as 680 ps in the 1.47 GHz grade's). The bound
+from ``rst_n`` to ``render_ready`` is two periods of ``clk`` in the mode, 1,250 ps in ``func`` and 20,000 ps in
+``shift``. The budgets of ``bus_in_*``, ``meas_*`` and ``bus_out_*`` are the tightest, 292.5 ps inside the block:
+the through bus's stage-1 registers stand at the west edge next to their pins, the stage-2 registers at the east
+edge next to theirs, and each path is a port buffer and one gate.
+
+SRAM read and write paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM read takes 218 ps from the clock in the kit's view, 239.8 ps with the 10% late derate that the
+constraints give the typical-only views. A read path to a register then has 625 - 20 - 239.8 - 17 (the scan
+flip-flop's setup at SS) = 348 ps for wire and logic, against 403 ps at 680 ps; the skew between the SRAM's
+leaf and the register's comes off that too. The bank reads into the MAC columns (three full adders after the
+read data) are the only SRAM read paths that missed in release 1.4 at 625 ps (-32.2 ps on 3 ends). A write or
+address path has 625 - 20 - 50 (the view's setup) = 555 ps from the launching clock, less the flip-flop's
+clock-to-output of about 90 ps; the feature RAM's address (-24.5 ps on 17 ends) is the only one that missed.
+Both are fixed by cell speed, as the other groups are; no macro moves.
+
+Fixes and their cost
+~~~~~~~~~~~~~~~~~~~~
+
+The options, in the order of their cost to the chip:
+
+* SLVT within the 32% cap. SLVT cells have the LVT footprints and are faster than LVT and RVT at SS; on paths
+  of 9 to 17 cells that are all LVT and RVT, the 35 to 48 ps that the groups lack is a few ps a cell. The grade lets
+  repair pick SLVT after the tree and at global route, and after each repair the SLVT cells with setup slack to
+  spare take their LVT twins again, from the most slack down, while every path through them keeps 15 ps
+  (``recover_slvt`` in the flow, steps 80 to 25 ps), until SLVT is within 30% of the cells. The cells counted
+  are every placed standard cell but taps and fill, as the flow's Vt check and the routed-stage gate count
+  them; on the 47,961 logic cells of the grade's synthesis the share would read higher, and the cap is met on
+  either count. Unrecovered, the repair took 21,476 of 57,352 cells to SLVT (37.4%, run 27), which breaks the
+  cap; with the recovery, run 29 needs 7,328 SLVT cells of 58,023 (12.6%, 15.3% of the logic cells).
+* Sizing. Repair sizes cells on the failing paths as at 680 ps; utilization stays at 69%.
+* Macro placement. The macros, the bank row and the through-bus band stay where release 1.4 has them, since
+  no SRAM path lacks more than SLVT gives, and any move would change the floorplan that the pins of 1.4 are
+  placed against.
+* RTL retiming. Not needed, so no stage moves: the latency stays at 8,247 cycles on the sustained workload
+  (8,254 from presentation), under the bound of 8,258, measured by the bench at ``+period_ns=0.625``. The
+  pipeline from transfer to ``score_valid`` is 39 cycles against the rule of 40 in the latency budget, and the
+  bound leaves 4 cycles from presentation, so at most one stage could have been added.
+
+The 1.0 flow unchanged at 625 ps (run 26) already came within 4.0 ps on 6 endpoints with 1.1% SLVT and 4,381
+hold buffers, because repair resizes far more at the tighter period; the SLVT plan gives the margin that
+sign-off needs beyond the router's own timing.
+
+Hold at FF
+~~~~~~~~~~
+
+SLVT cells are faster at FF too, so hold paths through them shrink. The grade keeps the repair margin of
+10 ps. As sizes and margins derive it, the block needs 5 ps alone and the top reads hold 4 to 6 ps worse,
+and sign-off must read at least 6 ps at the block so that the top keeps its margin. Hold repair runs after the
+SLVT pick in every stage. Hold repair buffers the
+short paths after the tree and at global route, as at 680 ps: run 29 took 3,786 hold buffers (309.7 um\
+:sup:`2`), against 3,688 in release 1.0, most of them on SRAM data inputs, which need 50 ps at every corner.
+The recovery to LVT only slows cells, so it cannot break hold.
+
+Clock tree
+~~~~~~~~~~
+
+The grade takes the tree of release 1.0, not that of release 1.2: leaves at the flow's slew on buffers up to
+BUFx12f, which release 1.0 built to 22.8 ps of skew at TT (run 7), within the specification's 30 ps target
+that releases 1.2 to 1.4 miss with their slower leaves. Its faster leaves cost power, which the grade's power
+goal carries. Skew is a goal of the grade's sign-off configuration
+(``clock_skew_ns`` at most 0.030, in ``signoff/caiman_ddc_1600.toml`` with the power and drop goals; the
+locked limits keep the 3% drop limit of both grades).
+
+Spares, grid and feeds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups follow the rule of release 1.3 (about 1% of the logic cells, by registers per unit, a reach
+of 25 um from every logic cell and register, twelve cells and two ties a group), placed by its plan and stage
+on the grade's routed layout: run 29 has 47 groups, 658 cells, a reach of 23.14 um. The power grid is that of
+release 1.0 with the VSS feed of release 1.4 west of weight bank 0 built in at the grid stage (the same
+script), so that placement and routing take it as a fixed shape from the start.
+
+Power and drop at 1.6 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, 680/625 = 1.088 times, and SLVT adds leakage. The flow's estimate at TT on
+the sustained workload at 625 ps (``make gr_estimate``, run 29's routed layout) gives 41.7 mW of logic and
+42.9 mW of SRAMs; the same estimate of release 1.4 at 680 ps gives 35.8 mW and 39.6 mW against sign-off's
+37.2 mW and 58.1 mW. Scaled by those ratios the grade reads 43.3 mW of logic and 63.0 mW of SRAMs, 106.3 mW
+in all. Leakage at TT rises from 1.95 to 2.01 mW: the SRAMs' 1.93 mW is most of it, and the logic's grows from
+19 to 73 uW with the SLVT cells (at SS it is several times that, but sign-off reads power at TT). The power goal is 107.0 mW: the estimate and 0.7 mW for the spares and the error
+of the scaling. All of it rests on the SRAM views, so it is an estimate.
+
+The static drop of release 1.4 is 1.272% on VSS at 95.3 mW. The IR check charges each SRAM a fixed 1.2 mW, so
+only the logic current grows with the grade, by 43.3 / 37.2 = 1.164, and the worst point is a standard-cell
+rail end: about 1.272 x 1.164 = 1.48%, inside the block's 1.5% share with little to spare. The drop goal is the
+share, 1.5%. Should sign-off read more than 1.45%, the rail ends beside the feed of release 1.4 take the same
+stack.
+
+Bench clock
+~~~~~~~~~~~
+
+The bench runs at ``+period_ns=0.625``. Its time precision is 1 ps, so the half period of 312.5 ps becomes
+313 ps and ``clk`` runs at 626 ps in simulation (seen in the workload's port dump). Cycle counts, throughput
+and latency are in cycles and do not change. ``hclk`` stays at 2,500 ps, so the ratio is 3.994 to 1 instead of
+4 to 1 and the phase between the clocks walks by 4 ps every ``hclk`` cycle, which takes the crossings through
+every phase in a run. The bench counts its figures in clock edges (transfers, scores and ``cycles`` are taken
+at ``clk`` edges), so throughput and latency do not move: the workload at ``+period_ns=0.625`` reads 8.000 cycles
+a pixel and 8,247 cycles, as at 680 ps. Only the windows that it allows a crossing in real time are counted in
+its own ``clk_period`` (625 ps), so they end 0.16% early against the simulated clock, which makes those checks
+slightly stricter. Every sign-off run of the bench, in RTL and on the netlist, runs at ``+period_ns=0.625``, as
+the grade's design description requires; the bench is locked, so this is recorded rather than changed.

@@ -5,6 +5,27 @@ source flow/common.tcl
 open_stage 2_2_macros
 
 set block [ord::get_db_block]
+
+# Pins at the positions of a list (pin_positions), for a grade that must keep
+# the pins of another release exactly
+if {$pin_positions ne ""} {
+    set channel [open $pin_positions]
+    set placed 0
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} { error "$pin_positions: no port $name" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $channel
+    set signal_ports [llength [lmap bterm [$block getBTerms] { expr {[[$bterm getNet] isSpecial] ? [continue] : $bterm} }]]
+    if {$placed != $signal_ports} { error "$pin_positions places $placed pins of $signal_ports" }
+    puts "pins: $placed placed as $pin_positions gives them"
+    save_stage 2_3_pins
+    exit
+}
+
 proc macro_box {path} {
     set box [[[ord::get_db_block] findInst $path] getBBox]
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }

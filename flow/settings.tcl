@@ -56,6 +56,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DL
 # Synthesis and repair never pick SLVT; the SLVT swap puts it only on paths that
 # still fail after repair, up to its share of the cells
 lappend dont_use_cells *_ASAP7_75t_SL
+# Delay cells that repair may take although the list above bars them
+set repair_delay_cells {}
 
 # Synthesis keeps these modules apart; their cells carry the module path
 set synth_keep_modules {
@@ -98,6 +100,9 @@ set macro_halo 2.0
 set macro_channel 10.0
 set min_row_beside_macro 14.0
 set tap_distance 25
+# Pins where a list gives them (pin name, layer, centre and size in um); empty
+# for the pin stage's own placement
+set pin_positions {}
 set south_band 16.0
 set north_band 14.0
 set fence_density 0.60

@@ -24,8 +24,16 @@ GR_RTL_FILES = $(call gr_list,files)
 # The flow of release 1.0 with the grade's build folder, sources, settings and
 # constraints
 export GRADE_SETTINGS
+GR_PINS := $(GR_DIR)/pins_1_4.txt
 gr_make = $(MAKE) --no-print-directory OUT=$(GR_BASE) DESIGN_JSON=$(GR_DESIGN_JSON) GRADE_SETTINGS=$(GR_SETTINGS) \
-    CONSTRAINTS="$(GR_CONSTRAINTS)"
+    GRADE_INPUTS=$(GR_PINS) CONSTRAINTS="$(GR_CONSTRAINTS)"
+
+# The pins of release 1.4, which the grade keeps (a generated list, committed
+# with its generator; make gr_pins writes it again from a build of 1.4)
+.PHONY: gr_pins
+gr_pins: $(FO_OUT)/6_2_final.odb
+	@python3 $(GR_DIR)/pin_list.py $(FO_OUT)/6_2_final.def $(GR_PINS) \
+	    --source "the final DEF of release 1.4 ($(FO_OUT)/6_2_final.def)"
 
 .PHONY: gr_src gr_synth gr_place gr_cts gr_route gr_final gr_views
 gr_src: $(GR_SRC)/applied
@@ -131,7 +139,8 @@ gr_estimate: $(GR_WORKLOAD_VCD)
 	@sed -n '/^Group/,/^Total/p' $(GR_ESTIMATE_BUILD)/estimate/$(GR_ESTIMATE_STAGE)/summary.txt
 
 # Own checks on the grade's layout. The floorplan, grid and feed-point checks
-# read the flow's build folder, the others the spared routed database.
+# read the flow's build folder, the others the spared routed database, whose
+# chains are in the order that the clock tree left them.
 GR_INHERITED_CHECKS := $(ECO_INHERITED_CHECKS)
 GR_TEST_OUT := build/tests_$(GR)
 gr_env = GRADE_SETTINGS=$(GR_SETTINGS)
@@ -147,7 +156,8 @@ gr_checks: $(GR_OUT)/5_4_eco.odb
 	    else build=$(GR_OUT); db=$(GR_OUT)/5_4_eco.odb; fi; \
 	    case $$check in \
 	        *.py) $(gr_env) OUT_DIR=$$build python3 $$check $$build ;; \
-	        *.tcl) $(gr_env) OUT_DIR=$$build CHECK_DB=$${db:-$$build/2_4_grid.odb} CHECK_SPARES='spare_g*_sdfh*' $(ROUTER) $$check ;; \
+	        *.tcl) $(gr_env) OUT_DIR=$$build CHECK_DB=$${db:-$$build/2_4_grid.odb} CHECK_CHAINS=$$build/scan/chains_cts.txt \
+	            CHECK_SPARES='spare_g*_sdfh*' $(ROUTER) $$check ;; \
 	    esac > $(GR_OUT)/logs/$$(basename $$check).log 2>&1; \
 	    status=$$?; tail -n 3 $(GR_OUT)/logs/$$(basename $$check).log; \
 	    [ $$status -eq 0 ] || { echo "FAILED $$check"; failed=1; }; \

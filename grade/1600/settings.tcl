@@ -28,3 +28,12 @@ set setup_margin 10
 # The VSS feed of release 1.4 west of weight bank 0, built with the grid, so
 # that placement and routing take it as a fixed shape from the start
 set grid_feeds {eco/flags_off/grid.tcl}
+
+# Pins exactly where release 1.4 has them, so that either grade takes the
+# same place on the chip
+set pin_positions grade/1600/pins_1_4.txt
+
+# Hold repair may take the kit's delay cells, as in release 1.2: one pads a
+# through-bus input where five or six buffers stood, which leaves the west edge
+# room for the spare groups
+set repair_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
