@@ -198,6 +198,9 @@ read_constraints
 pad_port_budgets $port_margin
 estimate_parasitics -placement
 
+# Cells that a grade's settings place once the tree stands (tree_hooks)
+foreach hook $tree_hooks { source $hook }
+
 # Hold at both corners. A hold buffer on a bank write-data net drives all nine
 # banks, so the slews are repaired once more behind it.
 set hold_before [count_hold_buffers]

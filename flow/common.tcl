@@ -69,13 +69,13 @@ proc pad_port_budgets {margin} {
         foreach budget [dict get $budgets $name] {
             lassign $budget kind clock side value
             if {![dict exists $references $clock]} { dict set references $clock [at_mean_arrival $clock] }
-            set value [expr {$side eq "max" ? $value + $margin : $value - $margin}]
+            set value [expr {$side eq "max" ? $value + $margin : $value - $::port_hold_margin}]
             set_${kind}_delay {*}[dict get $references $clock] -$side -add_delay $value $port
         }
         incr padded
     }
     set ::port_margin_applied $margin
-    puts "port budgets: $padded ports held to a margin of $margin ps"
+    puts "port budgets: $padded ports held to a margin of $margin ps ($::port_hold_margin ps on minimum delays)"
 }
 
 proc set_parasitic_estimates {} {

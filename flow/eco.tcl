@@ -14,6 +14,24 @@ set cells_before [count_cells]
 set buffers_before [count_hold_buffers]
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     global_route -start_incremental
+
+    # Delay cells grow more from FF to SS than buffers do, so a delay cell on a
+    # path that misses setup takes the settings' buffer (delay_cell_buffer), and
+    # hold repair tops up with buffers alone where FF still needs it
+    if {$delay_cell_buffer ne ""} {
+        set buffer [[ord::get_db] findMaster $delay_cell_buffer]
+        set swapped {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin] {
+            foreach point [get_property $path points] {
+                set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_property $point pin] instance]]]
+                if {$inst eq "NULL" || [lsearch -exact $repair_delay_cells [[$inst getMaster] getName]] < 0} continue
+                if {[$inst swapMaster $buffer]} { dict set swapped [$inst getName] 1 }
+            }
+        }
+        set_dont_use $repair_delay_cells
+        puts "delay cells on paths under the setup margin: [dict size $swapped] taken to $delay_cell_buffer"
+    }
+
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
     recover_slvt

@@ -58,6 +58,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DL
 lappend dont_use_cells *_ASAP7_75t_SL
 # Delay cells that repair may take although the list above bars them
 set repair_delay_cells {}
+# Buffer that takes the place of a delay cell on a path that misses setup in
+# the last repair of the routed layout; empty to leave them
+set delay_cell_buffer {}
 
 # Synthesis keeps these modules apart; their cells carry the module path
 set synth_keep_modules {
@@ -155,8 +158,11 @@ set setup_margin 5
 # setup and hold, since sign-off may count their budgets from another register
 # near the mean.
 set clock_max_skew 30
+# Scripts that the clock tree stage sources once the tree stands, before repair
+set tree_hooks {}
 set hold_margin 10
 set port_margin 25
+set port_hold_margin $port_margin
 
 # Routing. The kit's LEF has no antenna rules and no diode cell, so the check
 # after global routing must find nothing to repair.

@@ -10,7 +10,7 @@ design = "grade/1600/design.json"
 patience = 3
 
 [files]
-synth = "build/caiman_ddc_1600_base/synth/caiman_ddc.v"
+synth = "build/caiman_ddc_1600/synth/caiman_ddc.v"
 def = "build/caiman_ddc_1600/6_2_final.def"
 gds = "build/caiman_ddc_1600/6_2_final.gds"
 

@@ -75,7 +75,7 @@ def read_lefs(paths):
     return masters
 
 
-def read_def(path, masters):
+def read_def(path, masters, placed_only=False):
     units = None
     rows = []
     components = []
@@ -139,8 +139,10 @@ def read_def(path, masters):
                             shapes[f"M{level}"].append((x - 40, y - 20, x + 40, y + 20))
     if units is None or not rows or not components:
         fail(f"{path} has no UNITS, ROW or COMPONENTS")
-    if not shapes["M2"]:
+    if not shapes["M2"] and not placed_only:
         fail(f"{path} has no routing on M2")
+    if shapes["M2"] and placed_only:
+        fail(f"{path} is routed, but --placed was given")
     return units, rows, components, shapes
 
 
@@ -162,11 +164,13 @@ def main():
     parser.add_argument("plan_path")
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--placed", action="store_true",
+                        help="the DEF is placed and not yet routed, so no wire is kept clear")
     args = parser.parse_args()
     def_path, plan_path = args.def_path, args.plan_path
     settings = read_settings(args.settings)
     masters = read_lefs(args.lef)
-    units, rows, components, shapes = read_def(def_path, masters)
+    units, rows, components, shapes = read_def(def_path, masters, args.placed)
     um = lambda value: round(float(value) * units)
 
     # Cells a fix may touch, macros and the bus band

@@ -20,7 +20,7 @@ sp_stage = @mkdir -p $(SP_OUT)/logs; echo "$(SP) $(1)"; \
 SP_START_FILES := $(addprefix $(PR_OUT)/,5_4_eco.odb 5_4_eco.spef scan/chains.txt scan/chains_cts.txt)
 sp_route: $(SP_OUT)/5_4_eco.odb
 $(SP_OUT)/stamps/5_4_eco: $(SP_START_FILES) FORCE
-	$(call write_stamp,$(SP_DIR)/plan.py $(SP_DIR)/spares.tcl $(SP_SETTINGS) $(SP_START_FILES) $(PR_OUT)/5_4_eco.def $(SETTINGS) $(CONSTRAINTS),$(ROUTER_VERSION))
+	$(call write_stamp,$(SP_DIR)/plan.py $(SP_DIR)/spares.tcl $(SP_DIR)/insert.tcl $(SP_SETTINGS) $(SP_START_FILES) $(PR_OUT)/5_4_eco.def $(SETTINGS) $(CONSTRAINTS),$(ROUTER_VERSION))
 
 # The plan picks the groups and their sites from the routed DEF of release 1.2
 $(SP_OUT)/5_4_eco.odb: $(SP_OUT)/stamps/5_4_eco

@@ -1,31 +1,31 @@
 {
   "top": "caiman_ddc",
   "files": [
-    "build/caiman_ddc_1600_base/src/rtl/ddc_pkg.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_sync.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_reset_sync.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_clock_gate.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_sram_256x32.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_sram_256x128.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_sram_256x64.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_regfile_2clk.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_ahb_slave.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_cfg_bridge.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_config.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_thru_bus.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_sequencer.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_cov_buffer.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_layer1.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_requant.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_feat_buffer.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_weight_banks.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_csa_tree.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_mac_column.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_mac_array.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_layer3.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_meas_delay.sv",
-    "build/caiman_ddc_1600_base/src/rtl/ddc_scorer.sv",
-    "build/caiman_ddc_1600_base/src/rtl/caiman_ddc.sv"
+    "build/caiman_ddc_1600/src/rtl/ddc_pkg.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_sync.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_reset_sync.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_clock_gate.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_sram_256x32.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_sram_256x128.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_sram_256x64.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_regfile_2clk.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_ahb_slave.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_cfg_bridge.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_config.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_thru_bus.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_sequencer.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_cov_buffer.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_layer1.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_requant.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_feat_buffer.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_weight_banks.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_csa_tree.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_mac_column.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_mac_array.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_layer3.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_meas_delay.sv",
+    "build/caiman_ddc_1600/src/rtl/ddc_scorer.sv",
+    "build/caiman_ddc_1600/src/rtl/caiman_ddc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,9 +55,9 @@
   "bench": {
     "top": "caiman_ddc_tb",
     "files": [
-      "build/caiman_ddc_1600_base/src/model/ddc_model.sv",
-      "build/caiman_ddc_1600_base/src/tb/ddc_bench_pkg.sv",
-      "build/caiman_ddc_1600_base/src/tb/caiman_ddc_tb.sv"
+      "build/caiman_ddc_1600/src/model/ddc_model.sv",
+      "build/caiman_ddc_1600/src/tb/ddc_bench_pkg.sv",
+      "build/caiman_ddc_1600/src/tb/caiman_ddc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,7 +79,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/caiman_ddc_1600_base/src/model/ddc_model.sv",
+  "model": "build/caiman_ddc_1600/src/model/ddc_model.sv",
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x128",

@@ -5,11 +5,8 @@
 
 GR := 1600
 GR_DIR := grade/$(GR)
-# The flow of release 1.0 runs in GR_BASE up to the routed database; the spare
-# groups of release 1.3, fill, GDS and views follow in GR_OUT
-GR_BASE := build/$(TOP)_$(GR)_base
 GR_OUT := build/$(TOP)_$(GR)
-GR_SRC := $(GR_BASE)/src
+GR_SRC := $(GR_OUT)/src
 GR_DESIGN_JSON := $(GR_DIR)/design.json
 GR_SETTINGS := $(GR_DIR)/settings.tcl
 GR_CONFIG := signoff/$(TOP)_$(GR).toml
@@ -25,8 +22,9 @@ GR_RTL_FILES = $(call gr_list,files)
 # constraints
 export GRADE_SETTINGS
 GR_PINS := $(GR_DIR)/pins_1_4.txt
-gr_make = $(MAKE) --no-print-directory OUT=$(GR_BASE) DESIGN_JSON=$(GR_DESIGN_JSON) GRADE_SETTINGS=$(GR_SETTINGS) \
-    GRADE_INPUTS=$(GR_PINS) CONSTRAINTS="$(GR_CONSTRAINTS)"
+GR_INPUTS := $(GR_PINS) $(GR_DIR)/spares.tcl $(SP_DIR)/insert.tcl $(SP_DIR)/plan.py $(SP_DIR)/settings.tcl
+gr_make = $(MAKE) --no-print-directory OUT=$(GR_OUT) DESIGN_JSON=$(GR_DESIGN_JSON) GRADE_SETTINGS=$(GR_SETTINGS) \
+    GRADE_INPUTS="$(GR_INPUTS)" CONSTRAINTS="$(GR_CONSTRAINTS)"
 
 # The pins of release 1.4, which the grade keeps (a generated list, committed
 # with its generator; make gr_pins writes it again from a build of 1.4)
@@ -37,10 +35,10 @@ gr_pins: $(FO_OUT)/6_2_final.odb
 
 .PHONY: gr_src gr_synth gr_place gr_cts gr_route gr_final gr_views
 gr_src: $(GR_SRC)/applied
-$(GR_BASE)/stamps/src: FORCE
+$(GR_OUT)/stamps/src: FORCE
 	$(call write_stamp,$(GR_PATCHES) $(ECO_FROZEN) $(GR_DESIGN_JSON),patch --version | head -n 1)
 
-$(GR_SRC)/applied: $(GR_BASE)/stamps/src
+$(GR_SRC)/applied: $(GR_OUT)/stamps/src
 	@echo "$(GR) sources"
 	@rm -rf $(GR_SRC).new
 	@mkdir -p $(GR_SRC).new
@@ -73,53 +71,16 @@ gr_timing_1_4: $(FO_OUT)/5_4_eco.odb
 	$(call gr_stage,timing_1_4,START_DIR=$(FO_OUT),$(GR_DIR)/timing_1_4.tcl)
 	@sed -n '1,/^failing endpoints/p' $(GR_OUT)/reports/timing_1_4_at_625.rpt
 
-# Spare groups by the rule of release 1.3 on the grade's routed database, then
-# fill, final database, GDS and views by the stage scripts of release 1.0
-GR_START_FILES := $(addprefix $(GR_BASE)/,5_4_eco.odb 5_4_eco.spef scan/chains.txt scan/chains_cts.txt)
-# gr_route brings the flow's build up to date first (a sub-make, whose own
-# targets never lead back here)
-$(GR_OUT)/stamps/5_4_eco: gr_route FORCE
-	$(call write_stamp,$(SP_DIR)/plan.py $(SP_DIR)/spares.tcl $(SP_SETTINGS) $(GR_START_FILES) $(GR_BASE)/5_4_eco.def $(SETTINGS) $(GR_SETTINGS) $(GR_CONSTRAINTS),$(ROUTER_VERSION))
+gr_final: gr_src
+	@$(gr_make) final
+gr_views: gr_src
+	@$(gr_make) views
 
-$(GR_OUT)/5_4_eco.odb: $(GR_OUT)/stamps/5_4_eco
-	@mkdir -p $(GR_OUT)/scan $(GR_OUT)/spares $(GR_OUT)/logs
-	@cp $(GR_BASE)/scan/chains.txt $(GR_BASE)/scan/chains_cts.txt $(GR_OUT)/scan/
-	@echo "$(GR) spares plan"
-	@python3 $(SP_DIR)/plan.py $(GR_BASE)/5_4_eco.def $(GR_OUT)/spares/plan.txt --settings flow/settings.tcl $(SP_SETTINGS) \
-	    --lef $(SP_LEFS) > $(GR_OUT)/logs/plan.log 2>&1 || { tail -n 5 $(GR_OUT)/logs/plan.log; exit 1; }
-	@cat $(GR_OUT)/logs/plan.log
-	$(call gr_stage,5_4_eco,START_DIR=$(GR_BASE) SPARE_SETTINGS=$(SP_SETTINGS) SPARE_PLAN=$(GR_OUT)/spares/plan.txt,$(SP_DIR)/spares.tcl)
-	@sed -n '/^groups/,$$p' $(GR_OUT)/reports/spares.rpt
-
-GR_STAGES := 6_1_fill:flow/fill.tcl:5_4_eco 6_2_final:flow/final.tcl:6_1_fill
-
-define gr_layout_stage
-$(GR_OUT)/stamps/$(1): $(GR_OUT)/$(3).odb FORCE
-	$$(call write_stamp,$(2) $(GR_OUT)/$(3).odb $(SETTINGS) $(GR_SETTINGS) $(GR_CONSTRAINTS),$(ROUTER_VERSION))
-
-$(GR_OUT)/$(1).odb: $(GR_OUT)/stamps/$(1)
-	$$(call gr_stage,$(1),,$(2))
-endef
-$(foreach stage,$(GR_STAGES),$(eval $(call gr_layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
-
-.PHONY: gr_spares
-gr_spares: $(GR_OUT)/5_4_eco.odb
-gr_final: $(GR_OUT)/6_2_final.odb $(GR_OUT)/6_2_final.gds
-gr_views: gr_final $(patsubst $(OUT)/%,$(GR_OUT)/%,$(VIEWS))
-
-$(GR_OUT)/6_2_final.gds: $(GR_OUT)/6_2_final.odb flow/gds_merge.py
-	@echo "$(GR) gds"
-	@$(LAYOUT_EDITOR) -r flow/gds_merge.py -rd def_file=$(GR_OUT)/6_2_final.def -rd out_file=$@ \
-	    -rd sources=$(GR_OUT)/final/gds_sources.txt -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    > $(GR_OUT)/logs/6_3_gds.log 2>&1 || { tail -n 30 $(GR_OUT)/logs/6_3_gds.log; exit 1; }
-
-$(GR_OUT)/final/$(TOP)_%.lib: $(GR_OUT)/6_2_final.odb flow/views.tcl
-	$(call gr_stage,6_4_views_$*,VIEW_CORNER=$*,flow/views.tcl)
 
 # Power estimate at TT on the sustained workload at 625 ps, for the plan and
 # its goal: the port waveforms from the bench on the grade's RTL, played
 # through a stage's netlist as for release 1.2
-GR_WORKLOAD_VCD := $(GR_BASE)/workload/ports.vcd
+GR_WORKLOAD_VCD := $(GR_OUT)/workload/ports.vcd
 $(GR_WORKLOAD_VCD): $(GR_SRC)/applied $(PR_DIR)/port_dump.sv
 	@mkdir -p $(@D)
 	@python3 -c 'import json; d=json.load(open("$(GR_DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(@D)/files.f
@@ -127,7 +88,7 @@ $(GR_WORKLOAD_VCD): $(GR_SRC)/applied $(PR_DIR)/port_dump.sv
 	$(call check_simulation,$(call simulate,$(@D)/files.f,caiman_ddc_tb) +test=workload +period_ns=0.625 +dump=$@,$(@D)/sim.log,0,workload ports)
 	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "workload ports: the bench run failed"; exit 1; }
 
-GR_ESTIMATE_BUILD ?= $(GR_BASE)
+GR_ESTIMATE_BUILD ?= $(GR_OUT)
 GR_ESTIMATE_STAGE ?= 5_4_eco
 .PHONY: gr_estimate
 gr_estimate: $(GR_WORKLOAD_VCD)
@@ -138,9 +99,8 @@ gr_estimate: $(GR_WORKLOAD_VCD)
 	    { tail -n 30 $(GR_ESTIMATE_BUILD)/logs/estimate_$(GR_ESTIMATE_STAGE).log; exit 1; }
 	@sed -n '/^Group/,/^Total/p' $(GR_ESTIMATE_BUILD)/estimate/$(GR_ESTIMATE_STAGE)/summary.txt
 
-# Own checks on the grade's layout. The floorplan, grid and feed-point checks
-# read the flow's build folder, the others the spared routed database, whose
-# chains are in the order that the clock tree left them.
+# Own checks on the grade's layout, on the routed database, whose chains are in
+# the order that the clock tree left them
 GR_INHERITED_CHECKS := $(ECO_INHERITED_CHECKS)
 GR_TEST_OUT := build/tests_$(GR)
 gr_env = GRADE_SETTINGS=$(GR_SETTINGS)
@@ -148,11 +108,11 @@ gr_tests_vars = DESIGN_JSON=$(GR_DESIGN_JSON) TEST_OUT=$(GR_TEST_OUT) TEST_NETLI
     SCAN_CHAINS=$(GR_OUT)/scan/chains_cts.txt SCAN_SPARES='spare_g*_sdfh*' BENCH_PERIOD_NS=0.625 \
     GRADE_SETTINGS=$(GR_SETTINGS) CONSTRAINTS="$(GR_CONSTRAINTS)"
 
-.PHONY: gr_checks gr_routed_check gr_equiv gr_equiv_base gr_tests gr_view_checks gr_compare_views gr_spare_check \
+.PHONY: gr_checks gr_routed_check gr_equiv gr_tests gr_view_checks gr_compare_views gr_spare_check \
     gr_spare_check_selftest gr_ci
-gr_checks: $(GR_OUT)/5_4_eco.odb
+gr_checks: gr_route
 	@failed=0; for check in $(CHECKS); do \
-	    if echo " $(GR_INHERITED_CHECKS) " | grep -q " $$check "; then build=$(GR_BASE); db=; \
+	    if echo " $(GR_INHERITED_CHECKS) " | grep -q " $$check "; then build=$(GR_OUT); db=; \
 	    else build=$(GR_OUT); db=$(GR_OUT)/5_4_eco.odb; fi; \
 	    case $$check in \
 	        *.py) $(gr_env) OUT_DIR=$$build python3 $$check $$build ;; \
@@ -164,20 +124,16 @@ gr_checks: $(GR_OUT)/5_4_eco.odb
 	done; exit $$failed
 
 # Both modes at 625 ps; the spare flip-flops' clock pins are tied low
-gr_routed_check: $(GR_OUT)/5_4_eco.odb
+gr_routed_check: gr_route
 	@failed=0; for mode in $(CHECK_MODES); do \
 	    log=$(GR_OUT)/logs/routed_$$mode.log; \
 	    $(gr_env) OUT_DIR=$(GR_OUT) CHECK_MODE=$$mode CHECK_UNCLOCKED='spare_g*_sdfh*/CLK' $(ROUTER) flow/checks/routed.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^(FAIL|LISTED|routed_)|^[a-z]+ (SS|TT|FF): |^[0-9]+ macros' $$log || tail -n 5 $$log; \
 	done; exit $$failed
 
-# The grade's netlists against its RTL: the routed one with the spares, and
-# the flow's routed one before them
-gr_equiv: $(GR_OUT)/5_4_eco.odb gr_src
+# The grade's routed netlist, spares included, against its RTL
+gr_equiv: gr_route
 	@$(MAKE) --no-print-directory equiv DESIGN_JSON=$(GR_DESIGN_JSON) EQUIV_NETLIST=$(GR_OUT)/5_4_eco.v EQUIV_DIR=$(GR_OUT)/equiv
-
-gr_equiv_base: gr_route
-	@$(MAKE) --no-print-directory equiv DESIGN_JSON=$(GR_DESIGN_JSON) EQUIV_NETLIST=$(GR_BASE)/5_4_eco.v EQUIV_DIR=$(GR_BASE)/equiv
 
 gr_tests: gr_final
 	@failed=""; for target in $(ECO_TESTS); do \
@@ -197,12 +153,14 @@ gr_compare_views: gr_views
 	@$(compare_releases) --other-grade $(FO_OUT) $(GR_OUT) > $(GR_COMPARE_REPORT) 2>&1; \
 	    status=$$?; cat $(GR_COMPARE_REPORT); exit $$status
 
-# Spares by the rule of release 1.3: groups, ties and reach; without half the
-# groups the reach must fail
-gr_spare_check: $(GR_OUT)/6_2_final.odb
-	@$(call spare_check,$(GR_OUT)/6_2_final.def) --report $(GR_OUT)/reports/check_spares.txt
+# Spares by the rule of release 1.3 (groups, ties and reach) on the final
+# database, or on the routed one in CI (GR_CHECK_STAGE); with half the groups
+# taken out the reach must fail
+GR_CHECK_STAGE ?= 6_2_final
+gr_spare_check: gr_route
+	@$(call spare_check,$(GR_OUT)/$(GR_CHECK_STAGE).def) --report $(GR_OUT)/reports/check_spares.txt
 
-gr_spare_check_selftest: $(GR_OUT)/6_2_final.odb
+gr_spare_check_selftest: gr_final
 	@mkdir -p $(GR_TEST_OUT)
 	@python3 tests/spares/drop_groups.py $(GR_OUT)/6_2_final.def $(GR_TEST_OUT)/half_groups.def --every 2
 	@$(call spare_check,$(GR_TEST_OUT)/half_groups.def) > $(GR_TEST_OUT)/half_groups.log 2>&1; status=$$?; \
@@ -211,13 +169,19 @@ gr_spare_check_selftest: $(GR_OUT)/6_2_final.odb
 	        echo "check_spares on half the groups: failed as it must"; \
 	    else echo "check_spares passed a layout with half the groups"; exit 1; fi
 
-# The grade in CI: sources, synthesis and layout through detailed routing and
-# the spares, with the routed gates, equivalence and spare check
-gr_ci: gr_spares
+# The grade in CI: sources, synthesis and layout through detailed routing, with
+# the routed gates, equivalence and the spare check on the routed database
+gr_ci: gr_route
 	@$(MAKE) --no-print-directory gr_routed_check
 	@$(MAKE) --no-print-directory gr_equiv
-	@$(MAKE) --no-print-directory gr_equiv_base
+	@$(MAKE) --no-print-directory gr_spare_check GR_CHECK_STAGE=5_4_eco
 
 # Own checks and simulations of the grade in make signoff
-GR_SIGNOFF_TARGETS := gr_checks gr_routed_check gr_equiv gr_equiv_base gr_tests gr_view_checks gr_compare_views \
+GR_SIGNOFF_TARGETS := gr_checks gr_routed_check gr_equiv gr_tests gr_sram_enables_mutants gr_view_checks gr_compare_views \
     gr_spare_check gr_spare_check_selftest
+
+# The SRAM enable test on mutated copies of the grade's RTL, each of which it
+# must fail
+.PHONY: gr_sram_enables_mutants
+gr_sram_enables_mutants: gr_src
+	@$(MAKE) --no-print-directory sram_enables_mutants $(gr_tests_vars) MUTATE_RTL_DIR=$(GR_SRC)/rtl

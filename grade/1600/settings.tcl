@@ -33,7 +33,22 @@ set grid_feeds {eco/flags_off/grid.tcl}
 # same place on the chip
 set pin_positions grade/1600/pins_1_4.txt
 
-# Hold repair may take the kit's delay cells, as in release 1.2: one pads a
-# through-bus input where five or six buffers stood, which leaves the west edge
-# room for the spare groups
-set repair_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair may take the two smaller delay cells of the kit: two or three pad
+# a through-bus input where five or six buffers stood, which leaves the west
+# edge room for the spare groups. HB4xp67 (about 100 ps at SS, 40 ps at FF)
+# overshot the hold those inputs need at FF by some 25 ps, which then came off
+# their setup at SS.
+set repair_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# The port margin covers the spread of the registers near the mean clock
+# arrival, up to 35 ps at SS. At FF the tree's delays are about half those at
+# SS, and so is that spread, so the minimum port delays take 15 ps. With 25 ps
+# there, the hold padding of the through-bus inputs took the setup window at SS.
+set port_hold_margin 15
+# On the routed layout, a delay cell on a path that still misses setup takes a
+# BUFx2, and hold is topped up with buffers
+set delay_cell_buffer BUFx2_ASAP7_75t_R
+
+# Spare groups by the rule of release 1.3, placed before hold repair, so that
+# the through-bus inputs' hold buffers go round them
+set tree_hooks {grade/1600/spares.tcl}

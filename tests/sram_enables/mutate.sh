@@ -3,15 +3,17 @@
 set -u
 out=${1:?usage: mutate.sh BUILD_FOLDER}
 make_command=${MAKE:-make}
+# RTL folder of the design under test: the frozen one, or a patched copy
+rtl_dir=${MUTATE_RTL_DIR:-rtl}
 failed=0
 
 # Copy of the design sources with one text replaced, which must occur exactly once
 make_copy() {
-    local name=$1 file=$2 old=$3 new=$4
+    local name=$1 file=${2/#rtl\//$rtl_dir/} old=$3 new=$4
     local copy=$out/$name
     rm -rf "$copy"
-    mkdir -p "$copy/tests/reset_x"
-    cp -r rtl "$copy/rtl"
+    mkdir -p "$copy/tests/reset_x" "$copy/$(dirname "$rtl_dir")"
+    cp -r "$rtl_dir" "$copy/$rtl_dir"
     cp tests/reset_x/icg_model.sv "$copy/tests/reset_x/"
     python3 - "$copy/$file" "$old" "$new" <<'EOF' || return 1
 import sys
