@@ -88,3 +88,70 @@ The limits of release 1.0 stand: the SRAM figures are estimates from the kit's a
 mutation check counts the two survivors that change only SRAM enables, which the own SRAM enable test kills. No
 mutant of either draw that the bars count fell in the new logic, so the mask's own coverage rests on the six
 bench runs that fail on the release 1.0 RTL.
+
+Targets
+-------
+
+Figures from run 10 (commit bc3b2ee), equal to those of run 9: the record check compared 19 figures. The ECO's
+own targets stand in its sign-off configuration as goals, set before its first run. SRAM timing and power rest
+on the kit's abstract views, so figures that involve them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Cells added by the ECO
+     - 2 (mask register, NAND2)
+     - 2
+     - sign-off frozen, goal
+   * - Cells removed, cells moved
+     - 0
+     - 0, 0
+     - sign-off frozen, goals
+   * - Nets routed again
+     - 8 (6 changed, 2 new)
+     - 8
+     - sign-off frozen, goal
+   * - Pins, pin order, outline, placement, clock tree of 1.0
+     - unchanged (the new sink listed)
+     - unchanged
+     - sign-off frozen
+   * - Setup at SS, hold at SS and FF, both modes
+     - >= 0; hold >= 6 ps for the top
+     - +13.5 ps; +9.5 ps (FF), +28.5 ps (SS)
+     - sign-off slack
+   * - Equivalence, ECO netlist against the resynthesized patched RTL
+     - proved
+     - proved
+     - sign-off equiv, ``make eco_equiv``
+   * - Scores against the patched model, mask cases included
+     - bit-exact
+     - 12 of 12 runs pass; 6 fail on the 1.0 RTL
+     - sign-off bench, gatesim
+   * - Coverage of the patched RTL, lines and branches
+     - >= 90%
+     - 99.8%, 99.4%
+     - sign-off coverage
+   * - Mutants caught, all and control
+     - >= 85%, >= 70%
+     - 96.7%, 95% (the two survivors of 1.0)
+     - sign-off mutants
+   * - Throughput, latency
+     - 8 cycles a pixel, <= 8258 cycles
+     - 8.000, 8247
+     - bench ``workload``
+   * - Views against release 1.0
+     - pins, arcs and constraints equal
+     - equal; tables within 0.03 ps
+     - ``make eco_compare_views``
+   * - Own scripts on the ECO layout
+     - pass
+     - floorplan, pin, scan, fanout and Vt checks, routed gates, scan shift through all 16 chains, four-state runs, SRAM enables, view checks: all pass
+     - ``make signoff``
+   * - Power on the workload at TT
+     - 
+     - 97.8 mW (SRAMs an estimate)
+     - sign-off power

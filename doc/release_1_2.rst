@@ -118,3 +118,82 @@ The limits of release 1.1 stand: the SRAM figures are estimates from the kit's a
 sign-off mutation check counts the two survivors that change only SRAM enables, which the own SRAM enable test
 kills. The registers that are clocked in most cycles with nothing to do (about 1,370 registers and 2.4 mW on
 the workload, run 11) are left for a later release, since gating them changes the RTL.
+
+Targets
+-------
+
+Figures from run 17 (commit f55e690), equal to those of run 16: the record check compared 20 figures. The
+targets stand in its sign-off configuration as goals, set before its first run. SRAM timing and power rest on
+the kit's abstract views, so figures that involve them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Power on the workload at TT
+     - <= 95.3 mW (97.834 mW in 1.1)
+     - 95.278 mW
+     - sign-off power, goal
+   * - SRAM power (estimate)
+     - within 0.1 mW of 1.1 (58.116 mW)
+     - 58.114 mW
+     - sign-off power, goal
+   * - Power outside the SRAMs
+     - <= 37.2 mW (39.718 mW in 1.1)
+     - 37.164 mW
+     - sign-off power, goal
+   * - Logic, ports, pins, pin order, outline of 1.1
+     - unchanged
+     - unchanged; 3,075 cells added, 3,920 removed (the old tree and hold buffers), 12,693 resized, 3,371 moved, 42,238 nets routed again
+     - sign-off frozen
+   * - Equivalence with the resynthesized patched RTL
+     - proved
+     - proved
+     - sign-off equiv, ``make pr_equiv``
+   * - Setup at SS, both modes, 5% OCV, 20 ps uncertainty
+     - >= 0
+     - +9.4 ps (func), +142 ps (shift)
+     - sign-off slack
+   * - Hold at FF and SS, both modes
+     - >= 6 ps for the top
+     - +8.2 ps (FF), +25.8 ps (SS)
+     - sign-off slack
+   * - Clock-pin slew at TT
+     - <= 60 ps
+     - 52.6 ps
+     - sign-off clocks
+   * - Clock skew at TT, tree target of the specification
+     - <= 30 ps
+     - **missed: 38.6 ps** (22.8 ps in 1.1); the slower leaves of the power recovery spread the arrivals. Setup and hold are met at both corners with OCV, and the port registers lie within 19.7 ps
+     - sign-off clocks
+   * - Window and weight register fanout after placement
+     - <= 24
+     - 12
+     - ``make pr_checks``
+   * - SLVT share
+     - <= 32%
+     - 0.1% (69 cells)
+     - routed-stage gate
+   * - Static IR drop per rail
+     - <= 3%
+     - 1.50% (10.5 mV), within the block's 1.5% share
+     - sign-off ir
+   * - Throughput, latency
+     - 8 cycles a pixel, <= 8258 cycles
+     - 8.000, 8247
+     - bench ``workload``
+   * - Port timing in the views
+     - within the port budgets
+     - view checks pass; constraints equal but for the budgets' reference register
+     - ``make pr_view_checks``, ``make pr_compare_views``
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - sign-off drc, lvs, routing
+   * - Own scripts of 1.1
+     - pass
+     - floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates, scan shift through all 16 chains, four-state runs, SRAM enables, view checks, views against 1.1: all pass
+     - ``make signoff``

@@ -109,3 +109,91 @@ nets' own rule asks for twice that; the ties are constant, so they add capacitan
 noise. The limits of release 1.2 stand: SRAM figures are estimates from the kit's abstract views, the sign-off
 mutation check counts the two survivors that change only SRAM enables, which the own SRAM enable test kills,
 and power meets its target with little margin.
+
+Targets
+-------
+
+Figures from run 19 (commit 0a0e677), the first whole sign-off run of release 1.3, whose only failure was the
+missing record; runs 20 and 22 gave the same figures and SIGNOFF PASS, run 22 with the release bars. The targets
+stand in its sign-off configuration as goals, set before its first run. SRAM timing and power rest on the kit's
+abstract views, so figures that involve them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Spare groups
+     - about 1% of the logic cells, by registers per unit, none in a keep-out
+     - 47 groups, 658 cells (1.17% of 56,252); 40 by registers, 7 for reach; 4 in the bus band's west end, where no place outside reaches
+     - ``make sp_spare_check``, ``spares.rpt``
+   * - Reach D (specification, section "Release 1.3")
+     - <= 25 um from every logic cell and register to a group
+     - 24.0 um; the check fails with every other group taken out (53.0 um)
+     - ``make sp_spare_check``, ``sp_spare_check_selftest``
+   * - Ties
+     - <= 24 pins a tie, outputs open, clocks and scan pins tied
+     - 15 pins at most; all outputs open; chains of 1.2 unchanged
+     - ``make sp_spare_check``, ``sp_checks``, ``sp_tests``
+   * - Cells added, removed, resized, moved
+     - 658; 0; 0; 0
+     - 658; 0; 0; 0
+     - sign-off frozen, goals
+   * - Nets routed again
+     - <= 94, the new tie nets
+     - 94; no wire of release 1.2 changed
+     - sign-off frozen, goal; the stage compares every wire
+   * - Ports, pins, pin order, outline, logic, placement, clock tree of 1.2
+     - unchanged (spares excepted)
+     - unchanged
+     - sign-off frozen
+   * - Power on the workload at TT
+     - <= 95.3 mW
+     - 95.281 mW (SRAMs 58.114 mW, estimate)
+     - sign-off power, goal
+   * - Setup at SS, both modes, 5% OCV, 20 ps uncertainty
+     - >= 0
+     - +9.4 ps (func), +141 ps (shift)
+     - sign-off slack
+   * - Hold at FF and SS, both modes
+     - >= 6 ps for the top
+     - +8.2 ps (FF), +25.9 ps (SS)
+     - sign-off slack
+   * - Clock-pin slew at TT
+     - <= 60 ps
+     - 52.6 ps
+     - sign-off clocks
+   * - Clock skew at TT, tree target of the specification
+     - <= 30 ps
+     - **missed: 38.6 ps**, the tree of 1.2, kept; port registers within 19.7 ps
+     - sign-off clocks
+   * - Fanout, SLVT share
+     - <= 24; <= 32%
+     - 12 (window and weight registers), 15 (ties); 0.1%
+     - ``make sp_checks``, sign-off electrical
+   * - Static IR drop per rail
+     - <= 3%, within the block's 1.5% share
+     - 1.498% (10.49 mV, VSS); see the integration notes for the chip's margin
+     - sign-off ir
+   * - Throughput, latency
+     - 8 cycles a pixel, <= 8258 cycles
+     - 8.000, 8247
+     - bench ``workload``
+   * - Port timing in the views
+     - within the port budgets; views against 1.2
+     - view checks pass; pins, die, arcs and constraints equal; largest table change 1.31 ps
+     - ``make sp_view_checks``, ``make sp_compare_views``
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - sign-off drc, lvs, routing
+   * - Equivalence with the resynthesized patched RTL
+     - proved
+     - proved
+     - sign-off equiv, ``make sp_equiv``
+   * - Own scripts of 1.2
+     - pass
+     - floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates, scan shift through all 16 chains, four-state runs, SRAM enables, view checks: all pass
+     - ``make signoff``

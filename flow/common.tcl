@@ -94,7 +94,8 @@ proc open_stage {name {corners {SS}} {constraints 1}} {
     read_timing_libraries $corners
     read_db $out_dir/$name.odb
     set_dont_use $::dont_use_cells
-    if {[llength $::repair_delay_cells]} { unset_dont_use $::repair_delay_cells }
+    # Delay cells serve hold repair alone, in the stages that time both corners
+    if {[llength $::repair_delay_cells] && [llength $corners] > 1} { unset_dont_use $::repair_delay_cells }
     if {$constraints} { read_constraints }
     set_parasitic_estimates
 }

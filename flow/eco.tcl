@@ -12,34 +12,90 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set cells_before [count_cells]
 set buffers_before [count_hold_buffers]
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+
+# Up to eco_rounds rounds, each timed on the parasitics of the one before
+set setup_now $setup_before
+set hold_now $hold_before
+set rounds 0
+while {$rounds < $eco_rounds && ($setup_now < $setup_margin || $hold_now < $hold_margin)} {
+    incr rounds
     global_route -start_incremental
 
     # Delay cells grow more from FF to SS than buffers do, so a delay cell on a
     # path that misses setup takes the settings' buffer (delay_cell_buffer), and
-    # hold repair tops up with buffers alone where FF still needs it
+    # hold repair tops up with buffers alone where FF still needs it. Paths
+    # within the margin keep theirs, since the buffers' lower delay at FF sends
+    # them back to hold repair, which pads them past what they had.
     if {$delay_cell_buffer ne ""} {
         set buffer [[ord::get_db] findMaster $delay_cell_buffer]
         set swapped {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
             foreach point [get_property $path points] {
                 set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_property $point pin] instance]]]
-                if {$inst eq "NULL" || [lsearch -exact $repair_delay_cells [[$inst getMaster] getName]] < 0} continue
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [lsearch -exact $repair_delay_cells [[$inst getMaster] getName]] < 0} continue
                 if {[$inst swapMaster $buffer]} { dict set swapped [$inst getName] 1 }
             }
         }
         set_dont_use $repair_delay_cells
-        puts "delay cells on paths under the setup margin: [dict size $swapped] taken to $delay_cell_buffer"
+        puts "delay cells on paths that miss setup: [dict size $swapped] taken to $delay_cell_buffer"
     }
 
     repair_timing -setup -setup_margin $setup_margin
+
+    # Paths that the setup repair left under the margin, which it takes back
+    # whole when the ports' padded misses make it end worse, take SLVT ahead of
+    # hold repair (delay_cell_buffer's grades only)
+    if {$delay_cell_buffer ne ""} { swap_to_slvt $setup_margin }
     repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
     recover_slvt
+
+    # Where an input's setup and hold windows overlap once both carry the port
+    # margin, hold repair wins and the input misses setup. On those inputs hold
+    # buffers come off, last first, while hold at FF keeps the repair margin
+    # without the port margin (delay_cell_buffer's grades only).
+    if {$delay_cell_buffer ne ""} {
+        set removed {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max [expr {$setup_margin / 2.0 - $port_margin}]] {
+            if {![get_property [get_property $path startpoint] is_port]} continue
+            set hold [lindex [find_timing_paths -path_delay min -scene FF -to [get_property $path endpoint]] 0]
+            if {$hold eq ""} continue
+            set spare [expr {[get_property $hold slack] + $port_hold_margin - $hold_margin}]
+            set arrival ""
+            set buffers {}
+            foreach point [get_property $hold points] {
+                set pin [get_property $point pin]
+                set time [get_property $point arrival]
+                set name [get_full_name [get_property $pin instance]]
+                if {[get_property $pin direction] eq "output" && [string match hold* $name]} {
+                    lappend buffers [list $name [expr {$time - $arrival}]]
+                }
+                set arrival $time
+            }
+            foreach buffer [lreverse $buffers] {
+                lassign $buffer name delay
+                if {$delay > $spare || [dict exists $removed $name]} break
+                set spare [expr {$spare - $delay}]
+                dict set removed $name $delay
+            }
+        }
+        if {[dict size $removed]} { remove_buffers {*}[dict keys $removed] }
+        puts "hold buffers taken off inputs that miss setup: [dict size $removed]"
+    }
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
     route_and_check eco
-} else {
+    if {$rounds < $eco_rounds} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $out_dir/5_4_eco.spef
+        read_spef $out_dir/5_4_eco.spef
+        set setup_now [worst_slack -max]
+        set hold_now [worst_slack -min]
+        puts [format "round %d: setup %.2f ps, hold %.2f ps" $rounds $setup_now $hold_now]
+    }
+}
+if {!$rounds} {
     file copy -force $report_dir/route_drc.rpt $report_dir/eco_drc.rpt
     file copy -force $report_dir/route_summary.rpt $report_dir/eco_summary.rpt
 }

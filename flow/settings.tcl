@@ -61,6 +61,9 @@ set repair_delay_cells {}
 # Buffer that takes the place of a delay cell on a path that misses setup in
 # the last repair of the routed layout; empty to leave them
 set delay_cell_buffer {}
+# Rounds of the last repair of the routed layout, each on the extraction of the
+# one before
+set eco_rounds 1
 
 # Synthesis keeps these modules apart; their cells carry the module path
 set synth_keep_modules {

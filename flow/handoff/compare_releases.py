@@ -538,6 +538,7 @@ def main():
     new_final = os.path.join(arguments.new_build, "final")
     differences = []
     unreadable = []
+    grade_lines = []
 
     def fail(message):
         differences.append(message)
@@ -585,6 +586,7 @@ def main():
                 print(f"  {mode}: equal but for the reference register of the port budgets ({moved} lines)")
             elif arguments.other_grade and len(views[0]) == len(views[1]):
                 changed = [(old, new) for old, new in zip(*map(without_reference_pins, views)) if old != new]
+                grade_lines.append(mode)
                 print(f"  {mode}: {len(changed)} of {len(views[1])} lines differ, as the other grade's period makes them:")
                 for old, new in changed:
                     print(f"    old: {old}\n    new: {new}")
@@ -609,6 +611,10 @@ def main():
     if differences:
         print(f"\ncompare_releases: FAILED, {len(differences)} differences in pins, die, arcs or constraints")
         return 1
+    if grade_lines:
+        print(f"\ncompare_releases: passed, pins, die and Liberty arcs equal; constraints of {' and '.join(grade_lines)} "
+              "differ as the other grade's period makes them")
+        return 0
     print("\ncompare_releases: passed, pins, die, Liberty arcs and constraints equal")
     return 0
 

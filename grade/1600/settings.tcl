@@ -49,6 +49,10 @@ set port_hold_margin 15
 # BUFx2, and hold is topped up with buffers
 set delay_cell_buffer BUFx2_ASAP7_75t_R
 
-# Spare groups by the rule of release 1.3, placed before hold repair, so that
-# the through-bus inputs' hold buffers go round them
-set tree_hooks {grade/1600/spares.tcl}
+# Once the tree stands and before hold repair: the port buffers keep their
+# cells, and the spare groups of release 1.3's rule are placed, so that the
+# through-bus inputs' hold buffers go round them
+set tree_hooks {grade/1600/port_buffers.tcl grade/1600/spares.tcl}
+# A second round of the last repair, on the extraction of the first: the first
+# round's routing moved a few paths by up to 3 ps
+set eco_rounds 2

@@ -9,7 +9,7 @@ source eco/spares/insert.tcl
 file mkdir $out_dir/spares
 write_def $out_dir/spares/before_spares.def
 exec python3 eco/spares/plan.py $out_dir/spares/before_spares.def $out_dir/spares/plan.txt \
-    --settings flow/settings.tcl eco/spares/settings.tcl --placed --lef $tech_lef {*}$cell_lefs {*}$macro_lefs >@ stdout 2>@ stderr
+    --settings flow/settings.tcl eco/spares/settings.tcl grade/1600/spare_plan.tcl --placed --lef $tech_lef {*}$cell_lefs {*}$macro_lefs >@ stdout 2>@ stderr
 
 # Every other cell stays where it is while the spares are legalized
 set block [ord::get_db_block]
