@@ -202,7 +202,7 @@ ci:
 	echo "== release 2.0, the 1.6 GHz grade" && \
 	$(SIGNOFF) run $(GR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(GR) -j 8 && \
 	{ wait $$grade && cat build/ci/grade.log || { tail -n 40 build/ci/grade.log; echo "ci: the grade's layout failed"; exit 1; }; } && \
-	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_BASE)/3_3_place.def --out build/signoff/early_$(GR) -j 8 && \
+	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_OUT)/3_3_place.def --out build/signoff/early_$(GR) -j 8 && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 # Sign-off: release 1.0, the flag mask ECO, releases 1.2 to 1.4 and the 1.6 GHz
@@ -250,7 +250,7 @@ signoff:
 	@grep -q '"$(SP_OUT)/' $(SP_CONFIG) || { echo "signoff: $(SP_CONFIG) does not judge $(SP_OUT)"; exit 1; }
 	@grep -q '"$(FO_OUT)/' $(FO_CONFIG) || { echo "signoff: $(FO_CONFIG) does not judge $(FO_OUT)"; exit 1; }
 	@grep -q '"$(GR_OUT)/' $(GR_CONFIG) || { echo "signoff: $(GR_CONFIG) does not judge $(GR_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(GR_BASE) $(GR_OUT) $(SIGNOFF_LOGS)
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(GR_OUT) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory signoff_layouts_147 > $(SIGNOFF_LOGS)/layouts_147.log 2>&1 & } ; chain=$$!; \

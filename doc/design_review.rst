@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work started, by wo
 Each finding below was shown with a failing case and has been fixed in the plan, and so in the specification.
 The last column names the testbench run or flow run that covers it and its latest result, with the commit of
 that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a second review of the plan.
+Findings DR-20 to DR-27 come from the review of the plan of release 1.4, and DR-28 to DR-37 from that of
+release 2.0, the 1.6 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +223,70 @@ or the RTL patch.
      - The plan counted eleven spares where its list held thirteen (fourteen after DR-20).
      - Fourteen, by group.
      - ``make fo_spare_check``: 14 spares taken.
+   * - DR-28
+     - high (found), medium (as shown)
+     - Release 2.0: at ``+period_ns=0.625`` the bench's half period of 312.5 ps becomes 313 ps, so ``clk`` runs at
+       626 ps while the bench counts in 625 ps. Were its figures times divided by ``clk_period``, latency would read
+       8,247 x 626 / 625 = 8,260 and throughput 8.013, both over their bounds.
+     - The figures are edge counts (transfers and scores are taken at ``clk`` edges), shown by the workload at
+       0.625 giving 8.000 and 8,247 as at 680 ps. The specification's "Bench clock" states the 626 ps, the
+       3.994:1 ratio to ``hclk`` and the 0.16% shorter crossing windows; the runs stay at 0.625 as the grade's
+       description requires.
+     - RUN_BENCH
+   * - DR-29
+     - medium
+     - The plan said a stage added for a missing group had 11 cycles of room. From presentation the bound leaves
+       4, and the latency budget's rule of 40 cycles from transfer against the 39 measured leaves one.
+     - At most one stage, as the latency budget gives it. None was added.
+     - RUN_BENCH
+   * - DR-30
+     - medium
+     - The drop was scaled by total power (1.42%), but the IR check charges each SRAM a fixed 1.2 mW, so only the
+       logic current grows (43.3 / 37.2): about 1.48% at a standard-cell rail end, 0.02 points under the share.
+     - The plan scales by the logic power and feeds the rail ends beside the feed of release 1.4 should sign-off
+       read over 1.45%.
+     - RUN_DROP
+   * - DR-31
+     - medium
+     - The bank read into the MAC columns needs about 11 ps from each of three full adders to close at 625 ps;
+       the plan's "a few ps a cell" did not cover it and gave no slack for those ends.
+     - The plan reports the grade's slack on the bank read and feature RAM address ends.
+     - RUN_SRAM
+   * - DR-32
+     - medium
+     - The SLVT counting basis was not stated, and the run 27 figure implied another total than run 29's; a
+       recovery to 30% of placed cells could break a 32% cap counted on logic cells.
+     - The basis is every placed standard cell but taps and fill, as the flow's Vt check and the routed-stage gate
+       count; the share is also given on the synthesized logic cells.
+     - RUN_VT
+   * - DR-33
+     - medium
+     - The plan split the 10 ps repair margin as 6 ps for the top and the rest for flat timing, both for the top;
+       by the specification's own figures the block needs 5 ps alone and the top reads 4 to 6 ps worse.
+     - The text follows the derivation in sizes and margins; sign-off must read at least 6 ps at FF and SS.
+     - RUN_HOLD
+   * - DR-34
+     - low
+     - Release 1.4's misses at 625 ps added up to 2,008 in the table against 2,009 in the text, and three
+       groups missed by more than the 45.6 ps that the period less 9.4 ps allows.
+     - The table adds the one ``u_config`` input end; the text says the 9.4 ps is sign-off's and the router's
+       timer reads up to 3 ps worse.
+     - ``make gr_timing_1_4``: 2,009 ends, worst -48.3 ps.
+   * - DR-35
+     - low
+     - The crossing bounds in ``shift`` were not stated; carried over from ``func``, the ``rst_n`` to
+       ``render_ready`` bound would read -4,750 ps against the 10 ns budgets.
+     - Crossings take the grade's core cycle in both modes; the reset to ``render_ready`` bound is two periods
+       of ``clk`` in the mode (20,000 ps in ``shift``).
+     - RUN_SHIFT
+   * - DR-36
+     - low
+     - ``bus_out_*`` leaves the same 292.5 ps as the inputs named tightest, and was left out.
+     - Named with ``bus_in_*`` and ``meas_*``.
+     - RUN_PORTS
+   * - DR-37
+     - low
+     - The skew, drop and power goals stood in no file that the plan named, and the interface gave ``clk`` at
+       680 ps only.
+     - The goals stand in ``signoff/caiman_ddc_1600.toml``; the interface gives 625 ps for the grade.
+     - RUN_GOALS

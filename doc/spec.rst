@@ -1000,7 +1000,9 @@ The options, in the order of their cost to the chip:
   are every placed standard cell but taps and fill, as the flow's Vt check and the routed-stage gate count
   them; on the 47,961 logic cells of the grade's synthesis the share would read higher, and the cap is met on
   either count. Unrecovered, the repair took 21,476 of 57,352 cells to SLVT (37.4%, run 27), which breaks the
-  cap; with the recovery, run 29 needs 7,328 SLVT cells of 58,023 (12.6%, 15.3% of the logic cells).
+  cap; with the recovery, run 29 needed 7,328 SLVT cells of 58,023 (12.6%), and the release layout (run 39),
+  whose last repair also gives SLVT to the paths that it leaves under its margin, has 10,564 of 59,393
+  (17.8%; 22.0% of the 47,961 synthesized logic cells).
 * Sizing. Repair sizes cells on the failing paths as at 680 ps; utilization stays at 69%.
 * Macro placement. The macros, the bank row and the through-bus band stay where release 1.4 has them, since
   no SRAM path lacks more than SLVT gives, and any move would change the floorplan that the pins of 1.4 are
@@ -1012,7 +1014,16 @@ The options, in the order of their cost to the chip:
 
 The 1.0 flow unchanged at 625 ps (run 26) already came within 4.0 ps on 6 endpoints with 1.1% SLVT and 4,381
 hold buffers, because repair resizes far more at the tighter period; the SLVT plan gives the margin that
-sign-off needs beyond the router's own timing.
+sign-off needs beyond the router's own timing. On the release layout (run 39, router's timer) the bank reads
+into the MAC columns have +79.4 ps and no SRAM address or write path is within 80 ps.
+
+The plan did not foresee the through-bus inputs, which became the grade's tightest paths. Their stage-1
+registers stand at the west edge, clocked about 30 ps before the mean arrival at SS and after it at FF, so
+each input needs hold padding at FF, whose delay grows more than twice from FF to SS and takes the setup
+window. The grade keeps 15 ps of port margin on minimum delays (25 ps on maximum delays, as before), takes the
+delay cells of the kit for hold repair but gives a path that still misses setup buffers in their place, and
+in the routed repair takes hold buffers off an input whose windows overlap, while hold at FF keeps the 10 ps
+repair margin without the port margin. Run 39's through-bus inputs have +21.9 ps of setup at SS by the router.
 
 Hold at FF
 ~~~~~~~~~~
@@ -1021,9 +1032,11 @@ SLVT cells are faster at FF too, so hold paths through them shrink. The grade ke
 10 ps. As sizes and margins derive it, the block needs 5 ps alone and the top reads hold 4 to 6 ps worse,
 and sign-off must read at least 6 ps at the block so that the top keeps its margin. Hold repair runs after the
 SLVT pick in every stage. Hold repair buffers the
-short paths after the tree and at global route, as at 680 ps: run 29 took 3,786 hold buffers (309.7 um\
-:sup:`2`), against 3,688 in release 1.0, most of them on SRAM data inputs, which need 50 ps at every corner.
-The recovery to LVT only slows cells, so it cannot break hold.
+short paths after the tree and at global route, as at 680 ps, and may take the kit's two smaller delay cells
+(``HB1xp67``, ``HB2xp67``), as release 1.2 did, so that the through-bus inputs' padding leaves the west edge
+room for the spares. Run 39 took 4,590 hold cells (295.0 um\ :sup:`2`), against 3,688 buffers in release 1.0,
+most of them on SRAM data inputs, which need 50 ps at every corner. The recovery to LVT only slows cells, so it
+cannot break hold; the SLVT that the last repair adds comes ahead of its hold repair.
 
 Clock tree
 ~~~~~~~~~~
@@ -1039,8 +1052,10 @@ Spares, grid and feeds
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spare groups follow the rule of release 1.3 (about 1% of the logic cells, by registers per unit, a reach
-of 25 um from every logic cell and register, twelve cells and two ties a group), placed by its plan and stage
-on the grade's routed layout: run 29 has 47 groups, 658 cells, a reach of 23.14 um. The power grid is that of
+of 25 um from every logic cell and register, twelve cells and two ties a group), by its plan. They are placed
+once the clock tree stands and before hold repair, because on the routed layout the through-bus inputs' hold
+buffers had filled the west end of the bus band (run 30), and the plan aims at 22 um so that the cells that
+repair adds later stay within 25 um. Run 39 has 50 groups, 700 cells and a reach of 20.8 um. The power grid is that of
 release 1.0 with the VSS feed of release 1.4 west of weight bank 0 built in at the grid stage (the same
 script), so that placement and routing take it as a fixed shape from the start.
 

@@ -22,7 +22,7 @@ GR_RTL_FILES = $(call gr_list,files)
 # constraints
 export GRADE_SETTINGS
 GR_PINS := $(GR_DIR)/pins_1_4.txt
-GR_INPUTS := $(GR_PINS) $(GR_DIR)/port_buffers.tcl $(GR_DIR)/spares.tcl $(GR_DIR)/spare_plan.tcl $(SP_DIR)/insert.tcl $(SP_DIR)/plan.py $(SP_DIR)/settings.tcl
+GR_INPUTS := $(GR_PINS) $(GR_DIR)/bank_edge_strap.tcl $(GR_DIR)/port_buffers.tcl $(GR_DIR)/spares.tcl $(GR_DIR)/spare_plan.tcl $(SP_DIR)/insert.tcl $(SP_DIR)/plan.py $(SP_DIR)/settings.tcl
 gr_make = $(MAKE) --no-print-directory OUT=$(GR_OUT) DESIGN_JSON=$(GR_DESIGN_JSON) GRADE_SETTINGS=$(GR_SETTINGS) \
     GRADE_INPUTS="$(GR_INPUTS)" CONSTRAINTS="$(GR_CONSTRAINTS)"
 
@@ -185,3 +185,8 @@ GR_SIGNOFF_TARGETS := gr_checks gr_routed_check gr_equiv gr_tests gr_sram_enable
 .PHONY: gr_sram_enables_mutants
 gr_sram_enables_mutants: gr_src
 	@$(MAKE) --no-print-directory sram_enables_mutants $(gr_tests_vars) MUTATE_RTL_DIR=$(GR_SRC)/rtl
+
+# Layout picture of the grade, for the README
+.PHONY: gr_picture
+gr_picture: gr_src
+	@$(gr_make) picture

@@ -25,9 +25,11 @@ set slvt_recovery_guard 15
 set place_setup_margin 45
 set setup_margin 10
 
-# The VSS feed of release 1.4 west of weight bank 0, built with the grid, so
-# that placement and routing take it as a fixed shape from the start
-set grid_feeds {eco/flags_off/grid.tcl}
+# West of weight bank 0 the VSS rails end 4.6 um past the last strap. Release
+# 1.4 fed the one at y = 19.98 um; the grade draws more current there and takes
+# a strap over all of them instead, built with the grid, so that placement and
+# routing take it as a fixed shape from the start
+set grid_feeds {grade/1600/bank_edge_strap.tcl}
 
 # Pins exactly where release 1.4 has them, so that either grade takes the
 # same place on the chip

@@ -14,6 +14,11 @@ make_copy() {
     rm -rf "$copy"
     mkdir -p "$copy/tests/reset_x" "$copy/$(dirname "$rtl_dir")"
     cp -r "$rtl_dir" "$copy/$rtl_dir"
+    # The SRAM models stay in the frozen folder, which a patched copy lacks
+    if [ "$rtl_dir" != rtl ]; then
+        mkdir -p "$copy/rtl"
+        cp -r rtl/macros "$copy/rtl/"
+    fi
     cp tests/reset_x/icg_model.sv "$copy/tests/reset_x/"
     python3 - "$copy/$file" "$old" "$new" <<'EOF' || return 1
 import sys
