@@ -209,13 +209,14 @@ ci:
 # grade (release 2.0) again from the sources to GDS and views, then the own
 # checks, equivalence and simulations of each, and the whole sign-off run of
 # each. The layouts of the 1.47 GHz releases, which build on one another, run
-# beside the grade's; the sign-off runs go two at a time, each at
-# $(SIGNOFF_JOBS) threads, in two lanes that take the newest releases first.
+# beside the grade's; then the sign-off runs go two at a time, each at
+# $(SIGNOFF_JOBS) threads, in two lanes that take the newest releases first,
+# beside a third lane with the own checks and simulations.
 # Each step after the layouts runs even if one before it failed; the target
 # fails if any did. The configurations name the files they judge, so they must
 # read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT), $(FO_OUT) and $(GR_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
-SIGNOFF_JOBS := 7
+SIGNOFF_JOBS := 6
 # --record to renew runs/signoff.csv, --release for the release bars
 SIGNOFF_FLAGS :=
 SIGNOFF_LOGS := build/signoff_logs
@@ -228,7 +229,7 @@ signoff_run = for config in $(1); do \
 	    tail -n 1 $(SIGNOFF_LOGS)/$$name.log; \
 	done
 
-.PHONY: signoff_layouts_147 signoff_lane_a signoff_lane_b
+.PHONY: signoff_layouts_147 signoff_lane_a signoff_lane_b signoff_own_checks
 signoff_layouts_147:
 	@$(MAKE) --no-print-directory views || { echo "signoff: the layout failed"; exit 1; }
 	@$(MAKE) --no-print-directory eco_views || { echo "signoff: the ECO layout failed"; exit 1; }
@@ -242,6 +243,15 @@ signoff_lane_a:
 signoff_lane_b:
 	@$(call signoff_run,$(signoff_lane_b))
 	@$(MAKE) --no-print-directory fo_rail_drop fo_rail_drop_selftest || echo fo_rail_drop >> $(SIGNOFF_LOGS)/failed
+
+# The own checks and simulations of each release, in a third lane; their log
+# holds each target's output
+signoff_own_checks:
+	@for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS) \
+	    $(FO_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target >> $(SIGNOFF_LOGS)/own_checks.log 2>&1 || { echo "$$target" >> $(SIGNOFF_LOGS)/failed; echo "FAILED $$target"; }; \
+	done
 
 signoff:
 	@grep -q '"$(OUT)/' $(SIGNOFF_CONFIG) || { echo "signoff: $(SIGNOFF_CONFIG) does not judge $(OUT)"; exit 1; }
@@ -259,14 +269,8 @@ signoff:
 	tail -n 3 $(SIGNOFF_LOGS)/layouts_147.log $(SIGNOFF_LOGS)/layouts_1600.log; \
 	[ $$chain -eq 0 ] && [ $$grade -eq 0 ] || { echo "signoff: a layout failed"; exit 1; }; \
 	echo "signoff: layouts in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory -j 2 signoff_lane_a signoff_lane_b; \
-	echo "signoff: sign-off runs done at $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory -j 3 signoff_lane_a signoff_lane_b signoff_own_checks; \
 	failed="$$(cat $(SIGNOFF_LOGS)/failed 2>/dev/null | tr '\n' ' ')"; \
-	for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS) \
-	    $(FO_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS); do \
-	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
 	echo "signoff: finished in $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: passed"
