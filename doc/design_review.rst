@@ -232,39 +232,39 @@ or the RTL patch.
        0.625 giving 8.000 and 8,247 as at 680 ps. The specification's "Bench clock" states the 626 ps, the
        3.994:1 ratio to ``hclk`` and the 0.16% shorter crossing windows; the runs stay at 0.625 as the grade's
        description requires.
-     - RUN_BENCH
+     - Run 41: bench 16 of 16 items at ``+period_ns=0.625`` (8.000 cycles a pixel, 8,247 cycles), gate simulation 24 of 24: pass.
    * - DR-29
      - medium
      - The plan said a stage added for a missing group had 11 cycles of room. From presentation the bound leaves
        4, and the latency budget's rule of 40 cycles from transfer against the 39 measured leaves one.
      - At most one stage, as the latency budget gives it. None was added.
-     - RUN_BENCH
+     - Run 41: bench 16 of 16 items at ``+period_ns=0.625`` (8.000 cycles a pixel, 8,247 cycles), gate simulation 24 of 24: pass.
    * - DR-30
      - medium
      - The drop was scaled by total power (1.42%), but the IR check charges each SRAM a fixed 1.2 mW, so only the
        logic current grows (43.3 / 37.2): about 1.48% at a standard-cell rail end, 0.02 points under the share.
      - The plan scales by the logic power and feeds the rail ends beside the feed of release 1.4 should sign-off
        read over 1.45%.
-     - RUN_DROP
+     - Runs 39 and 40: sign-off read 1.70% on VSS (run 39), more than either estimate, and 1.38% with the strap over those rail ends (run 40, goal 1.5): pass.
    * - DR-31
      - medium
      - The bank read into the MAC columns needs about 11 ps from each of three full adders to close at 625 ps;
        the plan's "a few ps a cell" did not cover it and gave no slack for those ends.
      - The plan reports the grade's slack on the bank read and feature RAM address ends.
-     - RUN_SRAM
+     - ``make gr_timing_1_4`` on run 40 (router): bank reads into the MAC columns +78.1 ps, SRAM addresses +55.8 ps or more; run 41 ``slack``: pass.
    * - DR-32
      - medium
      - The SLVT counting basis was not stated, and the run 27 figure implied another total than run 29's; a
        recovery to 30% of placed cells could break a 32% cap counted on logic cells.
      - The basis is every placed standard cell but taps and fill, as the flow's Vt check and the routed-stage gate
        count; the share is also given on the synthesized logic cells.
-     - RUN_VT
+     - ``make gr_checks`` on run 40: 8,566 SLVT of 58,332 cells (14.7%; 17.9% of the logic cells): pass.
    * - DR-33
      - medium
      - The plan split the 10 ps repair margin as 6 ps for the top and the rest for flat timing, both for the top;
        by the specification's own figures the block needs 5 ps alone and the top reads 4 to 6 ps worse.
      - The text follows the derivation in sizes and margins; sign-off must read at least 6 ps at FF and SS.
-     - RUN_HOLD
+     - Run 41: hold +7.4 ps at FF, +23.6 ps at SS: pass.
    * - DR-34
      - low
      - Release 1.4's misses at 625 ps added up to 2,008 in the table against 2,009 in the text, and three
@@ -278,15 +278,15 @@ or the RTL patch.
        ``render_ready`` bound would read -4,750 ps against the 10 ns budgets.
      - Crossings take the grade's core cycle in both modes; the reset to ``render_ready`` bound is two periods
        of ``clk`` in the mode (20,000 ps in ``shift``).
-     - RUN_SHIFT
+     - Run 41: ``slack`` and ``constrained`` in ``shift`` (setup +217.8 ps at SS): pass.
    * - DR-36
      - low
      - ``bus_out_*`` leaves the same 292.5 ps as the inputs named tightest, and was left out.
      - Named with ``bus_in_*`` and ``meas_*``.
-     - RUN_PORTS
+     - Run 41 ``clocks``: port registers within 20.7 ps; through-bus inputs +22.0 ps by the router on run 40.
    * - DR-37
      - low
      - The skew, drop and power goals stood in no file that the plan named, and the interface gave ``clk`` at
        680 ps only.
      - The goals stand in ``signoff/caiman_ddc_1600.toml``; the interface gives 625 ps for the grade.
-     - RUN_GOALS
+     - Run 41 ``goals``: power, drop, throughput, latency and die pass; clock skew open (36.8 ps, ``signoff/pending``).

@@ -366,6 +366,92 @@ and the finer rail model, which links M1 and M2 at every via cut, reads 1.27% at
 is therefore inside its 1.5% share by both, and the chip can budget it at 1.5% again. Power on the workload is
 95.284 mW at TT (release 1.3: 95.281 mW), 0.016 mW under the target.
 
+Release 2.0, the 1.6 GHz grade
+------------------------------
+
+Release 2.0 is the same slice at 625 ps on ``clk``: the function, registers, ports, pins and pin order of
+release 1.4, in the same die, laid out anew (the specification, section "Release 2.0"). A chip of the faster
+tier takes it in the place of release 1.4 with no change to its floorplan or pin assignment. ``make gr_views``
+builds its views under ``build/caiman_ddc_1600/`` with the same names, and ``make gr_compare_views`` compares
+them with release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.0 against release 1.4
+   * - LEF abstract
+     - die and all 701 pins equal, placed from the list of release 1.4 (``grade/1600/pins_1_4.txt``);
+       obstructions differ, since the layout is new
+   * - Liberty, SS, TT and FF
+     - the same 699 pins and 1,398 arcs a corner, at the grade's timing (largest changes below)
+   * - Constraints, ``func`` and ``shift``
+     - written at 625 ps: the clock, every port budget on ``clk`` and the crossing bounds follow the period
+       (613 of 2,394 lines of ``func`` differ); ``shift`` differs in the four crossing bounds and in the generated
+       names of four reset-synchronizer cells
+   * - Netlist, SPEF, GDS, clock insertion report
+     - new files of the new layout
+
+The Liberty tables are those of a new layout, and ``make gr_compare_views`` compares them at release 1.4's
+sample points. At SS the largest changes are 44.6 ps of clock insertion, 122.8 and 119.4 ps of input hold and
+setup (``meas_refl[2]``), 280.5 ps of clock to output and 675.6 ps of output transition on the bus outputs, and
+390.0 ps in the minimum period of ``hclk``. The last three are largest at the highest loads of release 1.4's
+tables, beyond the grade's own: where release 1.4 had a larger port buffer (``bus_out_data[128]`` on a BUFx4,
+now a BUFx2, which placement gave it and the grade keeps from the tree on), the capacitance limit is up to
+92 fF lower. The view checks find every arc within 5 ps of flat timing at the grade's own points. Pin capacitance moves by 15.2 fF at most (``meas_refl[1]``), with the new port wiring.
+
+Clocks and the through bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must deliver ``clk`` at 625 ps with the specification's 20 ps of setup uncertainty and 8 ps of hold
+uncertainty, from a driver no weaker than ``BUFx2_ASAP7_75t_R`` (the block's sign-off driver on every port).
+``hclk`` stays at 400 MHz and scan shift at 100 MHz. The port budgets keep their fractions of the period and
+count from the mean clock arrival at the block's registers, as before; the grade's insertion delays are in the
+views' clock report (``caiman_ddc_*_clocks.rpt``) and below, and the top's tree should deliver ``clk`` early by
+them.
+
+.. list-table:: Mean clock insertion inside the block (views of run 40)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``hclk``
+   * - SS
+     - 349.9 ps (release 1.4: 292.7 ps)
+     - 144.5 ps (155.4 ps)
+   * - TT
+     - 245.0 ps (204.2 ps)
+     - 102.1 ps (109.0 ps)
+   * - FF
+     - 186.1 ps (154.5 ps)
+     - 78.0 ps (82.9 ps)
+
+Two abutted slices pass the bus from stage 2 of one to stage 1 of the next with no wire between the pins, and
+each keeps to half the period on its side: 312.5 ps. Inside the block the through-bus inputs are the grade's
+tightest paths (sign-off +22.0 by the router and no worse at sign-off ps of setup at SS), because their registers stand at the west edge and
+need hold padding at FF. The neighbours' ``clk`` pins must therefore see the same insertion from the chip's
+tree: any skew between neighbouring slices comes off that margin at SS, or off the hold margin at FF
+(the grade keeps its 10 ps repair margin there, and sign-off reads hold no worse than 7.4 ps anywhere ps at FF).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The grade draws 105.30 mW on the sustained workload at TT (release 1.4: 95.284 mW); leakage is 2.02 mW
+at TT, of which the SRAMs' 1.93 mW is most, and several times that at SS with the SLVT cells. The SRAM figures
+rest on the kit's abstract views and are estimates. The static drop is 1.38% (9.6 mV, VSS; VDD 1.22%) on the worse rail, within the
+block's 1.5% share of the chip's 3% with the feed points of ``signoff/caiman_ddc.power.toml``, which are those
+of release 1.4. The grade has a VSS strap on M5 over the rail ends west of weight bank 0 in place of release
+1.4's single feed there. The clock skew reads 36.8 ps against the specification's 30 ps, so release 2.0 is not
+signed off (the open items); the port registers lie within 20.7 ps of their mean, which is what the port
+budgets rest on.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Sixteen chains as before, 15 on ``clk`` of 769 or 770 flip-flops and one on ``hclk``; the order is new and stands
+in the build's ``scan/chains_cts.txt`` for pattern generation. The grade has its own spare groups by the rule of
+release 1.3 (51 groups, 714 cells, reach 21.1 um), so a later fix of the grade is a metal-only change of its own layout.
+
 Open items
 ----------
 

@@ -7,7 +7,10 @@ the same testbench and model, and the same die, pins and pin order, so that the 
 the same place. The layout is new. Releases 1.0 to 1.4 stay as they are, buildable and signed off by ``make
 signoff``.
 
-FIG_RELEASE_RUN
+The release is not signed off. Its layout (run 40, commit 46f2dbc) closes at 625 ps and passes every check of
+sign-off run 41 but the goal on clock skew, which reads 36.8 ps against the specification's 30 ps and stands in
+``signoff/pending``; so the verdict is SIGNOFF OPEN, and the release bars, which allow nothing open, are not
+met. ``make signoff`` judged all six releases from a clean checkout in run 42 (run record 26).
 
 What is new
 -----------
@@ -26,8 +29,8 @@ What is new
      - ``grade/1600/design.json``
    * - Synthesis at 625 ps and the stage scripts of release 1.0 with the grade's settings: SLVT in repair with
        recovery to LVT down to 30% of the cells, delay cells for hold repair, the pins of 1.4 from a list, the
-       VSS feed of 1.4 built with the grid, spare groups placed once the tree stands, two rounds of the
-       routed repair
+       VSS strap over the rail ends west of bank 0 built with the grid (in place of 1.4's single feed), spare
+       groups placed once the tree stands, port buffers kept from the tree on, two rounds of the routed repair
      - ``grade/1600/settings.tcl``, ``flow/``
    * - Own checks and simulations of the grade, its views against release 1.4
      - ``grade/1600/grade.mk``
@@ -35,12 +38,132 @@ What is new
 Targets
 -------
 
-FIG_TABLE_20_RST
+Figures from run 41 on run 40's layout. The goals stand in ``signoff/caiman_ddc_1600.toml``, set before the
+grade's first sign-off run. SRAM figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Core clock at SS, 5% OCV, 20 ps uncertainty
+     - 625 ps
+     - setup +15.9 ps (``func``), +217.8 ps (``shift``)
+     - sign-off slack
+   * - Hold at FF and SS, both modes
+     - >= 6 ps for the top
+     - +7.4 ps (FF), +23.6 ps (SS)
+     - sign-off slack
+   * - Function at ``+period_ns=0.625``
+     - the bench of release 1.4 on the RTL and both netlists
+     - 12 of 12 runs pass; gate simulation passes
+     - sign-off bench, gatesim
+   * - Coverage, lines and branches; mutants, all and control
+     - >= 90%; >= 85%, >= 70%
+     - 99.8%, 99.4%; 96.7%, 95%
+     - sign-off coverage, mutants
+   * - Throughput, latency
+     - 8 cycles a pixel, <= 8258 cycles
+     - 8.000, 8247 (8254 from presentation)
+     - bench ``workload``
+   * - Die, pins, pin order
+     - those of release 1.4
+     - equal: die and all 701 pins of the LEF abstract
+     - ``make gr_compare_views``, ``gr_checks``
+   * - SLVT share
+     - <= 32%
+     - 14.7% (8,566 of 58,332 placed cells; 17.9% of the 47,961 logic cells)
+     - ``make gr_checks``
+   * - Window and weight register fanout
+     - <= 24
+     - 10
+     - ``make gr_checks``
+   * - Clock skew (goal)
+     - <= 30 ps
+     - **missed: 36.8 ps**, listed in ``signoff/pending``; port registers within 20.7 ps
+     - sign-off clocks, goals
+   * - Clock-pin slew at TT
+     - <= 60 ps
+     - 33.0 ps
+     - sign-off clocks
+   * - Power on the workload at TT (goal)
+     - <= 107.0 mW
+     - 105.30 mW, of which SRAMs 61.41 mW (estimate), leakage 2.02 mW
+     - sign-off power
+   * - Static IR drop per rail (goal)
+     - <= 1.5%, the block's share of 3%
+     - 1.38% (9.6 mV, VSS), 1.22% (VDD)
+     - sign-off ir
+   * - Spares
+     - the rule of release 1.3, reach <= 25 um
+     - 51 groups, 714 cells, reach 21.1 um
+     - ``make gr_spare_check``
+   * - DRC, LVS, routing, equivalence
+     - clean; proved
+     - clean; proved
+     - sign-off; ``make gr_equiv``
+   * - Views against release 1.4
+     - die, pins and arcs equal, port timing within the budgets
+     - equal; view checks pass (1,388 arcs a corner within 5 ps of flat timing)
+     - ``make gr_compare_views``, ``gr_view_checks``
+   * - Own scripts
+     - pass
+     - floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates in both modes, scan shift through all 16 chains, four-state runs, SRAM enables and their mutants, spare check, view checks: all pass
+     - ``make gr_*`` targets
 
 Before and after
 ----------------
 
-FIG_BEFORE_AFTER
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (runs 40 and 41)
+     - Release 1.4 (runs 23 to 25)
+   * - Clock period at SS
+     - 625 ps
+     - 680 ps
+   * - Logic cells of synthesis; placed cells (taps and fill left out)
+     - 47,961; 58,332
+     - 47,147; 56,910 in release 1.3, the same in 1.4
+   * - Cell area; utilization with taps and macros
+     - 9,401.7 um\ :sup:`2`; 68.8%
+     - 9,248.1 um\ :sup:`2`; 68.1%
+   * - SLVT share
+     - 14.7% (8,566 cells)
+     - 0.1%
+   * - Hold cells
+     - 3,390 (217.8 um\ :sup:`2`), buffers and the kit's two smaller delay cells
+     - the hold buffers and delay cells of release 1.2
+   * - Power on the workload at TT; SRAMs (estimate); clock tree; leakage
+     - 105.30 mW; 61.41 mW; 6.87 mW; 2.02 mW
+     - 95.284 mW; 58.11 mW; 5.40 mW; 1.95 mW
+   * - Setup at SS, ``func`` and ``shift``
+     - +15.9 ps, +217.8 ps
+     - +9.4 ps, +141 ps
+   * - Hold at FF and SS
+     - +7.4 ps, +23.6 ps
+     - +8.2 ps, +25.9 ps
+   * - Clock skew; port registers; clock-pin slew at TT
+     - 36.8 ps (goal 30 ps, missed); 20.7 ps; 33.0 ps
+     - 38.6 ps (missed); 19.8 ps; 52.6 ps
+   * - Mean clock insertion at SS, TT, FF (views)
+     - 349.9, 245.0, 186.1 ps
+     - 292.7, 204.2, 154.5 ps
+   * - Static drop, worse rail
+     - 1.38% (9.6 mV, VSS), with a VSS strap over the rail ends west of bank 0
+     - 1.27% (8.9 mV, VSS), with one feed at y = 19.98 um
+   * - Signal wire
+     - 407,965 um
+     - 406,557 um
+   * - Spares
+     - 51 groups, 714 cells, reach 21.1 um, placed before hold repair
+     - 47 groups, 658 cells (14 taken by release 1.4), reach 24.0 um
+   * - Throughput, latency
+     - 8.000, 8247 cycles
+     - the same
 
 What changes for the chip
 -------------------------
@@ -55,4 +178,9 @@ unchanged. Power rises with the clock and the SLVT cells; the static drop stays 
 Known limits
 ------------
 
-FIG_LIMITS
+The clock skew misses its goal (36.8 ps against 30 ps). The tree is that of release 1.0, which its builder
+balanced to 15.7 ps; routing spreads it, and three trials to rebalance the routed tree did not bring it
+under the target (run record 26). The through-bus inputs hold the grade's tightest setup (+22 ps at SS by the
+router) and need the chip's tree to keep neighbouring slices' clocks together. The bench runs its clock at
+626 ps at ``+period_ns=0.625`` (design review, DR-28). SRAM figures are estimates from the kit's abstract
+views.

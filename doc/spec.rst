@@ -1000,9 +1000,9 @@ The options, in the order of their cost to the chip:
   are every placed standard cell but taps and fill, as the flow's Vt check and the routed-stage gate count
   them; on the 47,961 logic cells of the grade's synthesis the share would read higher, and the cap is met on
   either count. Unrecovered, the repair took 21,476 of 57,352 cells to SLVT (37.4%, run 27), which breaks the
-  cap; with the recovery, run 29 needed 7,328 SLVT cells of 58,023 (12.6%), and the release layout (run 39),
-  whose last repair also gives SLVT to the paths that it leaves under its margin, has 10,564 of 59,393
-  (17.8%; 22.0% of the 47,961 synthesized logic cells).
+  cap; with the recovery, run 29 needed 7,328 SLVT cells of 58,023 (12.6%), and the grade's layout (run 40),
+  whose last repair also gives SLVT to the paths that it leaves under its margin, has 8,566 of 58,332
+  (14.7%; 17.9% of the 47,961 synthesized logic cells).
 * Sizing. Repair sizes cells on the failing paths as at 680 ps; utilization stays at 69%.
 * Macro placement. The macros, the bank row and the through-bus band stay where release 1.4 has them, since
   no SRAM path lacks more than SLVT gives, and any move would change the floorplan that the pins of 1.4 are
@@ -1014,8 +1014,8 @@ The options, in the order of their cost to the chip:
 
 The 1.0 flow unchanged at 625 ps (run 26) already came within 4.0 ps on 6 endpoints with 1.1% SLVT and 4,381
 hold buffers, because repair resizes far more at the tighter period; the SLVT plan gives the margin that
-sign-off needs beyond the router's own timing. On the release layout (run 39, router's timer) the bank reads
-into the MAC columns have +79.4 ps and no SRAM address or write path is within 80 ps.
+sign-off needs beyond the router's own timing. On the grade's layout (run 40, router's timer) the bank reads
+into the MAC columns have +78.1 ps and the SRAM address paths +55.8 ps or more.
 
 The plan did not foresee the through-bus inputs, which became the grade's tightest paths. Their stage-1
 registers stand at the west edge, clocked about 30 ps before the mean arrival at SS and after it at FF, so
@@ -1023,7 +1023,7 @@ each input needs hold padding at FF, whose delay grows more than twice from FF t
 window. The grade keeps 15 ps of port margin on minimum delays (25 ps on maximum delays, as before), takes the
 delay cells of the kit for hold repair but gives a path that still misses setup buffers in their place, and
 in the routed repair takes hold buffers off an input whose windows overlap, while hold at FF keeps the 10 ps
-repair margin without the port margin. Run 39's through-bus inputs have +21.9 ps of setup at SS by the router.
+repair margin without the port margin. Run 40's through-bus inputs have +22.0 ps of setup at SS by the router.
 
 Hold at FF
 ~~~~~~~~~~
@@ -1034,7 +1034,7 @@ and sign-off must read at least 6 ps at the block so that the top keeps its marg
 SLVT pick in every stage. Hold repair buffers the
 short paths after the tree and at global route, as at 680 ps, and may take the kit's two smaller delay cells
 (``HB1xp67``, ``HB2xp67``), as release 1.2 did, so that the through-bus inputs' padding leaves the west edge
-room for the spares. Run 39 took 4,590 hold cells (295.0 um\ :sup:`2`), against 3,688 buffers in release 1.0,
+room for the spares. Run 40 took 3,390 hold cells (217.8 um\ :sup:`2`), against 3,688 buffers in release 1.0,
 most of them on SRAM data inputs, which need 50 ps at every corner. The recovery to LVT only slows cells, so it
 cannot break hold; the SLVT that the last repair adds comes ahead of its hold repair.
 
@@ -1044,7 +1044,10 @@ Clock tree
 The grade takes the tree of release 1.0, not that of release 1.2: leaves at the flow's slew on buffers up to
 BUFx12f, which release 1.0 built to 22.8 ps of skew at TT (run 7), within the specification's 30 ps target
 that releases 1.2 to 1.4 miss with their slower leaves. Its faster leaves cost power, which the grade's power
-goal carries. Skew is a goal of the grade's sign-off configuration
+goal carries. In the grade the builder balanced it to 15.7 ps, but routing spread it: sign-off read 32.2 ps
+(run 39) and 36.8 ps (run 40), so the target is missed, and release 2.0 is not signed off until it is met.
+The latest registers hang under one branch (south middle), the earliest under another (north); three trials
+to rebalance the routed tree are in the run record. Skew is a goal of the grade's sign-off configuration
 (``clock_skew_ns`` at most 0.030, in ``signoff/caiman_ddc_1600.toml`` with the power and drop goals; the
 locked limits keep the 3% drop limit of both grades).
 
@@ -1055,9 +1058,14 @@ The spare groups follow the rule of release 1.3 (about 1% of the logic cells, by
 of 25 um from every logic cell and register, twelve cells and two ties a group), by its plan. They are placed
 once the clock tree stands and before hold repair, because on the routed layout the through-bus inputs' hold
 buffers had filled the west end of the bus band (run 30), and the plan aims at 22 um so that the cells that
-repair adds later stay within 25 um. Run 39 has 50 groups, 700 cells and a reach of 20.8 um. The power grid is that of
-release 1.0 with the VSS feed of release 1.4 west of weight bank 0 built in at the grid stage (the same
-script), so that placement and routing take it as a fixed shape from the start.
+repair adds later stay within 25 um. Run 40 has 51 groups, 714 cells and a reach of 21.1 um.
+
+The power grid is that of release 1.0, with the rail ends west of weight bank 0 fed at the grid stage, so that
+placement and routing take the feed as a fixed shape from the start. Release 1.4's single stack on the rail at
+y = 19.98 um (run 29) was not enough in the grade: sign-off read 1.70% on VSS at the rail end at y = 30.78 um
+(run 39), where the grade's repair puts more cells. The grade takes instead a VSS strap on M5 at x = 65.724 um
+with the grid's own via stack onto each of the 60 VSS rails that end at the bank's halo and onto the six M6
+stripes it crosses (``grade/1600/bank_edge_strap.tcl``), and sign-off reads 1.38% (run 40).
 
 Power and drop at 1.6 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1074,7 +1082,7 @@ The static drop of release 1.4 is 1.272% on VSS at 95.3 mW. The IR check charges
 only the logic current grows with the grade, by 43.3 / 37.2 = 1.164, and the worst point is a standard-cell
 rail end: about 1.272 x 1.164 = 1.48%, inside the block's 1.5% share with little to spare. The drop goal is the
 share, 1.5%. Should sign-off read more than 1.45%, the rail ends beside the feed of release 1.4 take the same
-stack.
+stack. Run 39 read 1.70%, so they did (above).
 
 Bench clock
 ~~~~~~~~~~~

@@ -255,6 +255,114 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 0
      - 0
      - 24,494 um\ :sup:`2`, 68%
+   * - 26 (``r26_grade_1600``)
+     - uncommitted, before 0d0beae
+     - the 1.0 flow at 625 ps, routed
+     - -4.0 (router)
+     - -11 ps
+     - not recorded
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 27 (``r26_grade_1600``)
+     - uncommitted, before 0d0beae
+     - routed; SLVT 37.4%, over the cap
+     - -10.7 (router, port paths padded)
+     - -0.1 ns (padded)
+     - +0.8 (padded)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 28 (``r26_grade_1600``)
+     - uncommitted, before 0d0beae
+     - routed, SLVT recovery
+     - +3.4 (router)
+     - 0
+     - +10.1 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 29 (``r26_grade_1600``)
+     - 0d0beae
+     - first sign-off of the grade, stopped after power; pins not those of 1.4
+     - +12.1 (sign-off)
+     - 0
+     - +7.9 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 30 (``r26_grade_1600``)
+     - uncommitted, before 07a8209
+     - routed; the spare plan found no site
+     - -22 (router, ports padded)
+     - n/a
+     - +1.7 (padded)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 31 to 34 (``r26_grade_1600``)
+     - 07a8209 and after
+     - routed; through-bus inputs -7.5 to -2.6 ps; spares failed again in 34
+     - -7.5 to -2.6 (router)
+     - -0.3 ns at most
+     - +10.1 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 35 (``r26_grade_1600``)
+     - 8e02078
+     - spares before hold repair; sign-off slack only
+     - +2.5 (sign-off)
+     - 0
+     - +7.8 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 36 to 38 (``r26_grade_1600``)
+     - uncommitted, after 8e02078
+     - routed; reach, output buffers, an internal path and FF hold in turn
+     - -0.7 to +15.9 (router)
+     - -1 ps at most
+     - +6.7 to +10.2 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69%
+   * - 39 (``r26_grade_1600``)
+     - acb39ea
+     - whole sign-off: drop 1.70% and skew 32.2 ps missed their goals
+     - +13.3 (sign-off)
+     - 0
+     - +7.9 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 69.1%
+   * - 40 (``r26_grade_1600``)
+     - 1209149
+     - routed with the VSS strap; sign-off drop 1.38%, skew 36.8 ps
+     - +11.5 (router)
+     - 0
+     - +10.1 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.8%
+   * - 41 (``r26_grade_1600``)
+     - 46f2dbc, the layout of run 40
+     - whole sign-off with ``--record``, SIGNOFF OPEN (clock skew 36.8 ps)
+     - +15.9 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.8%
+   * - 42 (``r26_grade_1600``)
+     - 46f2dbc, clean checkout
+     - ``make signoff`` with the release bars, all six releases: FIG_R42
+     - FIG_R42S
+     - 0
+     - FIG_R42H
+     - none reported
+     - 0
+     - as runs 7 to 41
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

@@ -587,7 +587,7 @@ def main():
             elif arguments.other_grade and len(views[0]) == len(views[1]):
                 changed = [(old, new) for old, new in zip(*map(without_reference_pins, views)) if old != new]
                 grade_lines.append(mode)
-                print(f"  {mode}: {len(changed)} of {len(views[1])} lines differ, as the other grade's period makes them:")
+                print(f"  {mode}: {len(changed)} of {len(views[1])} lines differ, with the other grade's period and layout:")
                 for old, new in changed:
                     print(f"    old: {old}\n    new: {new}")
             else:
@@ -613,7 +613,7 @@ def main():
         return 1
     if grade_lines:
         print(f"\ncompare_releases: passed, pins, die and Liberty arcs equal; constraints of {' and '.join(grade_lines)} "
-              "differ as the other grade's period makes them")
+              "differ with the other grade's period and layout")
         return 0
     print("\ncompare_releases: passed, pins, die, Liberty arcs and constraints equal")
     return 0

@@ -14,14 +14,18 @@ the SS corner.
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 2.0 | FIG_COMMIT_20 | FIG_RUN_20 | the 1.6 GHz grade: the function of 1.4 laid out anew at 625 ps in the outline and with the pins of 1.4, SLVT where the period needs it, its own spare groups |
+| 2.0 | 46f2dbc, not signed off | run 41, SIGNOFF OPEN: every check passed but the goal on clock skew (36.8 ps against 30 ps), which `signoff/pending` lists; run 42 (`make signoff` with the release bars) judged it again | the 1.6 GHz grade: the function of 1.4 laid out anew at 625 ps in the outline and with the pins of 1.4, SLVT where the period needs it, its own spare groups |
 | 1.4 | 65a9a0a | run 25, SIGNOFF PASS with the release bars | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
 | 1.3 | 543decb | run 22, SIGNOFF PASS with the release bars | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars | the slice, signed off at full size |
 
-FIG_STATUS
+**Status: release 2.0 is laid out and closed at 625 ps, but not signed off: its clock skew misses the 30 ps
+goal (36.8 ps, run 41), and that is the one open item of its sign-off.** Setup (+15.9 ps at SS) and hold
+(+7.4 ps at FF) are met with OCV at every corner, drop (1.38%) and power (105.3 mW) meet their goals, and every
+own check passes. Release 1.4, signed off by run 25, is the newest signed-off release. The figures of
+release 2.0 come from run 40's layout and run 41's sign-off run, on commit 46f2dbc.
 
 Release notes are in `doc/` (`release.rst` for 1.0, `release_1_1.rst` to `release_1_4.rst`, `release_2_0.rst`),
 with the targets tables of the earlier releases. The specification, interface, integration notes, design review
@@ -31,7 +35,29 @@ and testbench plan are there too, and the run records in `runs/`.
 
 ### Release 2.0
 
-FIG_TABLE_20
+Figures from run 41 (`signoff run --record` on run 40's layout, commit 46f2dbc). The goals stand in
+`signoff/caiman_ddc_1600.toml`, set before the grade's first sign-off run, and the plan in the specification,
+section "Release 2.0". SRAM timing and power rest on the kit's abstract views, so figures that involve them are
+estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV, 20 ps uncertainty | 625 ps | setup +15.9 ps (`func`), +217.8 ps (`shift`) | sign-off slack |
+| Hold at FF and SS, both modes | >= 6 ps for the top | +7.4 ps (FF), +23.6 ps (SS) | sign-off slack |
+| Function at `+period_ns=0.625` | the bench of release 1.4 on the RTL and both netlists | 12 of 12 runs pass; gate simulation passes | sign-off bench, gatesim |
+| Coverage, lines and branches; mutants, all and control | >= 90%; >= 85%, >= 70% | 99.8%, 99.4%; 96.7%, 95% | sign-off coverage, mutants |
+| Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 (8254 from presentation) | bench `workload` |
+| Die, pins, pin order | those of release 1.4 | equal: die and all 701 pins of the LEF abstract | `make gr_compare_views`, `gr_checks` |
+| SLVT share | <= 32% | 14.7% (8,566 of 58,332 placed cells; 17.9% of the 47,961 logic cells) | `make gr_checks` |
+| Window and weight register fanout | <= 24 | 10 | `make gr_checks` |
+| Clock skew (goal) | <= 30 ps | **missed: 36.8 ps**, listed in `signoff/pending`; port registers within 20.7 ps | sign-off clocks, goals |
+| Clock-pin slew at TT | <= 60 ps | 33.0 ps | sign-off clocks |
+| Power on the workload at TT (goal) | <= 107.0 mW | 105.30 mW, of which SRAMs 61.41 mW (estimate), leakage 2.02 mW | sign-off power |
+| Static IR drop per rail (goal) | <= 1.5%, the block's share of 3% | 1.38% (9.6 mV, VSS), 1.22% (VDD) | sign-off ir |
+| Spares | the rule of release 1.3, reach <= 25 um | 51 groups, 714 cells, reach 21.1 um | `make gr_spare_check` |
+| DRC, LVS, routing, equivalence | clean; proved | clean; proved | sign-off; `make gr_equiv` |
+| Views against release 1.4 | die, pins and arcs equal, port timing within the budgets | equal; view checks pass (1,388 arcs a corner within 5 ps of flat timing) | `make gr_compare_views`, `gr_view_checks` |
+| Own scripts | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates in both modes, scan shift through all 16 chains, four-state runs, SRAM enables and their mutants, spare check, view checks: all pass | `make gr_*` targets |
 
 ### Release 1.4 (the newest 1.47 GHz release)
 
@@ -122,4 +148,23 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 
 ## Open items
 
-FIG_OPEN
+- Release 2.0 is not signed off: its clock skew reads 36.8 ps against the specification's 30 ps tree target
+  (run 41, `signoff/pending`). The tree of release 1.0, built to 15.7 ps, spreads to 38 ps at SS once routed;
+  three rebalancing trials on the routed tree did not help (run record 26). Setup and hold are met at every
+  corner with OCV, and the port registers lie within 20.7 ps of their mean.
+- The clock tree of release 1.2, which releases 1.3 and 1.4 keep, misses the same target (38.6 ps at TT).
+- The through-bus inputs are the 1.6 GHz grade's tightest paths (+22 ps of setup at SS by the router); the
+  chip's tree must deliver `clk` to neighbouring slices with little skew (integration notes, section
+  "Release 2.0").
+- At `+period_ns=0.625` the bench's clock runs at 626 ps, since its half period rounds to 313 ps at 1 ps
+  precision. Its figures are clock-edge counts and do not move; its crossing windows run 0.16% short (design
+  review, DR-28).
+- SRAM timing, power and drop rest on the kit's typical-only abstract views (estimates), and the GDS has empty
+  cells where the SRAMs stand.
+- The sign-off mutation check counts two survivors in every release, 2.0 included (`u_weights.valid_d[1]` and
+  `u_feat_buf.write_now` stuck at 1); the own SRAM enable test kills both, on the grade's RTL too
+  (`make gr_sram_enables_mutants`).
+- Release 1.4 meets its power goal by 0.016 mW; about 1,370 registers clocked with nothing to do are left for
+  clock gating in the RTL.
+- The tie nets of release 1.3 run beside clock wires at the kit's normal spacing in 65 places.
+- No locked limit was found to misstate the requirements.
