@@ -398,7 +398,8 @@ setup (``meas_refl[2]``), 280.5 ps of clock to output and 675.6 ps of output tra
 390.0 ps in the minimum period of ``hclk``. The last three are largest at the highest loads of release 1.4's
 tables, beyond the grade's own: where release 1.4 had a larger port buffer (``bus_out_data[128]`` on a BUFx4,
 now a BUFx2, which placement gave it and the grade keeps from the tree on), the capacitance limit is up to
-92 fF lower. The view checks find every arc within 5 ps of flat timing at the grade's own points. Pin capacitance moves by 15.2 fF at most (``meas_refl[1]``), with the new port wiring.
+92 fF lower. The view checks find every arc within 5 ps of flat timing at the grade's own points. Pin
+capacitance moves by 15.2 fF at most (``meas_refl[1]``), with the new port wiring.
 
 Clocks and the through bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,16 +429,16 @@ them.
 
 Two abutted slices pass the bus from stage 2 of one to stage 1 of the next with no wire between the pins, and
 each keeps to half the period on its side: 312.5 ps. Inside the block the through-bus inputs are the grade's
-tightest paths (sign-off +22.0 by the router and no worse at sign-off ps of setup at SS), because their registers stand at the west edge and
-need hold padding at FF. The neighbours' ``clk`` pins must therefore see the same insertion from the chip's
-tree: any skew between neighbouring slices comes off that margin at SS, or off the hold margin at FF
-(the grade keeps its 10 ps repair margin there, and sign-off reads hold no worse than 7.4 ps anywhere ps at FF).
+tightest input paths, +22.0 ps of setup at SS by the router on run 40, because their registers stand at the west
+edge and need hold padding at FF. The neighbours' ``clk`` pins must therefore see the same insertion from the
+chip's tree: any skew between neighbouring slices comes off that margin at SS, or off the hold margin at FF,
+where the grade's repair keeps 10 ps and sign-off reads no hold slack under 7.4 ps anywhere in the block.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 The grade draws 105.30 mW on the sustained workload at TT (release 1.4: 95.284 mW); leakage is 2.02 mW
-at TT, of which the SRAMs' 1.93 mW is most, and several times that at SS with the SLVT cells. The SRAM figures
+at TT, of which the SRAMs' 1.93 mW is most. The SRAM figures
 rest on the kit's abstract views and are estimates. The static drop is 1.38% (9.6 mV, VSS; VDD 1.22%) on the worse rail, within the
 block's 1.5% share of the chip's 3% with the feed points of ``signoff/caiman_ddc.power.toml``, which are those
 of release 1.4. The grade has a VSS strap on M5 over the rail ends west of weight bank 0 in place of release

@@ -837,8 +837,9 @@ die (203.472 x 127.170 um), pins and pin order, and it is laid out anew at 625 p
 either grade in the same place. Its limits are those of the 1.47 GHz grade but for the period of ``clk``. The
 RTL is the frozen RTL with the patches of releases 1.1 and 1.4; the grade needs no patch of its own (below).
 The flow is the stage scripts of release 1.0 with the grade's settings beside them (``grade/1600/settings.tcl``)
-and the grade's constraints (``constraints/1600/``), then the spare groups of release 1.3 on the routed layout,
-fill, GDS and views. Releases 1.0 to 1.4 keep their settings, which the grade's file only adds to.
+and the grade's constraints (``constraints/1600/``), with the spare groups of release 1.3's rule placed in the
+clock tree stage, through fill, GDS and views. Releases 1.0 to 1.4 keep their settings, which the grade's file
+only adds to, and rebuild to the same layouts.
 
 Figures in this section name the run that gave them (runs table and run record r26_grade_1600). SRAM timing and
 power rest on the kit's abstract views, so figures that involve them are estimates.
