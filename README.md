@@ -106,8 +106,9 @@ come last. FIG_CI
     make signoff
 
 rebuilds all six releases from a clean build folder and judges them: the 1.47 GHz layouts (1.0, then the ECOs
-that build on it) beside the grade's, then the six whole sign-off runs two at a time at seven threads each,
-then every own check and simulation of each release. Add `SIGNOFF_FLAGS=--release` for the release bars. FIG_SIGNOFF
+that build on it) beside the grade's, then the six whole sign-off runs two at a time at six threads each,
+beside a third lane with every own check and simulation of each release. Add `SIGNOFF_FLAGS=--release` for the
+release bars. FIG_SIGNOFF
 
 | Target | What it does |
 |---|---|
