@@ -841,7 +841,7 @@ and the grade's constraints (``constraints/1600/``), with the spare groups of re
 clock tree stage, through fill, GDS and views. Releases 1.0 to 1.4 keep their settings, which the grade's file
 only adds to, and rebuild to the same layouts.
 
-Figures in this section name the run that gave them (runs table and run record r26_grade_1600). SRAM timing and
+Figures in this section name the run that gave them (the runs table and run record 26). SRAM timing and
 power rest on the kit's abstract views, so figures that involve them are estimates.
 
 Release 1.4 at 625 ps

@@ -138,7 +138,27 @@ LVS, routing and equivalence clean. The bench ran every run at ``+period_ns=0.62
 Run 42
 ------
 
-FIG_RUN42
+Run 42 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 46f2dbc with an empty build folder.
+It took 84 min 24 s: the layouts of the five 1.47 GHz releases and the grade's side by side in 11 min 29 s,
+then the six sign-off runs in two lanes at six threads beside the own checks. Every layout came out bit for
+bit as before (the grade's final DEF equals run 40's, release 1.0's routed DEF equals the earlier builds').
+
+.. code-block:: text
+
+   SIGNOFF PASS caiman_ddc_flags_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS caiman_ddc_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS caiman_ddc_power_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS caiman_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS caiman_ddc_flag_mask: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FAIL  goals        5 of 6 items passed
+           fail clock_skew_ns: 0.036755 (at most 0.03) [open: ...]
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL caiman_ddc_1600 (not signed off): 28 passed; failed: goals
+   signoff: finished in 5064 s
+   signoff: failed: caiman_ddc_1600-sign-off
+
+With the release bars an open item fails, so the grade's one open goal fails the run; its 19 recorded figures
+equal run 41's. Every own check and simulation of all six releases passed in the third lane.
 
 Before and after
 ----------------

@@ -356,10 +356,10 @@ Area is the core's, with the utilization of cells, taps and macros.
      - 24,494 um\ :sup:`2`, 68.8%
    * - 42 (``r26_grade_1600``)
      - 46f2dbc, clean checkout
-     - ``make signoff`` with the release bars, all six releases: FIG_R42
-     - FIG_R42S
+     - ``make signoff`` with the release bars, all six releases: 1.0 to 1.4 SIGNOFF PASS, 2.0 failed only on its open skew goal; 84 min 24 s
+     - +15.9 (sign-off, 2.0)
      - 0
-     - FIG_R42H
+     - +7.4 (FF, 2.0)
      - none reported
      - 0
      - as runs 7 to 41

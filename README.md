@@ -101,14 +101,18 @@ enable test, the pin table against `doc/pins.rst`, the early sign-off run and eq
 with their gates, equivalence and spare checks, beside the lock, design and bench checks of their
 configurations. The 1.6 GHz grade's layout runs from the start beside all of that, through detailed routing
 with its gates, equivalence and spare check, and its lock, design and bench checks and its early sign-off run
-come last. FIG_CI
+come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on commit
+7517bef in 23 min 56 s while run 42 (`make signoff`) shared the 15 cores; the grade's layout in the background
+made it no longer than with five releases (27 min 12 s alone on 66dc7e4).
 
     make signoff
 
 rebuilds all six releases from a clean build folder and judges them: the 1.47 GHz layouts (1.0, then the ECOs
 that build on it) beside the grade's, then the six whole sign-off runs two at a time at six threads each,
 beside a third lane with every own check and simulation of each release. Add `SIGNOFF_FLAGS=--release` for the
-release bars. FIG_SIGNOFF
+release bars. Run 42 ran it whole with the release bars on a clean checkout of 46f2dbc in 84 min 24 s (layouts
+11 min 29 s): releases 1.0 to 1.4 gave SIGNOFF PASS with nothing open and every recorded figure equal, every own
+check and simulation of the six releases passed, and release 2.0 failed only on its open clock-skew goal.
 
 | Target | What it does |
 |---|---|
