@@ -103,7 +103,8 @@ configurations. The 1.6 GHz grade's layout runs from the start beside all of tha
 with its gates, equivalence and spare check, and its lock, design and bench checks and its early sign-off run
 come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on commit
 7517bef in 23 min 56 s while run 42 (`make signoff`) shared the 15 cores; the grade's layout in the background
-made it no longer than with five releases (27 min 12 s alone on 66dc7e4).
+made it no longer than with five releases (27 min 12 s alone on 66dc7e4). It passed again on dc6bc2a in
+16 min 49 s with the cores to itself.
 
     make signoff
 
