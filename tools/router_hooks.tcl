@@ -31,6 +31,7 @@ proc router_step {step} {
             # swapped and no port buffer taken out. Kept in the database.
             set_opt_config -keep_logic 1 -keep_port_buffers 1
         }
+        estimate_from_rules { set_extraction_rules_file $::platform_dir/rcx_patterns.rules }
         wiring_check {
             if {[check_wiring] > 0} { error "the wiring has opens or dead ends" }
         }

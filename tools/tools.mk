@@ -20,3 +20,6 @@ simulate_netlist = $(call simulate,$(1),$(2)) -nospecify
 
 # The router's workload simulation for power estimates
 POWER_HOOKS := tools/power_hooks.tcl
+
+# OpenROAD's extractor, on routed DEFs for the clock skew measure
+EXTRACTOR := openroad -no_init -no_splash -exit
