@@ -156,6 +156,7 @@ include eco/power_recovery/power.mk
 include eco/spares/spares.mk
 include eco/flags_off/flags_off.mk
 include grade/1600/grade.mk
+include flow/clock_skew.mk
 
 # Continuous integration: sources and bench beside the flow to GDS and views,
 # then the flow's gates, the own checks, each once on a bad input, the SRAM enable test,
