@@ -6,6 +6,14 @@ open_stage 3_3_place {SS FF}
 
 set block [ord::get_db_block]
 
+# For the skew measure (flow/clock_skew.mk): with TREE_SNAPSHOTS set, the
+# database after each step that may touch the tree, as 4_0_STEP.odb; with
+# TREE_STOP set to a step, the stage ends there
+proc tree_snapshot {step} {
+    if {[info exists ::env(TREE_SNAPSHOTS)] && $::env(TREE_SNAPSHOTS) ne ""} { save_stage 4_0_$step }
+    if {[info exists ::env(TREE_STOP)] && $::env(TREE_STOP) eq $step} { exit 0 }
+}
+
 # The tree builder would give SRAM clock pins on a register net a macro tree of
 # their own, clocked well ahead of the flops, which costs thousands of hold
 # buffers: those pins leave the net for the build and join the register tree's
@@ -33,8 +41,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # The skew target (clock_max_skew) goes in by the router's own option
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    {*}[router_options clock_tree_synthesis]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[router_options clock_tree_synthesis]
 
 # Leaf nets under a clock net: nets behind tree buffers alone, never behind a
 # clock gate, whose loads include register clock pins
@@ -102,6 +109,24 @@ foreach entry $macro_clocks {
 }
 global_connect
 puts "SRAM clock pins on leaves of their own: $macro_leaves"
+tree_snapshot tree
+
+# A grade that sets clock_balance_target evens the tree out by the timer
+# (flow/clock_balance.tcl) before anything else is placed round it
+# (flow/clock_balance.tcl) before anything else is placed round it. Resized
+# cells are legalized after each pass, which moves some of them, so the next
+# pass balances the tree as placed.
+if {$clock_balance_target > 0} {
+    source flow/clock_balance.tcl
+    for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+        estimate_parasitics -placement
+        foreach clock $clock_balance_clocks {
+            balance_clock_tree $clock [lindex $clock_balance_scenes 0] $clock_balance_target $clock_balance_cells $clock_balance_rounds
+        }
+        detailed_placement
+    }
+    tree_snapshot balance
+}
 
 # Scan chains in the order of the tree: a shift between two branches of the
 # tree, most of all behind different clock gates, costs hold buffers, so each
@@ -200,18 +225,23 @@ estimate_parasitics -placement
 
 # Cells that a grade's settings place once the tree stands (tree_hooks)
 foreach hook $tree_hooks { source $hook }
+tree_snapshot hooks
 
 # Hold at both corners. A hold buffer on a bank write-data net drives all nine
 # banks, so the slews are repaired once more behind it.
 set hold_before [count_hold_buffers]
 repair_design
+tree_snapshot repair_design
 repair_timing -setup -setup_margin $setup_margin
+tree_snapshot repair_setup
 swap_to_slvt $setup_margin
 recover_slvt
+tree_snapshot slvt
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 repair_design
 repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 set hold_added [expr {[count_hold_buffers] - $hold_before}]
+tree_snapshot hold
 detailed_placement
 check_placement -verbose
 

@@ -85,6 +85,8 @@ proc set_parasitic_estimates {} {
     # platform's clock wire figure.
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    # A grade may have the estimates foretell extraction by the kit's rules
+    if {$::estimate_from_rules} { router_step estimate_from_rules }
 }
 
 # Open the database of an earlier stage with libraries and constraints; the

@@ -8,6 +8,28 @@ open_stage 5_3_route_hold {SS FF}
 pad_port_budgets $port_margin
 read_spef $out_dir/5_3_route_hold.spef
 
+# A grade that sets clock_balance_routed evens the routed tree out on the
+# extracted parasitics before the repair (flow/clock_balance.tcl): each pass
+# resizes branch drivers, legalizes, routes the nets that changed again and
+# extracts anew, until a pass changes nothing
+for {set pass 1} {$pass <= $clock_balance_routed} {incr pass} {
+    source flow/clock_balance.tcl
+    global_route -start_incremental
+    set changed 0
+    foreach clock $clock_balance_clocks {
+        incr changed [lindex [balance_clock_tree $clock [lindex $clock_balance_scenes 0] $clock_balance_target \
+            $clock_balance_cells $clock_balance_rounds] 2]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    if {!$changed} break
+    route_and_check clock_balance
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/5_4_eco.spef
+    read_spef $out_dir/5_4_eco.spef
+}
+
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 set cells_before [count_cells]

@@ -161,6 +161,16 @@ set setup_margin 5
 # setup and hold, since sign-off may count their budgets from another register
 # near the mean.
 set clock_max_skew 30
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Balance of the built tree by the timer (flow/clock_balance.tcl): off at 0 ps;
+# passes over the placed tree, and over the routed one before the last repair
+set clock_balance_target 0
+set clock_balance_passes 1
+set clock_balance_routed 0
+# Estimates by the wire figures above (0), or foretelling extraction by the
+# kit's rules (1)
+set estimate_from_rules 0
 # Scripts that the clock tree stage sources once the tree stands, before repair
 set tree_hooks {}
 set hold_margin 10
