@@ -58,3 +58,25 @@ set tree_hooks {grade/1600/port_buffers.tcl grade/1600/spares.tcl}
 # A second round of the last repair, on the extraction of the first: the first
 # round's routing moved a few paths by up to 3 ps
 set eco_rounds 2
+
+# Clock tree balance (specification, release 2.0's clock tree). The builder
+# balances the tree by a delay model of its own, which reads branches behind a
+# slow edge some 10 ps faster than the timer does: its 15.7 ps read 33.5 ps in
+# the timer before any other step, and 36.8 ps at sign-off (run 40). So the
+# estimates foretell extraction by the kit's rules, which put the placed tree
+# within a few ps of the routed one, and the tree is evened out by the timer:
+# twice on the placed tree, since legalizing the resized cells moves some of
+# them, and twice on the routed tree on extracted parasitics, ahead of the last
+# repair. Branch drivers and clock gates take a size or a flavour.
+set estimate_from_rules 1
+set clock_balance_target 12
+set clock_balance_clocks {clk}
+set clock_balance_scenes {SS}
+set clock_balance_cells {
+    {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+     BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+set clock_balance_rounds 200
+set clock_balance_passes 2
+set clock_balance_routed 2
