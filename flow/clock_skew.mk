@@ -104,3 +104,13 @@ skew_selftest:
 	    if python3 flow/clock_skew.py $$bad > /dev/null 2>&1; then echo "clock_skew.py $$bad: PASSED a bad case"; failed=1; \
 	    else echo "clock_skew.py $$bad: failed as it must"; fi; \
 	done; exit $$failed
+
+# Picture of the trees of one layout or more side by side (flow/tree_picture.py)
+# from the tables of make skew: TREE_PANELS lists LABEL=LAYOUT_FOLDER, with _
+# for a space in the label, each measured by make skew SKEW_OUT=LAYOUT_FOLDER
+TREE_PANELS ?= final=$(SKEW_OUT)
+TREE_PICTURE ?= $(SKEW_DIR)/tree.png
+tree_panel = "$(subst _, ,$(word 1,$(subst =, ,$(1)))),$(word 2,$(subst =, ,$(1)))/6_2_final.def,$(word 2,$(subst =, ,$(1)))/skew/final_SS.tsv,$(word 2,$(subst =, ,$(1)))/skew/final_SS_tree.tsv"
+.PHONY: tree_picture
+tree_picture:
+	@python3 flow/tree_picture.py $(TREE_PICTURE) $(foreach panel,$(TREE_PANELS),$(call tree_panel,$(panel)))

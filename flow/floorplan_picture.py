@@ -125,6 +125,32 @@ def read_components(path):
     return db.DBox(*[value / units for value in die]), components
 
 
+def save_picture(layout, styles, frame, png_path, width_px):
+    """Draws the layers of styles (number, fill, frame, pattern) in order, later
+    over earlier, and saves the frame as a PNG width_px wide; returns its height."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "0")
+    view.set_config("text-color", "#000000")
+    view.set_config("text-lazy-rendering", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    for number, fill, frame_color, pattern in styles:
+        node = lay.LayerPropertiesNode()
+        node.source = f"{number}/0@1"
+        node.fill_color = fill
+        node.frame_color = frame_color
+        node.dither_pattern = view.add_stipple("", pattern) if isinstance(pattern, str) else pattern
+        view.insert_layer(view.end_layers(), node)
+    height_px = round(frame.height() * width_px / frame.width())
+    try:
+        view.save_image_with_options(png_path, width_px, height_px, 0, 0, 0, frame, False)
+    except RuntimeError as error:
+        fail(f"cannot write {png_path}: {error}")
+    return height_px
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
@@ -283,28 +309,8 @@ def main():
         label.valign = db.VAlign.VAlignCenter
         text_layers[background].insert(label)
 
-    # Draw; later layers paint over earlier ones
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "0")
-    view.set_config("text-color", "#000000")
-    view.set_config("text-lazy-rendering", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    for number, fill, frame, pattern in styles:
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0@1"
-        node.fill_color = fill
-        node.frame_color = frame
-        node.dither_pattern = view.add_stipple("", pattern) if isinstance(pattern, str) else pattern
-        view.insert_layer(view.end_layers(), node)
     frame = db.DBox(die.left - MARGIN_UM, bottom, die.right + MARGIN_UM, die.top + MARGIN_UM)
-    height_px = round(frame.height() * scale)
-    try:
-        view.save_image_with_options(png_path, WIDTH_PX, height_px, 0, 0, 0, frame, False)
-    except RuntimeError as error:
-        fail(f"cannot write {png_path}: {error}")
+    height_px = save_picture(layout, styles, frame, png_path, WIDTH_PX)
     print(f"floorplan_picture: {len(macros)} macros, {sum(map(len, cells.values()))} cells, "
           f"{WIDTH_PX}x{height_px} px to {png_path}")
 
