@@ -8,7 +8,8 @@
 #   TREE_FILE           optional: every cell of the trees of clk
 #   TRACE_FILE          optional: the path from the clock port to the earliest
 #                       and the latest TRACE_SHARE (default 0.02) of the
-#                       registers of clk, stage by stage
+#                       registers of clk, stage by stage, or to the registers
+#                       of the trace that TRACE_REGISTERS names
 #
 # A register is a flip-flop clocked on the rising edge of a clock: clock gates,
 # SRAM clock pins and spare flops with tied clocks are no sinks of the tree.
@@ -154,6 +155,24 @@ set sorted [lsort -real -index 0 $clk_arrivals]
 set count [expr {max(1, int(ceil($share * [llength $sorted])))}]
 set traced [concat [lmap entry [lrange $sorted 0 $count-1] { list early {*}$entry }] \
     [lmap entry [lrange $sorted end-[expr {$count - 1}] end] { list late {*}$entry }]]
+# Or the registers of an earlier trace (TRACE_REGISTERS), in their groups, so
+# that one path is seen at two steps
+if {[info exists ::env(TRACE_REGISTERS)] && $::env(TRACE_REGISTERS) ne ""} {
+    set by_pin {}
+    foreach entry $clk_arrivals { dict set by_pin [get_full_name [lindex $entry 1]] $entry }
+    set traced {}
+    set seen {}
+    set channel [open $::env(TRACE_REGISTERS)]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string match "group\t*" $line]} continue
+        lassign [split $line \t] group register
+        if {[dict exists $seen $register]} continue
+        dict set seen $register 1
+        if {![dict exists $by_pin $register]} { error "trace: no register $register" }
+        lappend traced [list $group {*}[dict get $by_pin $register]]
+    }
+    close $channel
+}
 
 proc pin_arrival {db_iterm} {
     set name "[[$db_iterm getInst] getName]/[[$db_iterm getMTerm] getName]"

@@ -6,6 +6,10 @@
   clock_skew.py levels FILE                       spread of the mean arrival of the branches at each level of the tree
   clock_skew.py extremes FILE [--share S]         the branches that hold the earliest and the latest registers
   clock_skew.py check FILE REPORT [--tolerance T] the skew of clk against sign-off's clock_skew_ns in REPORT (report.json)
+  clock_skew.py paths TRACE_A TRACE_B ARRIVALS TREE [--group G]
+                                                  a traced register's path at two steps, level by level; ARRIVALS
+                                                  and TREE (of step B) place the loads of each net, whose
+                                                  rectilinear spanning length stands beside its routed length
 
 The skew of a clock is its latest register's arrival less its earliest, at the
 corner of the table: sign-off's clock_skew_ns is that of clk at SS on the
@@ -19,32 +23,43 @@ import sys
 COLUMNS = ["clock", "pin", "arrival_ps", "early_ps", "late_ps", "net", "driver", "depth", "x_um", "y_um", "path"]
 
 
-def read_table(name):
+def read_rows(name, columns, what, exact=True):
+    """Rows of a tab-separated table as dicts; its header must be columns (or, not exact, hold them)"""
     rows = []
-    with open(name) as handle:
+    try:
+        handle = open(name)
+    except OSError as error:
+        sys.exit(f"{name}: {error.strerror}")
+    with handle:
         header = None
         for number, line in enumerate(handle, 1):
             if line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
             if header is None:
-                if fields != COLUMNS:
-                    sys.exit(f"{name}:{number}: not a table of clock arrivals")
+                if (fields != columns) if exact else not set(columns) <= set(fields):
+                    sys.exit(f"{name}:{number}: not a table of {what}")
                 header = fields
                 continue
-            if len(fields) != len(COLUMNS):
-                sys.exit(f"{name}:{number}: {len(fields)} fields, not {len(COLUMNS)}")
-            row = dict(zip(COLUMNS, fields))
-            try:
-                for key in ("arrival_ps", "early_ps", "late_ps", "x_um", "y_um"):
-                    row[key] = float(row[key])
-                row["depth"] = int(row["depth"])
-            except ValueError as error:
-                sys.exit(f"{name}:{number}: {error}")
-            row["path"] = row["path"].split(",")
-            rows.append(row)
-    if header is None or not rows:
-        sys.exit(f"{name}: no registers")
+            if len(fields) != len(header):
+                sys.exit(f"{name}:{number}: {len(fields)} fields, not {len(header)}")
+            rows.append((number, dict(zip(header, fields))))
+    if not rows:
+        sys.exit(f"{name}: no {what}")
+    return rows
+
+
+def read_table(name):
+    rows = []
+    for number, row in read_rows(name, COLUMNS, "clock arrivals"):
+        try:
+            for key in ("arrival_ps", "early_ps", "late_ps", "x_um", "y_um"):
+                row[key] = float(row[key])
+            row["depth"] = int(row["depth"])
+        except ValueError as error:
+            sys.exit(f"{name}:{number}: {error}")
+        row["path"] = row["path"].split(",")
+        rows.append(row)
     return rows
 
 
@@ -141,6 +156,77 @@ def check(args):
     return 0 if verdict == "within" else 1
 
 
+TRACE_COLUMNS = ["group", "register", "register_arrival_ps", "level", "net", "driver", "master", "input_slew_ps",
+                 "input_arrival_ps", "cell_delay_ps", "output_arrival_ps", "wire_delay_ps", "fanout", "routed_um",
+                 "vias", "layers"]
+
+
+def read_trace(name):
+    paths = {}
+    for _, row in read_rows(name, TRACE_COLUMNS, "clock paths"):
+        paths.setdefault((row["group"], row["register"]), []).append(row)
+    return paths
+
+
+def spanning_length(points):
+    """Rectilinear minimum spanning length of the points (Prim), an upper bound on the Steiner length"""
+    if len(points) < 2:
+        return 0.0
+    inside = [points[0]]
+    rest = list(points[1:])
+    distance = [abs(x - points[0][0]) + abs(y - points[0][1]) for x, y in rest]
+    total = 0.0
+    while rest:
+        index = min(range(len(rest)), key=distance.__getitem__)
+        total += distance[index]
+        point = rest.pop(index)
+        distance.pop(index)
+        distance = [min(value, abs(x - point[0]) + abs(y - point[1])) for value, (x, y) in zip(distance, rest)]
+    return total
+
+
+def paths(args):
+    first, second = read_trace(args.trace_a), read_trace(args.trace_b)
+    places = {}
+    loads = {}
+    for row in read_table(args.arrivals):
+        cell = row["pin"].rsplit("/", 1)[0]
+        places[cell] = (row["x_um"], row["y_um"])
+        loads.setdefault(row["net"], []).append(cell)
+    for _, row in read_rows(args.tree, ["cell", "parent", "x_um", "y_um"], "clock tree cells", exact=False):
+        places[row["cell"]] = (float(row["x_um"]), float(row["y_um"]))
+        loads.setdefault(row["parent"], []).append(row["cell"])
+    chosen = [key for key in second if args.group in (None, key[0])]
+    if not chosen:
+        sys.exit("paths: no traced register in that group")
+    for group in ("early", "late"):
+        keys = [key for key in chosen if key[0] == group]
+        if not keys:
+            continue
+        key = (min if group == "early" else max)(keys, key=lambda key: float(second[key][0]["register_arrival_ps"]))
+        if key not in first:
+            sys.exit(f"paths: {key[1]} is not in {args.trace_a}")
+        a, b = first[key], second[key]
+        print(f"{'earliest' if group == 'early' else 'latest'} register {key[1]}: {float(a[0]['register_arrival_ps']):.1f} ps at A, "
+              f"{float(b[0]['register_arrival_ps']):.1f} ps at B")
+        print("lvl driver                         master                slew A/B     cell A/B      wire A/B    "
+              "fo  routed/span um  vias  layers (um)")
+        for row_a, row_b in zip(a, b):
+            driver = row_b["driver"]
+            net_loads = loads.get(driver, [])
+            points = [places[driver]] + [places[cell] for cell in net_loads if cell in places] if driver in places else []
+            # The last net's loads are registers, known by the net's name
+            if row_b is b[-1]:
+                points = ([places[driver]] if driver in places else []) + \
+                    [places[cell] for cell in loads.get(row_b["net"], []) if cell in places]
+            span = spanning_length(points)
+            print(f"{row_b['level']:>3} {driver[:30]:<30} {row_b['master'][:20]:<20} "
+                  f"{float(row_a['input_slew_ps']):5.1f}/{float(row_b['input_slew_ps']):5.1f} "
+                  f"{float(row_a['cell_delay_ps']):5.1f}/{float(row_b['cell_delay_ps']):5.1f} "
+                  f"{float(row_a['wire_delay_ps']):5.1f}/{float(row_b['wire_delay_ps']):5.1f} "
+                  f"{row_b['fanout']:>3} {float(row_b['routed_um']):6.1f}/{span:6.1f} {row_b['vias']:>5}  {row_b['layers']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -160,8 +246,15 @@ def main():
     command.add_argument("file")
     command.add_argument("report")
     command.add_argument("--tolerance", type=float, default=1.0)
+    command = commands.add_parser("paths")
+    command.add_argument("trace_a")
+    command.add_argument("trace_b")
+    command.add_argument("arrivals")
+    command.add_argument("tree")
+    command.add_argument("--group", choices=["early", "late"])
     args = parser.parse_args()
-    return {"spread": spread, "stages": stages, "levels": levels, "extremes": extremes, "check": check}[args.command](args) or 0
+    return {"spread": spread, "stages": stages, "levels": levels, "extremes": extremes, "check": check,
+            "paths": paths}[args.command](args) or 0
 
 
 if __name__ == "__main__":

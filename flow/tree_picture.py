@@ -19,6 +19,7 @@ import sys
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_skew  # noqa: E402
 import floorplan_picture as floorplan  # noqa: E402
 
 PANEL_PX = 560
@@ -43,28 +44,7 @@ def fail(message):
 
 
 def read_tsv(path, columns):
-    rows = []
-    try:
-        with open(path) as handle:
-            header = None
-            for number, line in enumerate(handle, 1):
-                if line.startswith("#"):
-                    continue
-                fields = line.rstrip("\n").split("\t")
-                if header is None:
-                    header = fields
-                    missing = [column for column in columns if column not in header]
-                    if missing:
-                        fail(f"{path}: no column {missing[0]}")
-                    continue
-                if len(fields) != len(header):
-                    fail(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
-                rows.append(dict(zip(header, fields)))
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    if not rows:
-        fail(f"{path}: no rows")
-    return rows
+    return [row for _, row in clock_skew.read_rows(path, columns, "the columns " + ", ".join(columns), exact=False)]
 
 
 def colour_bin(offset):
