@@ -425,20 +425,32 @@ def main():
                  f"(attempts that found no site, by cell: {missing})")
         groups.append((unit, reason) + result)
     shared = len(groups)
-    nearest = [min(manhattan(p, group[2]) for group in groups) for p in judged]
+    # Reach is judged at every cell; with spare_judge_pitch set (um), also at
+    # points of that pitch on every fourth row outside the macros' keep-outs,
+    # where cells that later steps add may stand
+    reached = list(judged)
+    pitch = um(settings.get("spare_judge_pitch", 0))
+    if pitch > 0:
+        for y in row_ys[::4]:
+            for left, right, _, _ in segments[y]:
+                for x in range(left, right, pitch):
+                    point = (x, y + row_height // 2)
+                    if not inside(point, keepouts):
+                        reached.append(point)
+    nearest = [min(manhattan(p, group[2]) for group in groups) for p in reached]
     while True:
-        far = max(range(len(judged)), key=lambda i: (nearest[i], -i))
+        far = max(range(len(reached)), key=lambda i: (nearest[i], -i))
         if nearest[far] <= reach:
             break
-        origin = judged[far]
-        around = [p for p, d in zip(judged, nearest) if d > reach and manhattan(p, origin) <= reach]
+        origin = reached[far]
+        around = [p for p, d in zip(reached, nearest) if d > reach and manhattan(p, origin) <= reach]
         middle = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
         target = nearest_eligible(judged, middle, reach - radius - manhattan(middle, origin))
         result = place_group(f"spare_g{len(groups) + 1:02d}", target, radius)
         if result is None or manhattan(result[0], origin) > reach:
             fail(f"no place within reach of the cell at {origin[0] / units:.2f} {origin[1] / units:.2f} um")
         groups.append(("-", "reach") + result)
-        nearest = [min(d, manhattan(p, result[0])) for p, d in zip(judged, nearest)]
+        nearest = [min(d, manhattan(p, result[0])) for p, d in zip(reached, nearest)]
 
     # Groups are numbered south to north, then west to east
     groups.sort(key=lambda group: (group[2][1], group[2][0]))
