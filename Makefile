@@ -170,7 +170,7 @@ include flow/clock_skew.mk
 # equivalence; its lock, design and bench checks and its early sign-off run
 # come last. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest
+SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest skew_selftest
 ci:
 	@start=$$(date +%s); \
 	mkdir -p $(OUT)/logs && \

@@ -20,19 +20,19 @@ caiman_ddc_1600,bench_cycles,69755
 caiman_ddc_1600,bench_cycles_per_pixel,8
 caiman_ddc_1600,bench_latency_cycles,8247
 caiman_ddc_1600,bench_latency_presented_cycles,8254
-caiman_ddc_1600,cell_area_um2,9401.69
+caiman_ddc_1600,cell_area_um2,9315.4
 caiman_ddc_1600,core_area_um2,24493.6
 caiman_ddc_1600,die_area_um2,25875.5
 caiman_ddc_1600,excepted_endpoints,5490
 caiman_ddc_1600,exceptions,16
-caiman_ddc_1600,hold_slack_ns,0.007404
+caiman_ddc_1600,hold_slack_ns,0.006964
 caiman_ddc_1600,max_delays_ns,34.375
 caiman_ddc_1600,period_ns,0.625
-caiman_ddc_1600,power_mw,105.301
-caiman_ddc_1600,setup_slack_ns,0.015943
+caiman_ddc_1600,power_mw,105.504
+caiman_ddc_1600,setup_slack_ns,0.016472
 caiman_ddc_1600,synth_cells,47995
 caiman_ddc_1600,timed_endpoints,50318
-caiman_ddc_1600,wire_length_um,407965
+caiman_ddc_1600,wire_length_um,397775
 caiman_ddc_flag_mask,bench_cycles,69441
 caiman_ddc_flag_mask,bench_cycles_per_pixel,8
 caiman_ddc_flag_mask,bench_latency_cycles,8247
