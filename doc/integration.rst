@@ -393,13 +393,21 @@ them with release 1.4's:
      - new files of the new layout
 
 The Liberty tables are those of a new layout, and ``make gr_compare_views`` compares them at release 1.4's
-sample points. At SS the largest changes are 44.6 ps of clock insertion, 122.8 and 119.4 ps of input hold and
-setup (``meas_refl[2]``), 280.5 ps of clock to output and 675.6 ps of output transition on the bus outputs, and
-390.0 ps in the minimum period of ``hclk``. The last three are largest at the highest loads of release 1.4's
-tables, beyond the grade's own: where release 1.4 had a larger port buffer (``bus_out_data[128]`` on a BUFx4,
-now a BUFx2, which placement gave it and the grade keeps from the tree on), the capacitance limit is up to
-92 fF lower. The view checks find every arc within 5 ps of flat timing at the grade's own points. Pin
-capacitance moves by 15.2 fF at most (``meas_refl[1]``), with the new port wiring.
+sample points. At SS the largest changes are 32.0 ps of clock insertion, 110.6 and 149.4 ps of input hold and
+setup (``meas_trans[5]``, ``ahb_haddr[13]``), 282.0 ps of clock to output and 674.5 ps of output transition on
+the bus outputs, and 490.7 ps in the minimum period of ``hclk``. The last three are largest at the highest loads
+of release 1.4's tables, beyond the grade's own: where release 1.4 had a larger port buffer
+(``bus_out_data[128]`` on a BUFx4, now a BUFx2, which placement gave it and the grade keeps from the tree on),
+the capacitance limit is up to 92 fF lower. The view checks find every arc within 5 ps of flat timing at the
+grade's own points. Pin capacitance moves by 15.6 fF at most (``meas_refl[0]``), with the new port wiring.
+Figures of the views of run 50 (commit 97acc59, run record 43).
+
+The clock tree of run 50 is balanced by the timer (the specification, section "Release 2.0", clock tree).
+Against the views of the grade's first layout (run 40), the new tree moves the Liberty tables by at most 28.1 ps
+of clock insertion at SS (20.6 ps at TT, 14.2 ps at FF), 81.3 and 89.2 ps of input hold and setup on
+``bus_in_data[219]``, 85.8 ps of clock to output and 122.9 ps of output transition on ``bus_out_data[109]``,
+and 100.7 ps in the minimum period of ``hclk``; pin capacitance by 4.4 fF at most. Die, pins and arcs are equal,
+and the constraints differ only in the register near the mean arrival from which the port budgets count.
 
 Clocks and the through bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,47 +419,52 @@ count from the mean clock arrival at the block's registers, as before; the grade
 views' clock report (``caiman_ddc_*_clocks.rpt``) and below, and the top's tree should deliver ``clk`` early by
 them.
 
-.. list-table:: Mean clock insertion inside the block (views of run 40)
+.. list-table:: Mean clock insertion inside the block (views of run 50; the grade's first layout, run 40, and release 1.4 in brackets)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``hclk``
    * - SS
-     - 349.9 ps (release 1.4: 292.7 ps)
-     - 144.5 ps (155.4 ps)
+     - 312.7 ps (run 40: 325.1 ps; release 1.4: 292.7 ps)
+     - 142.9 ps (144.7 ps; 155.4 ps)
    * - TT
-     - 245.0 ps (204.2 ps)
-     - 102.1 ps (109.0 ps)
+     - 220.5 ps (230.0 ps; 204.2 ps)
+     - 101.1 ps (102.2 ps; 109.0 ps)
    * - FF
-     - 186.1 ps (154.5 ps)
-     - 78.0 ps (82.9 ps)
+     - 169.6 ps (177.3 ps; 154.5 ps)
+     - 77.6 ps (78.0 ps; 82.9 ps)
+
+The views are written without a driver on the clock port, as the chip's tree drives it. With sign-off's BUFx2 on
+the port, the mean arrival at the registers is 333.9, 234.6 and 179.7 ps at SS, TT and FF. An earlier edition
+of this table gave 349.9, 245.0 and 186.1 ps for run 40; those were not its views' figures, which run 42's
+build of 46f2dbc gives as above. The registers of ``clk`` now lie within 17.5 ps of each other at SS (36.8 ps
+in run 40), those on port paths within 8.8 ps of their mean.
 
 Two abutted slices pass the bus from stage 2 of one to stage 1 of the next with no wire between the pins, and
 each keeps to half the period on its side: 312.5 ps. Inside the block the through-bus inputs are the grade's
-tightest input paths, +22.0 ps of setup at SS by the router on run 40, because their registers stand at the west
-edge and need hold padding at FF. The neighbours' ``clk`` pins must therefore see the same insertion from the
-chip's tree: any skew between neighbouring slices comes off that margin at SS, or off the hold margin at FF,
-where the grade's repair keeps 10 ps and sign-off reads no hold slack under 7.4 ps anywhere in the block.
+tightest input paths, +29.4 ps of setup at SS and +14.5 ps of hold at FF by sign-off on run 50, because their
+registers stand at the west edge and need hold padding at FF. The neighbours' ``clk`` pins must therefore see
+the same insertion from the chip's tree: any skew between neighbouring slices comes off that margin at SS, or
+off the hold margin at FF, where the grade's repair keeps 10 ps and sign-off reads no hold slack under 7.0 ps
+anywhere in the block.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-The grade draws 105.30 mW on the sustained workload at TT (release 1.4: 95.284 mW); leakage is 2.02 mW
-at TT, of which the SRAMs' 1.93 mW is most. The SRAM figures
-rest on the kit's abstract views and are estimates. The static drop is 1.38% (9.6 mV, VSS; VDD 1.22%) on the worse rail, within the
+The grade draws 105.50 mW on the sustained workload at TT (release 1.4: 95.284 mW), of which the clock tree
+6.74 mW; leakage is 2.03 mW at TT, of which the SRAMs' 1.93 mW is most. The SRAM figures
+rest on the kit's abstract views and are estimates. The static drop is 1.42% (9.96 mV, VSS; VDD 1.31%) on the worse rail, within the
 block's 1.5% share of the chip's 3% with the feed points of ``signoff/caiman_ddc.power.toml``, which are those
 of release 1.4. The grade has a VSS strap on M5 over the rail ends west of weight bank 0 in place of release
-1.4's single feed there. The clock skew reads 36.8 ps against the specification's 30 ps, so release 2.0 is not
-signed off (the open items); the port registers lie within 20.7 ps of their mean, which is what the port
-budgets rest on.
+1.4's single feed there.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
 
 Sixteen chains as before, 15 on ``clk`` of 769 or 770 flip-flops and one on ``hclk``; the order is new and stands
 in the build's ``scan/chains_cts.txt`` for pattern generation. The grade has its own spare groups by the rule of
-release 1.3 (51 groups, 714 cells, reach 21.1 um), so a later fix of the grade is a metal-only change of its own layout.
+release 1.3 (55 groups, 770 cells, reach 20.6 um), so a later fix of the grade is a metal-only change of its own layout.
 
 Open items
 ----------

@@ -79,7 +79,7 @@ Figures
    * - Clock-pin slew at TT; skew at the port registers
      - 52.6 ps; 19.7 ps
      - 27.4 ps; 11.9 ps
-   * - Clock skew at TT, specification's tree target 30 ps
+   * - Clock skew at SS, specification's tree target 30 ps
      - 38.6 ps, missed
      - 22.8 ps
    * - Static IR drop
@@ -107,7 +107,7 @@ keep their order. The CAIMAN-DDC integration notes give the comparison.
 Known limits
 ------------
 
-The clock tree misses the specification's skew target of 30 ps: run 17 measured 38.6 ps at TT, against
+The clock tree misses the specification's skew target of 30 ps: run 17 measured 38.6 ps at SS (sign-off's figure; 27.5 ps at TT), against
 22.8 ps in release 1.1. The leaves were built for 86 ps of slew on smaller buffers to save power, and the
 slower edges spread the arrivals. Setup and hold are met at both corners with the 5% OCV derates, and the port
 registers, which set the budgets that the chip sees, lie within 19.7 ps of each other, so the miss costs no
@@ -165,7 +165,7 @@ the kit's abstract views, so figures that involve them are estimates.
      - <= 60 ps
      - 52.6 ps
      - sign-off clocks
-   * - Clock skew at TT, tree target of the specification
+   * - Clock skew at SS, tree target of the specification
      - <= 30 ps
      - **missed: 38.6 ps** (22.8 ps in 1.1); the slower leaves of the power recovery spread the arrivals. Setup and hold are met at both corners with OCV, and the port registers lie within 19.7 ps
      - sign-off clocks

@@ -75,7 +75,7 @@ Results
    * - Hold, both modes
      - +8.2 ps at FF, +25.9 ps at SS
      - +8.2 ps at FF, +25.8 ps at SS
-   * - Clock skew at TT (target 30 ps); port registers; clock-pin slew
+   * - Clock skew at SS (target 30 ps); port registers; clock-pin slew at TT
      - 38.6 ps, missed; 19.7 ps; 52.6 ps
      - the same
    * - Static drop, VSS
@@ -103,7 +103,7 @@ Known limits
 ------------
 
 The clock tree is that of release 1.2, so it misses the specification's skew target of 30 ps in the same way
-(38.6 ps at TT in release 1.2); setup and hold are met at both corners, and the port registers lie within
+(38.6 ps at SS in release 1.2); setup and hold are met at both corners, and the port registers lie within
 19.7 ps. The tie nets were routed beside clock wires at the kit's normal spacing in 65 places where the clock
 nets' own rule asks for twice that; the ties are constant, so they add capacitance to those clock wires but no
 noise. The limits of release 1.2 stand: SRAM figures are estimates from the kit's abstract views, the sign-off
@@ -165,7 +165,7 @@ abstract views, so figures that involve them are estimates.
      - <= 60 ps
      - 52.6 ps
      - sign-off clocks
-   * - Clock skew at TT, tree target of the specification
+   * - Clock skew at SS, tree target of the specification
      - <= 30 ps
      - **missed: 38.6 ps**, the tree of 1.2, kept; port registers within 19.7 ps
      - sign-off clocks

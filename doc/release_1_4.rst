@@ -84,7 +84,7 @@ Figures
    * - Hold, both modes
      - +8.2 ps at FF, +25.9 ps at SS
      - the same
-   * - Clock skew at TT (target 30 ps); port registers
+   * - Clock skew at SS (target 30 ps); port registers
      - 38.6 ps, missed; 19.8 ps
      - 38.6 ps, missed; 19.7 ps
    * - Static drop, worse rail, sign-off; finer rail model
@@ -112,7 +112,7 @@ give the details.
 Known limits
 ------------
 
-The clock tree misses the specification's skew target of 30 ps as in releases 1.2 and 1.3 (38.6 ps at TT);
+The clock tree misses the specification's skew target of 30 ps as in releases 1.2 and 1.3 (38.6 ps at SS);
 setup and hold are met at both corners with OCV. Power meets its target by 0.016 mW. The other rail ends west
 of the bank row past the strap at x = 62.4 um read up to 1.27% by the finer model, within the share, and are
 not fed. SRAM figures are estimates from the kit's abstract views.

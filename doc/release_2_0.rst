@@ -7,10 +7,12 @@ the same testbench and model, and the same die, pins and pin order, so that the 
 the same place. The layout is new. Releases 1.0 to 1.4 stay as they are, buildable and signed off by ``make
 signoff``.
 
-The release is not signed off. Its layout (run 40, commit 46f2dbc) closes at 625 ps and passes every check of
-sign-off run 41 but the goal on clock skew, which reads 36.8 ps against the specification's 30 ps and stands in
-``signoff/pending``; so the verdict is SIGNOFF OPEN, and the release bars, which allow nothing open, are not
-met. ``make signoff`` judged all six releases from a clean checkout in run 42 (run record 26).
+The release is signed off. Its layout is that of commit 97acc59 (run 50), in which the clock tree is balanced
+by the timer; ``signoff run signoff/caiman_ddc_1600.toml --record`` gave SIGNOFF PASS with every goal met
+(run 50), and the release run, ``--release`` on a clean checkout of the release commit 7f68a16, gave SIGNOFF
+PASS with every recorded figure equal (run 51; run record 43). ``make signoff`` judged all six releases again
+(run 52). The first layout of the grade (run 40, commit 46f2dbc) missed the specification's 30 ps skew target
+with 36.8 ps; run record 43 finds the cause and the fix.
 
 What is new
 -----------
@@ -34,12 +36,19 @@ What is new
      - ``grade/1600/settings.tcl``, ``flow/``
    * - Own checks and simulations of the grade, its views against release 1.4
      - ``grade/1600/grade.mk``
+   * - The clock tree balanced by the timer, on estimates that foretell extraction by the kit's rules: twice on
+       the placed tree, twice on the routed tree ahead of the last repair (run record 43)
+     - ``flow/clock_balance.tcl``, ``grade/1600/settings.tcl``
+   * - Spare groups planned to a reach judged also at free points every 2 um, where later hold buffers may stand
+     - ``grade/1600/spare_plan.tcl``, ``eco/spares/plan.py``
+   * - The clock skew measure, equal to sign-off's (``make skew``, ``skew_stages``, ``tree_picture``)
+     - ``flow/clock_skew.mk``
 
 Targets
 -------
 
-Figures from run 41 on run 40's layout. The goals stand in ``signoff/caiman_ddc_1600.toml``, set before the
-grade's first sign-off run. SRAM figures are estimates.
+Figures from run 50 on the release layout (commit 97acc59), equal in run 51. The goals stand in
+``signoff/caiman_ddc_1600.toml``, set before the grade's first sign-off run. SRAM figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +59,11 @@ grade's first sign-off run. SRAM figures are estimates.
      - Source
    * - Core clock at SS, 5% OCV, 20 ps uncertainty
      - 625 ps
-     - setup +15.9 ps (``func``), +217.8 ps (``shift``)
+     - setup +16.5 ps (``func``), +221.1 ps (``shift``)
      - sign-off slack
    * - Hold at FF and SS, both modes
      - >= 6 ps for the top
-     - +7.4 ps (FF), +23.6 ps (SS)
+     - +7.0 ps (FF), +26.4 ps (SS)
      - sign-off slack
    * - Function at ``+period_ns=0.625``
      - the bench of release 1.4 on the RTL and both netlists
@@ -74,31 +83,31 @@ grade's first sign-off run. SRAM figures are estimates.
      - ``make gr_compare_views``, ``gr_checks``
    * - SLVT share
      - <= 32%
-     - 14.7% (8,566 of 58,332 placed cells; 17.9% of the 47,961 logic cells)
+     - 18.1% (10,300 of 56,869 placed cells)
      - ``make gr_checks``
    * - Window and weight register fanout
      - <= 24
-     - 10
+     - 12
      - ``make gr_checks``
-   * - Clock skew (goal)
+   * - Clock skew at SS (goal), the specification's tree target
      - <= 30 ps
-     - **missed: 36.8 ps**, listed in ``signoff/pending``; port registers within 20.7 ps
-     - sign-off clocks, goals
+     - 17.5 ps (16.0 ps at TT); port registers within 8.8 ps
+     - sign-off clocks, goals; ``make skew``
    * - Clock-pin slew at TT
      - <= 60 ps
-     - 33.0 ps
+     - 35.0 ps
      - sign-off clocks
    * - Power on the workload at TT (goal)
      - <= 107.0 mW
-     - 105.30 mW, of which SRAMs 61.41 mW (estimate), leakage 2.02 mW
+     - 105.50 mW, of which SRAMs 61.39 mW (estimate), clock tree 6.74 mW, leakage 2.03 mW
      - sign-off power
    * - Static IR drop per rail (goal)
      - <= 1.5%, the block's share of 3%
-     - 1.38% (9.6 mV, VSS), 1.22% (VDD)
+     - 1.42% (9.96 mV, VSS), 1.31% (VDD)
      - sign-off ir
    * - Spares
      - the rule of release 1.3, reach <= 25 um
-     - 51 groups, 714 cells, reach 21.1 um
+     - 55 groups, 770 cells, reach 20.6 um
      - ``make gr_spare_check``
    * - DRC, LVS, routing, equivalence
      - clean; proved
@@ -120,46 +129,46 @@ Before and after
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 (runs 40 and 41)
+     - Release 2.0 (run 50)
      - Release 1.4 (runs 23 to 25)
    * - Clock period at SS
      - 625 ps
      - 680 ps
    * - Logic cells of synthesis; placed cells (taps and fill left out)
-     - 47,961; 58,332
+     - 47,961; 56,869
      - 47,147; 56,910 in release 1.3, the same in 1.4
    * - Cell area; utilization with taps and macros
-     - 9,401.7 um\ :sup:`2`; 68.8%
+     - 9,315.4 um\ :sup:`2`; 68.4%
      - 9,248.1 um\ :sup:`2`; 68.1%
    * - SLVT share
-     - 14.7% (8,566 cells)
+     - 18.1% (10,300 cells)
      - 0.1%
    * - Hold cells
-     - 3,390 (217.8 um\ :sup:`2`), buffers and the kit's two smaller delay cells
+     - 2,704 (176.4 um\ :sup:`2`), buffers and the kit's two smaller delay cells
      - the hold buffers and delay cells of release 1.2
    * - Power on the workload at TT; SRAMs (estimate); clock tree; leakage
-     - 105.30 mW; 61.41 mW; 6.87 mW; 2.02 mW
+     - 105.50 mW; 61.39 mW; 6.74 mW; 2.03 mW
      - 95.284 mW; 58.11 mW; 5.40 mW; 1.95 mW
    * - Setup at SS, ``func`` and ``shift``
-     - +15.9 ps, +217.8 ps
+     - +16.5 ps, +221.1 ps
      - +9.4 ps, +141 ps
    * - Hold at FF and SS
-     - +7.4 ps, +23.6 ps
+     - +7.0 ps, +26.4 ps
      - +8.2 ps, +25.9 ps
-   * - Clock skew; port registers; clock-pin slew at TT
-     - 36.8 ps (goal 30 ps, missed); 20.7 ps; 33.0 ps
+   * - Clock skew at SS; port registers; clock-pin slew at TT
+     - 17.5 ps (goal 30 ps; run 40: 36.8 ps); 8.8 ps; 35.0 ps
      - 38.6 ps (missed); 19.8 ps; 52.6 ps
    * - Mean clock insertion at SS, TT, FF (views)
-     - 349.9, 245.0, 186.1 ps
+     - 312.7, 220.5, 169.6 ps (run 40: 325.1, 230.0, 177.3 ps)
      - 292.7, 204.2, 154.5 ps
    * - Static drop, worse rail
-     - 1.38% (9.6 mV, VSS), with a VSS strap over the rail ends west of bank 0
+     - 1.42% (9.96 mV, VSS), with a VSS strap over the rail ends west of bank 0
      - 1.27% (8.9 mV, VSS), with one feed at y = 19.98 um
    * - Signal wire
-     - 407,965 um
+     - 397,775 um
      - 406,557 um
    * - Spares
-     - 51 groups, 714 cells, reach 21.1 um, placed before hold repair
+     - 55 groups, 770 cells, reach 20.6 um, placed before hold repair
      - 47 groups, 658 cells (14 taken by release 1.4), reach 24.0 um
    * - Throughput, latency
      - 8.000, 8247 cycles
@@ -178,9 +187,8 @@ unchanged. Power rises with the clock and the SLVT cells; the static drop stays 
 Known limits
 ------------
 
-The clock skew misses its goal (36.8 ps against 30 ps). The tree is that of release 1.0, which its builder
-balanced to 15.7 ps; routing spreads it, and three trials to rebalance the routed tree did not bring it
-under the target (run record 26). The through-bus inputs hold the grade's tightest setup (+22 ps at SS by the
-router) and need the chip's tree to keep neighbouring slices' clocks together. The bench runs its clock at
-626 ps at ``+period_ns=0.625`` (design review, DR-28). SRAM figures are estimates from the kit's abstract
-views.
+Hold at FF keeps 1.0 ps over the 6 ps that the top needs (+7.0 ps), and the drop 0.08 points under its 1.5%
+goal (1.42% on VSS). The through-bus inputs hold the grade's tightest setup and need the chip's tree to keep
+neighbouring slices' clocks together. The bench runs its clock at 626 ps at ``+period_ns=0.625`` (design
+review, DR-28). SRAM figures are estimates from the kit's abstract views. The release documents of run 40 gave
+its mean clock insertion as 349.9, 245.0 and 186.1 ps; its views give 325.1, 230.0 and 177.3 ps (above).

@@ -456,13 +456,24 @@ The macro clock pins hang on the register tree, not on a tree of their own, so t
 that feed it are clocked together and hold costs few buffers. Each SRAM gets a leaf of its own. The tree is
 built for a skew of at most 30 ps, and the constraints are read again once it is built, so that the port
 budgets count from the mean clock arrival at the port registers. Run 7 (release 1.0) measured 222 ps of insertion on
-``clk`` at TT and 22.8 ps of skew.
+``clk`` at TT and 22.8 ps of skew. The skew is sign-off's ``clock_skew_ns``: the latest register clock pin of
+``clk`` less the earliest, at SS, each at the middle of its early and late arrival (run record 43); earlier
+editions of this section called it a TT figure.
 
-The tree of release 1.2 misses that target: run 17 measured 38.6 ps of skew at TT. Its leaves were built for
-86 ps of slew on smaller buffers to save power, and the slower edges spread the arrivals further than the
-fast leaves of release 1.0 did. Setup and hold are met at both corners with the 5% OCV derates, so the miss
-costs no timing inside the block, and the port registers, which set the budgets that the chip sees, lie
-within 19.7 ps of each other. Release 1.3 keeps this tree, so the miss stands there too.
+The tree of release 1.2 misses that target: run 17 measured 38.6 ps of skew at SS (27.5 ps at TT). Its leaves
+were built for 86 ps of slew on smaller buffers to save power. The tree builder balances by a delay model of
+its own, which reads a branch behind a slow edge faster than the timer does: it reported 28.1 ps for this tree,
+which the timer read as 37.7 ps before routing. That is the cause that run record 43 found in the 1.6 GHz grade
+too, here on a tree that the builder had already built near the target. Setup and hold are met at both corners
+with the 5% OCV derates, so the miss costs no timing inside the block, and the port registers, which set the
+budgets that the chip sees, lie within 19.7 ps of each other. Releases 1.3 and 1.4 keep this tree, so the miss
+stands there too. A later 1.47 GHz release that is laid out anew would meet the target as the grade does:
+estimates by the kit's rules and the tree balanced by the timer, on the placed tree and on the routed one
+(``flow/clock_balance.tcl``). Kept as released, the tree of release 1.2 could only be balanced as an ECO on
+its routed database (the routed passes alone, which resize and reflavour cells in their sites and reroute
+their nets). In the grade the balance cost no clock power (6.74 mW against 6.87 mW before) and lowered the
+mean insertion at SS by 15 ps; on release 1.2's slow leaves it would make cells larger or LVT, and release 1.4
+keeps only 0.016 mW of its power target, so that power would have to be found elsewhere in the same release.
 
 Power
 -----
@@ -1002,8 +1013,9 @@ The options, in the order of their cost to the chip:
   them; on the 47,961 logic cells of the grade's synthesis the share would read higher, and the cap is met on
   either count. Unrecovered, the repair took 21,476 of 57,352 cells to SLVT (37.4%, run 27), which breaks the
   cap; with the recovery, run 29 needed 7,328 SLVT cells of 58,023 (12.6%), and the grade's layout (run 40),
-  whose last repair also gives SLVT to the paths that it leaves under its margin, has 8,566 of 58,332
-  (14.7%; 17.9% of the 47,961 synthesized logic cells).
+  whose last repair also gives SLVT to the paths that it leaves under its margin, had 8,566 of 58,332
+  (14.7%; 17.9% of the 47,961 synthesized logic cells). With the estimates by the kit's rules the release
+  layout (run 50) has 10,300 of 56,869 (18.1%).
 * Sizing. Repair sizes cells on the failing paths as at 680 ps; utilization stays at 69%.
 * Macro placement. The macros, the bank row and the through-bus band stay where release 1.4 has them, since
   no SRAM path lacks more than SLVT gives, and any move would change the floorplan that the pins of 1.4 are
@@ -1035,7 +1047,7 @@ and sign-off must read at least 6 ps at the block so that the top keeps its marg
 SLVT pick in every stage. Hold repair buffers the
 short paths after the tree and at global route, as at 680 ps, and may take the kit's two smaller delay cells
 (``HB1xp67``, ``HB2xp67``), as release 1.2 did, so that the through-bus inputs' padding leaves the west edge
-room for the spares. Run 40 took 3,390 hold cells (217.8 um\ :sup:`2`), against 3,688 buffers in release 1.0,
+room for the spares. Run 40 took 3,390 hold cells (217.8 um\ :sup:`2`) and run 50 2,704 (176.4 um\ :sup:`2`), against 3,688 buffers in release 1.0,
 most of them on SRAM data inputs, which need 50 ps at every corner. The recovery to LVT only slows cells, so it
 cannot break hold; the SLVT that the last repair adds comes ahead of its hold repair.
 
@@ -1043,14 +1055,36 @@ Clock tree
 ~~~~~~~~~~
 
 The grade takes the tree of release 1.0, not that of release 1.2: leaves at the flow's slew on buffers up to
-BUFx12f, which release 1.0 built to 22.8 ps of skew at TT (run 7), within the specification's 30 ps target
-that releases 1.2 to 1.4 miss with their slower leaves. Its faster leaves cost power, which the grade's power
-goal carries. In the grade the builder balanced it to 15.7 ps, but routing spread it: sign-off read 32.2 ps
-(run 39) and 36.8 ps (run 40), so the target is missed, and release 2.0 is not signed off until it is met.
-The latest registers hang under one branch (south middle), the earliest under another (north); three trials
-to rebalance the routed tree are in the run record. Skew is a goal of the grade's sign-off configuration
-(``clock_skew_ns`` at most 0.030, in ``signoff/caiman_ddc_1600.toml`` with the power and drop goals; the
-locked limits keep the 3% drop limit of both grades).
+BUFx12f, which release 1.0 built to 22.8 ps of skew (run 7), within the specification's 30 ps target that
+releases 1.2 to 1.4 miss with their slower leaves. Its faster leaves cost power, which the grade's power
+goal carries. Skew is a goal of the grade's sign-off configuration (``clock_skew_ns`` at most 0.030, in
+``signoff/caiman_ddc_1600.toml`` with the power and drop goals; the locked limits keep the 3% drop limit of
+both grades).
+
+Cause. In runs 39 and 40 the builder reported 14.2 and 15.7 ps, but sign-off read 32.2 and 36.8 ps. Run
+record 43 measures the tree after every step with sign-off's own measure: of the 21.1 ps in run 40, 17.8 ps
+lay between the builder's delay model and the timer on the tree as built, before anything else touched it;
+the steps after the tree took 2.1 ps off (repair's sizes); the flow's estimate read the routed wires 5.5 ps
+narrower than extraction did, about 1.1 ps of that the kit's via resistances. Routing bent no trunk: each
+clock net stayed within 10% of its pins' span. The builder reads a branch behind a slow edge too fast: the
+latest 231 registers sat on eleven BUFx8 leaves behind one BUFx12f that drives 18 loads, whose 66 ps edge
+makes each leaf take 61 ps, against 39 ps behind a sharp edge. The strap of run 40 changed the placement, so
+the builder built a different tree, not the same tree routed differently.
+
+Fix. The grade's estimates foretell extraction by the kit's rules (``estimate_from_rules``), which put the
+placed tree within a few ps of the routed one, and the tree is balanced by the timer
+(``flow/clock_balance.tcl``): the highest cell of the tree, buffer or clock gate, whose registers all lie in
+the later half of the spread takes a larger size or LVT, the one whose registers all lie in the earlier half a
+smaller size or RVT, and a change stays only where it narrows the spread, or keeps it and draws the registers
+outside a 12 ps band round the median closer. This runs twice on the placed tree, since legalizing the
+resized cells moves some, and twice on the routed tree on extracted parasitics ahead of the last repair,
+which routes only the changed nets again. In run 48 the tree read 33.2 ps as built, 16.5 ps balanced,
+21.7 ps routed and 18.1 ps after the routed passes. The release layout (run 50) has the same placed tree; its
+routed passes resized 15 cells, and sign-off read 17.5 ps at SS (16.0 ps at TT by the project's measure), with
+18 cells of the tree on a size or flavour that the builder does not use (14 LVT, three BUFx10, one ICGx2) and
+6.74 mW of clock power against 6.87 mW before. Of five attempts (runs 44 to 48), stronger cells for the builder
+alone also met the target (25.2 ps), but by the builder's draw: other lists of cells read 22.6 to 26.0 ps
+before routing.
 
 Spares, grid and feeds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1059,14 +1093,18 @@ The spare groups follow the rule of release 1.3 (about 1% of the logic cells, by
 of 25 um from every logic cell and register, twelve cells and two ties a group), by its plan. They are placed
 once the clock tree stands and before hold repair, because on the routed layout the through-bus inputs' hold
 buffers had filled the west end of the bus band (run 30), and the plan aims at 22 um so that the cells that
-repair adds later stay within 25 um. Run 40 has 51 groups, 714 cells and a reach of 21.1 um.
+repair adds later stay within 25 um. Reach is judged also at free points every 2 um outside the macros'
+keep-outs, since with the routed tree balanced the routed repair put hold buffers beside the coverage
+buffer's SRAM where no cell stood when the groups were planned (run 49). Run 50 has 55 groups, 770 cells
+(1.37% of the judged cells) and a reach of 20.6 um.
 
 The power grid is that of release 1.0, with the rail ends west of weight bank 0 fed at the grid stage, so that
 placement and routing take the feed as a fixed shape from the start. Release 1.4's single stack on the rail at
 y = 19.98 um (run 29) was not enough in the grade: sign-off read 1.70% on VSS at the rail end at y = 30.78 um
 (run 39), where the grade's repair puts more cells. The grade takes instead a VSS strap on M5 at x = 65.724 um
 with the grid's own via stack onto each of the 60 VSS rails that end at the bank's halo and onto the six M6
-stripes it crosses (``grade/1600/bank_edge_strap.tcl``), and sign-off reads 1.38% (run 40).
+stripes it crosses (``grade/1600/bank_edge_strap.tcl``), and sign-off reads 1.38% (run 40) and 1.42% (run 50,
+whose worst point is at a clock buffer in the middle of the die).
 
 Power and drop at 1.6 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -84,7 +84,7 @@ Sign-off
    * - Power at TT
      - 97.833 mW
      - 97.834 mW
-   * - Clock skew, worst clock-pin slew at TT
+   * - Clock skew at SS, worst clock-pin slew at TT
      - 22.8 ps, 27.4 ps
      - 22.8 ps, 27.4 ps
    * - Static drop (worse rail)

@@ -89,7 +89,7 @@ report the spares' open outputs or constant nets, so the configuration lists non
    * - Power on the workload at TT; SRAMs (estimate); leakage
      - 95.278 mW; 58.114 mW; 1.95371 mW
      - 95.281 mW; 58.114 mW; 1.95378 mW
-   * - Clock tree power; clock skew at TT; port-register skew; clock-pin slew
+   * - Clock tree power; clock skew at SS; port-register skew; clock-pin slew
      - 5.4015 mW; 38.57 ps; 19.73 ps; 52.60 ps
      - 5.4019 mW; 38.58 ps; 19.73 ps; 52.62 ps
    * - Setup at SS, ``func`` and ``shift``

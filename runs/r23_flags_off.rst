@@ -97,7 +97,7 @@ Before and after
    * - Hold at FF and SS
      - +8.20 ps, +25.86 ps
      - the same
-   * - Clock skew at TT; port registers
+   * - Clock skew at SS; port registers
      - 38.58 ps; 19.73 ps
      - 38.62 ps; 19.77 ps
    * - Static drop, worse rail

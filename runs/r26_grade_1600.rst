@@ -108,7 +108,9 @@ under one branch (``clkbuf_6_21_0_clk``, south middle, seven levels deep), the e
 judged by the same spread after routing again: resizing leaf buffers up or down a ladder toward the mean
 (35.9 ps), a buffer in front of each early leaf (39.7 ps, the buffer's delay overshot) and a stronger and a
 weaker cell on those two branches (37.4 ps). None was kept. A lower skew target for the tree builder
-changed nothing, since it already built to 15.7 ps. The miss stands in ``signoff/pending`` with its figure.
+changed nothing, since it already built to 15.7 ps. The miss stands in ``signoff/pending`` with its figure. (Run
+record 43 later found the cause, the builder's delay model against the timer's on the tree as built, and fixed
+it; the paragraph above is kept as it was judged then.)
 Setup and hold are met at every corner with the 5% OCV derates, and the port registers lie within 20.7 ps of
 their mean, inside the budgets' 31 ps.
 
@@ -197,7 +199,8 @@ Before and after
      - 36.8 ps (goal 30 ps, missed); 20.7 ps; 33.0 ps
      - 38.6 ps (missed); 19.8 ps; 52.6 ps
    * - Mean clock insertion at SS, TT, FF (views)
-     - 349.9, 245.0, 186.1 ps
+     - 325.1, 230.0, 177.3 ps (an earlier edition gave 349.9, 245.0 and 186.1 ps, which are not the views'
+       figures; run 42's build gives these)
      - 292.7, 204.2, 154.5 ps
    * - Static drop, worse rail
      - 1.38% (9.6 mV, VSS), with a VSS strap over the rail ends west of bank 0
