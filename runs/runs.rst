@@ -363,6 +363,112 @@ Area is the core's, with the utilization of cells, taps and macros.
      - none reported
      - 0
      - as runs 7 to 41
+   * - 43 (``r43_clock_skew``)
+     - 93e0467 with the tree stage's snapshots
+     - run 40's tree stage rebuilt (``4_1_cts.odb`` byte for byte); the skew measured after every step: 33.5 ps
+       as built, where the builder reported 15.7
+     - as run 40
+     - 
+     - 
+     - 
+     - 
+     - as run 40
+   * - 44 (``r43_clock_skew``)
+     - attempt A, scratch folder
+     - routed; stronger cells for the tree builder (BUFx16f); skew 18.8 ps as built, 29.2 at global route,
+       25.2 routed
+     - -2.6 (router)
+     - -3.2
+     - +1.7 (router)
+     - none reported
+     - 0
+     - 
+   * - 45 (``r43_clock_skew``)
+     - attempt B, scratch folder
+     - routed; the tree balanced by the timer; 16.0 ps balanced, 25.9 at global route, 24.0 routed
+     - -2.1 (router)
+     - -5.2
+     - +1.2 (router)
+     - none reported
+     - 0
+     - 
+   * - 46 (``r43_clock_skew``)
+     - attempt C, scratch folder
+     - routed; B with estimates by the kit's rules; 23.4 ps balanced, 23.6 at global route, 21.0 routed
+     - +5.6 (router)
+     - 0
+     - +1.2 (router)
+     - none reported
+     - 0
+     - 
+   * - 47 (``r43_clock_skew``)
+     - attempt D, scratch folder
+     - routed; C with finer steps; 22.1 ps after legalizing, 21.6 at global route, 26.5 routed
+     - +7.4 (router)
+     - 0
+     - +1.6 (router)
+     - none reported
+     - 0
+     - 
+   * - 48 (``r43_clock_skew``)
+     - attempt E, scratch folder
+     - routed; D with a second placed pass and two routed passes; 16.5 ps placed, 20.7 at global route,
+       18.1 final
+     - +1.7 (router)
+     - 0
+     - +3.5 (router)
+     - none reported
+     - 0
+     - 
+   * - 49 (``r43_clock_skew``)
+     - 3e0ff3e
+     - attempt E in the grade's folder, whole sign-off with ``--record``: SIGNOFF PASS, skew 17.9 ps, but the
+       own spare check failed (six hold buffers 25.2 to 25.8 um from a group); recorded rows taken back
+     - +17.4 (sign-off)
+     - 0
+     - +7.8 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.3%
+   * - 49b (``r43_clock_skew``)
+     - 3e0ff3e, spare plan to 20 um, scratch folder
+     - the same six hold buffers 25.2 to 25.8 um from a group: no cell stood there when the groups were planned
+     - 
+     - 
+     - 
+     - none reported
+     - 0
+     - 
+   * - 50 (``r43_clock_skew``)
+     - 97acc59
+     - the spare plan judges free points too; whole sign-off with ``--record``: SIGNOFF PASS, skew 17.5 ps,
+       power 105.50 mW, drop 1.42%; every own check passes
+     - +16.5 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.4%
+   * - 51 (``r43_clock_skew``)
+     - 7f68a16, clean checkout
+     - the grade's release run: ``make gr_views`` (final DEF equal to run 50's), then ``signoff run --release``:
+       SIGNOFF PASS, record 19 of 19 equal; ``.ci/run`` passed beside it in 23 min 28 s
+     - +16.5 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - none reported
+     - 0
+     - as run 50
+   * - 52 (``r43_clock_skew``)
+     - 7f68a16, clean checkout
+     - ``make signoff`` with the release bars, all six releases SIGNOFF PASS, every record equal, every own
+       check passed; 85 min 13 s (layouts 11 min 42 s)
+     - +16.5 (sign-off, 2.0)
+     - 0
+     - +7.0 (FF, 2.0)
+     - none reported
+     - 0
+     - as runs 7 to 51
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

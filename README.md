@@ -8,24 +8,27 @@ fifteen SRAM macros, for sixteen abutted copies on the chip, in two speed grades
 (203.472 x 127.170 um) and pins: 680 ps (1.47 GHz, releases 1.0 to 1.4) and 625 ps (1.6 GHz, release 2.0) at
 the SS corner.
 
-![Release 2.0, the 1.6 GHz grade: SRAMs at the edges, the bank row across the lower third, the MAC array above it (make gr_picture, reduced to 32 colours)](runs/r26_layout_1600.png)
+![Release 2.0, the 1.6 GHz grade: SRAMs at the edges, the bank row across the lower third, the MAC array above it (make gr_picture on run 50's layout, reduced to 32 colours)](runs/r43_layout_1600.png)
 
 ## Releases
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 2.0 | 46f2dbc, not signed off | run 41, SIGNOFF OPEN: every check passed but the goal on clock skew (36.8 ps against 30 ps), which `signoff/pending` lists; run 42 (`make signoff` with the release bars) judged it again | the 1.6 GHz grade: the function of 1.4 laid out anew at 625 ps in the outline and with the pins of 1.4, SLVT where the period needs it, its own spare groups |
+| 2.0 | 7f68a16 | run 50 (`--record`) and run 51 (`--release`, clean checkout), SIGNOFF PASS with every goal met; run 52 (`make signoff`) judged it again | the 1.6 GHz grade: the function of 1.4 laid out anew at 625 ps in the outline and with the pins of 1.4, SLVT where the period needs it, its clock tree balanced by the timer, its own spare groups |
 | 1.4 | 65a9a0a | run 25, SIGNOFF PASS with the release bars | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
 | 1.3 | 543decb | run 22, SIGNOFF PASS with the release bars | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars | the slice, signed off at full size |
 
-**Status: release 2.0 is laid out and closed at 625 ps, but not signed off: its clock skew misses the 30 ps
-goal (36.8 ps, run 41), and that is the one open item of its sign-off.** Setup (+15.9 ps at SS) and hold
-(+7.4 ps at FF) are met with OCV at every corner, drop (1.38%) and power (105.3 mW) meet their goals, and every
-own check passes. Release 1.4, signed off by run 25, is the newest signed-off release. The figures of
-release 2.0 come from run 40's layout and run 41's sign-off run, on commit 46f2dbc.
+**Status: release 2.0 is signed off** (SIGNOFF PASS with the release bars, run 51, on a clean checkout of
+7f68a16). Its clock tree, whose first layout missed the specification's 30 ps target (36.8 ps, run 40), is now
+balanced by the timer and reads 17.5 ps at SS; setup (+16.5 ps at SS) and hold (+7.0 ps at FF) are met with
+OCV at every corner, drop (1.42%) and power (105.5 mW) meet their goals, and every own check passes. The
+figures of release 2.0 come from run 50's sign-off run on the layout of commit 97acc59, which the release
+commit 7f68a16 rebuilds bit for bit; later commits change documents (and `tools/README.rst`) only. Nothing is open in
+`signoff/pending`. Run 52 (`make signoff` with the release bars on a clean checkout of 7f68a16) judged all
+six releases again: SIGNOFF PASS for each, with every recorded figure equal.
 
 Release notes are in `doc/` (`release.rst` for 1.0, `release_1_1.rst` to `release_1_4.rst`, `release_2_0.rst`),
 with the targets tables of the earlier releases. The specification, interface, integration notes, design review
@@ -35,26 +38,27 @@ and testbench plan are there too, and the run records in `runs/`.
 
 ### Release 2.0
 
-Figures from run 41 (`signoff run --record` on run 40's layout, commit 46f2dbc). The goals stand in
+Figures from run 50 (`signoff run --record` on the layout of commit 97acc59), equal in run 51 (`--release` on
+a clean checkout of 7f68a16). The goals stand in
 `signoff/caiman_ddc_1600.toml`, set before the grade's first sign-off run, and the plan in the specification,
 section "Release 2.0". SRAM timing and power rest on the kit's abstract views, so figures that involve them are
 estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 20 ps uncertainty | 625 ps | setup +15.9 ps (`func`), +217.8 ps (`shift`) | sign-off slack |
-| Hold at FF and SS, both modes | >= 6 ps for the top | +7.4 ps (FF), +23.6 ps (SS) | sign-off slack |
+| Core clock at SS, 5% OCV, 20 ps uncertainty | 625 ps | setup +16.5 ps (`func`), +221.1 ps (`shift`) | sign-off slack |
+| Hold at FF and SS, both modes | >= 6 ps for the top | +7.0 ps (FF), +26.4 ps (SS) | sign-off slack |
 | Function at `+period_ns=0.625` | the bench of release 1.4 on the RTL and both netlists | 12 of 12 runs pass; gate simulation passes | sign-off bench, gatesim |
 | Coverage, lines and branches; mutants, all and control | >= 90%; >= 85%, >= 70% | 99.8%, 99.4%; 96.7%, 95% | sign-off coverage, mutants |
 | Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 (8254 from presentation) | bench `workload` |
 | Die, pins, pin order | those of release 1.4 | equal: die and all 701 pins of the LEF abstract | `make gr_compare_views`, `gr_checks` |
-| SLVT share | <= 32% | 14.7% (8,566 of 58,332 placed cells; 17.9% of the 47,961 logic cells) | `make gr_checks` |
-| Window and weight register fanout | <= 24 | 10 | `make gr_checks` |
-| Clock skew (goal) | <= 30 ps | **missed: 36.8 ps**, listed in `signoff/pending`; port registers within 20.7 ps | sign-off clocks, goals |
-| Clock-pin slew at TT | <= 60 ps | 33.0 ps | sign-off clocks |
-| Power on the workload at TT (goal) | <= 107.0 mW | 105.30 mW, of which SRAMs 61.41 mW (estimate), leakage 2.02 mW | sign-off power |
-| Static IR drop per rail (goal) | <= 1.5%, the block's share of 3% | 1.38% (9.6 mV, VSS), 1.22% (VDD) | sign-off ir |
-| Spares | the rule of release 1.3, reach <= 25 um | 51 groups, 714 cells, reach 21.1 um | `make gr_spare_check` |
+| SLVT share | <= 32% | 18.1% (10,300 of 56,869 placed cells) | `make gr_checks` |
+| Window and weight register fanout | <= 24 | 12 | `make gr_checks` |
+| Clock skew at SS (goal), the specification's tree target | <= 30 ps | 17.5 ps (16.0 ps at TT; run 40: 36.8 ps); port registers within 8.8 ps | sign-off clocks, goals; `make skew` |
+| Clock-pin slew at TT | <= 60 ps | 35.0 ps | sign-off clocks |
+| Power on the workload at TT (goal) | <= 107.0 mW | 105.50 mW, of which SRAMs 61.39 mW (estimate), clock tree 6.74 mW, leakage 2.03 mW | sign-off power |
+| Static IR drop per rail (goal) | <= 1.5%, the block's share of 3% | 1.42% (9.96 mV, VSS), 1.31% (VDD) | sign-off ir |
+| Spares | the rule of release 1.3, reach <= 25 um | 55 groups, 770 cells, reach 20.6 um | `make gr_spare_check` |
 | DRC, LVS, routing, equivalence | clean; proved | clean; proved | sign-off; `make gr_equiv` |
 | Views against release 1.4 | die, pins and arcs equal, port timing within the budgets | equal; view checks pass (1,388 arcs a corner within 5 ps of flat timing) | `make gr_compare_views`, `gr_view_checks` |
 | Own scripts | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates in both modes, scan shift through all 16 chains, four-state runs, SRAM enables and their mutants, spare check, view checks: all pass | `make gr_*` targets |
@@ -77,7 +81,7 @@ kit's abstract views, so figures that involve them are estimates.
 | Static IR drop per rail | each rail within the block's 1.5% share by sign-off and by the finer rail model; goal 1.4% | 1.272% (8.9 mV, VSS); finer model 1.267% | sign-off ir, goal; `make fo_rail_drop` |
 | Setup at SS, both modes, 5% OCV | >= 0 | +9.4 ps (func), +141 ps (shift); new paths +46 ps or more | sign-off slack; `make fo_paths` |
 | Hold at FF and SS, both modes | >= 6 ps for the top | +8.2 ps (FF), +25.9 ps (SS); new paths +44 ps or more | sign-off slack; `make fo_paths` |
-| Clock skew at TT, tree target of the specification | <= 30 ps | **missed: 38.6 ps**, the tree of 1.2 with one sink more; port registers within 19.8 ps | sign-off clocks |
+| Clock skew at SS, tree target of the specification | <= 30 ps | **missed: 38.6 ps** (27.5 ps at TT), the tree of 1.2 with one sink more; port registers within 19.8 ps | sign-off clocks |
 | Fanout, SLVT share, slew | <= 24; <= 32%; clock pins <= 60 ps | 12; 0.1%; 52.6 ps | `make fo_checks`, sign-off electrical, clocks |
 | Throughput, latency | 8 cycles a pixel, <= 8258 cycles | 8.000, 8247 | bench `workload` |
 | Views against 1.3 | pins, die, arcs and constraints equal | equal; largest Liberty change 94.6 ps on `scan_out[5]`, now driven by the new register; all others 1.5 ps or less | `make fo_compare_views`, `fo_view_checks` |
@@ -101,19 +105,18 @@ enable test, the pin table against `doc/pins.rst`, the early sign-off run and eq
 with their gates, equivalence and spare checks, beside the lock, design and bench checks of their
 configurations. The 1.6 GHz grade's layout runs from the start beside all of that, through detailed routing
 with its gates, equivalence and spare check, and its lock, design and bench checks and its early sign-off run
-come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on commit
-7517bef in 23 min 56 s while run 42 (`make signoff`) shared the 15 cores; the grade's layout in the background
-made it no longer than with five releases (27 min 12 s alone on 66dc7e4). It passed again on dc6bc2a in
-16 min 49 s with the cores to itself.
+come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on the release
+commit 7f68a16 in 23 min 28 s while run 51 (the grade's release run) shared the 15 cores; earlier it passed on
+dc6bc2a in 16 min 49 s with the cores to itself.
 
     make signoff
 
 rebuilds all six releases from a clean build folder and judges them: the 1.47 GHz layouts (1.0, then the ECOs
 that build on it) beside the grade's, then the six whole sign-off runs two at a time at six threads each,
 beside a third lane with every own check and simulation of each release. Add `SIGNOFF_FLAGS=--release` for the
-release bars. Run 42 ran it whole with the release bars on a clean checkout of 46f2dbc in 84 min 24 s (layouts
-11 min 29 s): releases 1.0 to 1.4 gave SIGNOFF PASS with nothing open and every recorded figure equal, every own
-check and simulation of the six releases passed, and release 2.0 failed only on its open clock-skew goal.
+release bars. Run 52 ran it whole with the release bars on a clean checkout of 7f68a16 in 85 min 13 s (layouts
+11 min 42 s): all six releases gave SIGNOFF PASS with nothing open and every recorded figure equal, every own
+check and simulation of the six releases passed, and every layout came out bit for bit as before.
 
 | Target | What it does |
 |---|---|
@@ -123,6 +126,7 @@ check and simulation of the six releases passed, and release 2.0 failed only on 
 | `make gr_checks`, `gr_routed_check`, `gr_equiv`, `gr_tests`, `gr_sram_enables_mutants` | the own checks, routed gates in both modes, equivalence, scan shift, four-state runs and SRAM enables (and their mutants) on the grade |
 | `make gr_spare_check`, `gr_spare_check_selftest`, `gr_view_checks`, `gr_compare_views` | the grade's spares, views, and views against release 1.4 |
 | `make gr_estimate`, `gr_picture`, `gr_pins` | power estimate at TT on the workload at 625 ps; the layout picture; the pin list of release 1.4 that the grade places |
+| `make skew`, `skew_stages`, `tree_picture`, `skew_selftest` | the clock skew of a layout (`SKEW_OUT`) as sign-off measures it, with its branches and paths; the same after every step of a tree stage run with `TREE_SNAPSHOTS=1`; the tree's picture; the measure's self-test |
 | `make checks`, `routed_check`, `equiv`, `view_checks`, `scan_sim`, `reset_x`, `bench_x`, `sram_enables` | the own checks and simulations of release 1.0; `eco_*`, `pr_*`, `sp_*` and `fo_*` targets run them on releases 1.1 to 1.4 |
 | `make fo_mask_list`, `fo_rail_drop`, `fo_paths`, `fo_bench_on_1_3` | release 1.4's mask list, rail model, new paths and its bench on the 1.3 RTL |
 | `make pr_estimate` | power estimate of any stage of the 1.47 GHz releases |
@@ -143,7 +147,7 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 |---|---|
 | `rtl/`, `model/`, `tb/` | the frozen RTL with the SRAM models, the reference model and the testbench |
 | `constraints/` | SDC of the modes `func` and `shift`; `constraints/1600/` those of the 1.6 GHz grade |
-| `flow/` | one Tcl script per layout stage, the own checks in `flow/checks/`, the hand-off view checks in `flow/handoff/` |
+| `flow/` | one Tcl script per layout stage, the clock tree balance, the clock skew measure and tree picture, the own checks in `flow/checks/`, the hand-off view checks in `flow/handoff/` |
 | `eco/` | releases 1.1 (`flag_mask/`), 1.2 (`power_recovery/`), 1.3 (`spares/`) and 1.4 (`flags_off/`) |
 | `grade/1600/` | release 2.0: settings, design description, pin list of 1.4, spare placement, timing of 1.4 at 625 ps, make include |
 | `tests/` | own simulations and the self-tests of the own checks |
@@ -154,13 +158,14 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 
 ## Open items
 
-- Release 2.0 is not signed off: its clock skew reads 36.8 ps against the specification's 30 ps tree target
-  (run 41, `signoff/pending`). The tree of release 1.0, built to 15.7 ps, spreads to 38 ps at SS once routed;
-  three rebalancing trials on the routed tree did not help (run record 26). Setup and hold are met at every
-  corner with OCV, and the port registers lie within 20.7 ps of their mean.
-- The clock tree of release 1.2, which releases 1.3 and 1.4 keep, misses the same target (38.6 ps at TT).
-- The through-bus inputs are the 1.6 GHz grade's tightest paths (+22 ps of setup at SS by the router); the
-  chip's tree must deliver `clk` to neighbouring slices with little skew (integration notes, section
+- The clock tree of release 1.2, which releases 1.3 and 1.4 keep as released, misses the specification's 30 ps
+  target (38.6 ps at SS, 27.5 ps at TT), for the cause that run record 43 found in the grade: the tree builder
+  reads branches behind slow edges faster than the timer does. The specification says what a later 1.47 GHz
+  release would take.
+- Release 2.0 keeps 1.0 ps of hold at FF over the 6 ps that the top needs (+7.0 ps), and its drop 0.08 points
+  under the 1.5% goal (1.42%).
+- The through-bus inputs are the 1.6 GHz grade's tightest input paths (+29.4 ps of setup at SS by sign-off);
+  the chip's tree must deliver `clk` to neighbouring slices with little skew (integration notes, section
   "Release 2.0").
 - At `+period_ns=0.625` the bench's clock runs at 626 ps, since its half period rounds to 313 ps at 1 ps
   precision. Its figures are clock-edge counts and do not move; its crossing windows run 0.16% short (design
