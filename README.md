@@ -107,7 +107,8 @@ configurations. The 1.6 GHz grade's layout runs from the start beside all of tha
 with its gates, equivalence and spare check, and its lock, design and bench checks and its early sign-off run
 come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on the release
 commit 7f68a16 in 23 min 28 s while run 51 (the grade's release run) shared the 15 cores; earlier it passed on
-dc6bc2a in 16 min 49 s with the cores to itself.
+dc6bc2a in 16 min 49 s with the cores to itself, and on 6b5b0cb (the documents of release 2.0) in
+17 min 46 s alone.
 
     make signoff
 
