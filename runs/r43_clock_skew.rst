@@ -326,6 +326,9 @@ wires closer, so the repairs added fewer hold cells (2,704 against 3,390) but mo
 under the 32% limit), which the leakage shows. Hold at FF, +7.0 ps, keeps 1.0 ps over the 6 ps that the top
 needs; the drop, 1.42% on VSS, keeps 0.08 points under the goal, at ``clkbuf_1_0__f_clk``.
 
+.. image:: r43_layout_1600.png
+   :alt: The routed layout of run 50 (make gr_picture, reduced to 32 colours).
+
 Views
 -----
 
