@@ -155,6 +155,7 @@ include tests/model/model.mk
 include eco/power_recovery/power.mk
 include eco/spares/spares.mk
 include eco/flags_off/flags_off.mk
+include eco/tree/tree.mk
 include grade/1600/grade.mk
 include flow/clock_skew.mk
 

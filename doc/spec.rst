@@ -839,6 +839,144 @@ sign-off IR check reads them, and that the project's finer rail model (``eco/fla
 linked at every V1 cut, on the same currents and the solver's voltage at the last strap) reads the worst rail
 end within 1.5% too, so that the integration notes need no longer ask the chip for 1.6%.
 
+Release 1.5
+-----------
+
+Release 1.5 brings the clock tree of release 1.4 within the specification's 30 ps target as an ECO on the
+routed and filled layout of release 1.4, the newest release at the block's own 1.47 GHz and the one that the
+chip places sixteen times. The RTL, the bench, the pins, the outline, the locked limits and every target of
+release 1.4 stay. Release 1.4 reads 38.6 ps of skew at SS (27.5 ps at TT) with its port registers within
+19.8 ps, a tree that release 1.2 built, with one sink more. This section is the plan, set down before the first
+layout run from a study on release 1.4's final database (``make tr_study``, ``eco/tree/study.tcl``), which
+times the change without touching the layout. Figures of the study are the router's timer on the parasitics
+that sign-off extracts (the skew measure's extraction of run record 43, which read release 1.4's skew as
+38.6 ps, as sign-off did). SRAM timing and power rest on the kit's abstract views, so figures that involve
+them are estimates.
+
+Skew of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+``make skew SKEW_OUT=build/caiman_ddc_flags_off`` gives every register's arrival at SS and TT on release 1.4's
+final layout: 11,551 registers of ``clk`` from 328.1 to 366.7 ps at SS (mean 346.9 ps), from 222.3 to
+249.8 ps at TT (mean 236.2 ps); ``hclk``'s 248 registers lie within 4.6 ps. The tree has 941 cells, all RVT:
+342 BUFx8, 268 BUFx6f, 158 BUFx4, 85 BUFx12f and 88 ICGx1, five to seven levels deep. 1,423 registers lie
+under 340 ps and 477 over 360 ps, so the spread is not one stray branch but two groups of branches.
+
+- Earliest 2% (231 registers, 328.1 to 330.7 ps): 107 on six BUFx8 leaves (``clkbuf_leaf_97_clk`` to
+  ``clkbuf_leaf_102_clk``, 34 to 37 loads, input slew 37 ps) behind ``clkbuf_leaf_52_clk``, at x 160 to 177 um,
+  y 50 to 74 um; 66 on four BUFx8 leaves (``clkbuf_leaf_41_clk``, ``_43``, ``_44``, ``_45``, 34 to 47 loads, input
+  slew 45 ps) behind ``clkbuf_leaf_25_clk`` at x 92 to 112 um, y 115 to 125 um; 31 on ``clkbuf_leaf_95_clk`` and
+  ``_96`` and 27 on ``clkbuf_leaf_69_clk`` (40 loads). These branches are five levels deep.
+- Latest 2% (231 registers, 361.9 to 366.7 ps): 206 on seven BUFx8 leaves (``clkbuf_leaf_70_clk`` to
+  ``clkbuf_leaf_76_clk``, 31 to 37 loads, input slew 43 ps) at x 64 to 96 um, y 2 to 20 um, six levels deep
+  behind ``clkbuf_3_2__f_clk`` (BUFx8 with one load, input slew 58 ps), ``clkbuf_leaf_20_clk`` and
+  ``clkbuf_5_0__f_clk``; 16 behind the clock gate of ``u_config.u_gate_lines`` under ``clkbuf_leaf_33_clk``
+  (BUFx4 with 8 loads, 70 ps of cell delay at an input slew of 43 ps); nine behind the weight gates of layer 3
+  and layer 1.
+
+The latest branches carry one buffer level more than the earliest, and the builder's model reads the slow
+edges behind ``clkbuf_3_2__f_clk`` and ``clkbuf_leaf_33_clk`` too fast, the cause that run record 43 found in
+the grade.
+
+What changes
+~~~~~~~~~~~~
+
+The stage (``eco/tree/tree.tcl`` with ``eco/tree/settings.tcl``, on release 1.4's ``6_2_final.odb`` and the
+parasitics that sign-off extracts from its DEF) runs in five steps, and nothing else of release 1.4 may
+change; the stage stops if a cell of release 1.4 moves, a cell other than fill under a hold buffer is removed,
+or a wire of a net that it does not touch changes.
+
+1. Tree. The timer balances the tree (the procedure of ``flow/clock_balance.tcl`` on the routed tree, at SS)
+   with ladders of one master each, so the only change is flavour: the driver of a late branch goes from RVT
+   to LVT, which has the same outline, pins and metal, so no cell moves, no wire changes and no fill is
+   touched. A change is kept only if it narrows the spread (or keeps it and draws the registers outside a
+   22 ps band closer), and if the worst setup slack at SS stays above -10 ps and the worst hold slack at FF and
+   SS above 3 ps; the endpoints between these floors and the targets are mended in steps 2 and 4. The study
+   gives 38.6 to 27.3 ps with 12 cells to LVT: ``clkbuf_3_0__f_clk`` to ``clkbuf_3_3__f_clk``,
+   ``clkbuf_4_0__f_clk``, ``clkbuf_leaf_12_clk``, ``clkbuf_leaf_33_clk``, and the clock gates of
+   ``u_config.g_l1_requant[2]``, ``[3]``, ``u_config.g_l2_requant[2]``, ``u_mac.g_col[2]``'s pipe and
+   ``u_mac.g_col[4]``'s hold gate. Sizes are not used: with the grade's size ladders the study reaches 24.0 ps,
+   but 14 of 24 cells change width and would move neighbours or need new fill, and the greedy search with sizes
+   after flavour gains nothing over flavour alone.
+2. Setup. Each endpoint under 5 ps at SS takes LVT on the cell of its worst path with the largest delay,
+   again and again, until it has 5 ps; clock cells and registers keep theirs. The study has two endpoints,
+   ``u_layer3.product_sum_q[27]`` at -4.1 ps and ``[29]`` at +2.8 ps, both captured behind
+   ``clkbuf_4_0__f_clk``, whose full adders are RVT; about six cells.
+3. Power (below). LVT logic cells whose outputs keep at least 100 ps of setup slack at SS in RVT take RVT.
+4. Hold. Each endpoint under 6.5 ps at FF or SS, 0.5 ps above the 6 ps that the top needs, takes a BUFx2
+   (RVT) in front of its data pin, on the nearest run of fill wide enough, within 12 um of the register. The
+   fill of the run is taken off and the rest of the run filled again with RVT fill. The study has four
+   endpoints: ``u_config.g_work[0].copy_n[70]`` (5.6 ps at FF), ``copy_n[313]`` (6.2), ``copy_n[238]`` (6.3) and
+   ``u_config.g_l2_requant[7].word_q[8]``'s scan input (6.2); the first three are direct register-to-register
+   paths from the staging words to the working copy, whose launch clocks the balance makes earlier, so no cell
+   on them can be slowed instead. Delay cells are not used, as in every release of the 1.47 GHz grade.
+5. Routing. The nets whose pins changed (each buffer's input net and its new output net, eight in the study)
+   lose their wires and are routed again while every other wire stands as a fixed shape, the way release 1.3's
+   ties and release 1.4's nets were routed; the router's checker, the wiring check and the antenna check then
+   run on the whole block. Steps 1 to 3 touch no wire.
+
+The final stage, GDS and views are those of release 1.0 (``flow/final.tcl``, ``flow/gds_merge.py``,
+``flow/views.tcl``). Base layers change only in the Vt implant of the swapped cells and where the hold buffers
+stand; metal changes only on the rerouted nets.
+
+Hold, setup and the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off must read at least 6 ps of hold at FF and SS in both modes, as for release 1.4 (+8.2 ps at FF,
++25.9 ps at SS), and setup of at least 0 at SS (release 1.4: +9.4 ps in ``func``, +141 ps in ``shift``). The study
+times both with the flow's constraints on release 1.4's extracted parasitics: before the change 9.43 ps setup
+and 8.20 ps hold at FF, the figures that sign-off gave, so the stage's timer is trusted to a few tenths of a ps
+on unchanged wires. The rerouted nets are short, so the stage's own extraction times them; ``make tr_skew`` and
+sign-off judge the result.
+
+Power
+~~~~~
+
+Release 1.4 reads 95.284 mW against its 95.3 mW target. The flow's estimate at TT on the sustained workload with
+the extracted parasitics (``make pr_estimate``) gives, by part, against release 1.4:
+
+- the tree's 12 LVT cells: +5.8 uW (clock group, +5.3 uW internal, +0.5 uW switching, leakage +0.02 uW);
+- the six path cells in LVT: under 0.5 uW (their data toggle rarely against the clock);
+- four BUFx2 on configuration nets that change only on a host write: under 1 uW;
+- logic cells from LVT to RVT with 100 ps of setup slack or more: -31.8 uW on 1,303 cells at 60 ps in the
+  study, 24 nW a cell, mostly internal power; at 100 ps about 400 cells, -10 uW.
+
+So the release should read about 95.28 mW, 20 uW under the target rather than 16 uW. Each recovered cell keeps
+at least 100 ps of setup slack at SS, and none is on a hold-critical path (RVT only slows a path, which adds
+hold slack). Estimates of the workload's power run some 20% under sign-off's for logic (run record 26:
+35.8 against 37.2 mW), so the deltas are taken as they stand; the sign-off power run decides.
+
+Spares, drop and the chip's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No spare is taken or moved: the 644 spare cells that release 1.4 left in release 1.3's 47 groups stay, with a reach of 24.0 um for
+every kind, the rule of release 1.3 (``make tr_spare_check``). The hold buffers stand on fill, not on spares,
+since taking a spare would widen its kind's reach past 25 um. The grid and feeds are release 1.4's; the drop
+target stays 1.4% (release 1.4: 1.272%), and a few uW less of logic power moves it by nothing that shows.
+
+The chip balances its tree against the block's insertion delay at each corner and against the port
+registers. The balance speeds up the late branches only, so the mean insertion at SS falls by about 2 ps and the
+latest registers come about 10 ps earlier; at TT and FF the change is smaller, LVT gaining less at the faster
+corners. The views give the figures (``make tr_compare_views``), and the integration notes the insertion at SS,
+TT and FF before and after and the port-register skew.
+
+Sign-off and goals
+~~~~~~~~~~~~~~~~~~
+
+``signoff/caiman_ddc_tree.toml`` includes the same locked limits, power settings and modes as release 1.4 and
+keeps ports, pins, pin order, outline, logic and placement of release 1.4's final layout. Its goals, set before
+the first sign-off run: ``clock_skew_ns`` at most 0.030, ``power_mw`` at most 95.3, ``ir_drop_pct`` at most 1.4,
+and the plan's counts: ``cells_resized`` at most 460 (14 tree cells, 6 path cells and the 439 LVT cells with
+100 ps or more that the study finds), ``cells_added`` at most 30 and ``cells_removed`` at most 24 (six hold
+buffers at most, each with the fill of its run), ``cells_moved`` 0 and ``nets_rerouted`` at most 12. Each cell and
+net is named in the stage's report (``reports/tree.rpt``) and in the run record; the fill cells under the
+buffers are named under ``[frozen]``'s ``except`` with their reason once the stage has found them.
+
+Release 1.5 must also pass the bench of release 1.4 on its netlist, equivalence with release 1.4's RTL, and
+every own check of release 1.4 run on it (``make tr_*``). Should the tree miss 30 ps, or the power 95.3 mW,
+three further attempts follow, each planned from what the one before showed; if they miss too, the best figures
+stand in ``signoff/pending`` and release 1.4 stays the release for the chip.
+
 Release 2.0
 -----------
 
