@@ -58,11 +58,11 @@ LAYOUT_STAGES := \
     3_1_global_place:flow/global_place.tcl:$(OUT)/2_5_scan_swap.odb \
     3_2_scan_stitch:flow/scan_stitch.tcl:$(OUT)/3_1_global_place.odb \
     3_3_place:flow/detail_place.tcl+flow/report.tcl:$(OUT)/3_2_scan_stitch.odb \
-    4_1_cts:flow/clock_tree.tcl+flow/report.tcl:$(OUT)/3_3_place.odb \
+    4_1_cts:flow/clock_tree.tcl+flow/report.tcl+flow/clock_balance.tcl:$(OUT)/3_3_place.odb \
     5_1_global_route:flow/global_route.tcl+flow/report.tcl:$(OUT)/4_1_cts.odb \
     5_2_detail_route:flow/detail_route.tcl+flow/report.tcl:$(OUT)/5_1_global_route.odb \
     5_3_route_hold:flow/route_hold.tcl+flow/report.tcl:$(OUT)/5_2_detail_route.odb \
-    5_4_eco:flow/eco.tcl+flow/report.tcl:$(OUT)/5_3_route_hold.odb \
+    5_4_eco:flow/eco.tcl+flow/report.tcl+flow/clock_balance.tcl:$(OUT)/5_3_route_hold.odb \
     6_1_fill:flow/fill.tcl:$(OUT)/5_4_eco.odb \
     6_2_final:flow/final.tcl:$(OUT)/6_1_fill.odb
 
@@ -164,9 +164,10 @@ include flow/clock_skew.mk
 # the pin table against the committed one, the early sign-off on the placement
 # and the equivalence of the routed netlist; then the ECO's sources, model
 # test and layout through routing with its gates and equivalence, and its
-# bench; the layouts of releases 1.2, 1.3 and 1.4 through routing, with their
-# gates, equivalence and the spare checks of 1.3 and 1.4, run beside the benches
-# of all four. The 1.6 GHz grade's layout runs through detailed routing and
+# bench; the layouts of releases 1.2, 1.3 and 1.4 through routing and the tree
+# stage of release 1.5 on 1.4's final layout, with their gates, equivalence and
+# spare checks, run beside the benches of 1.1 to 1.4 (1.5 has the design and
+# bench of 1.4, so its configuration is checked without the bench). The 1.6 GHz grade's layout runs through detailed routing and
 # its spares from the start, beside all of that, with its routed gates and
 # equivalence; its lock, design and bench checks and its early sign-off run
 # come last. Any failure stops it.
@@ -191,23 +192,25 @@ ci:
 	$(MAKE) --no-print-directory eco_model_test && \
 	$(MAKE) --no-print-directory eco_model_test_selftest && \
 	$(MAKE) --no-print-directory eco_ci && \
-	echo "== releases 1.2 to 1.4, layouts in the background to $(PR_OUT)/logs/ci.log" && \
+	echo "== releases 1.2 to 1.5, layouts in the background to $(PR_OUT)/logs/ci.log" && \
 	mkdir -p $(PR_OUT)/logs && \
-	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci && $(MAKE) --no-print-directory fo_ci; } \
+	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci && $(MAKE) --no-print-directory fo_ci && \
+	    $(MAKE) --no-print-directory tr_ci; } \
 	    > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(SIGNOFF) run $(PR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(PR) -j 8 && \
 	$(SIGNOFF) run $(SP_CONFIG) --only lock,design,bench --out build/signoff/ci_$(SP) -j 8 && \
 	$(MAKE) --no-print-directory fo_src && \
 	$(SIGNOFF) run $(FO_CONFIG) --only lock,design,bench --out build/signoff/ci_$(FO) -j 8 && \
-	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 to 1.4 failed"; exit 1; }; } && \
+	$(SIGNOFF) run $(TR_CONFIG) --only lock,design --out build/signoff/ci_$(TR) -j 8 && \
+	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 to 1.5 failed"; exit 1; }; } && \
 	echo "== release 2.0, the 1.6 GHz grade" && \
 	$(SIGNOFF) run $(GR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(GR) -j 8 && \
 	{ wait $$grade && cat build/ci/grade.log || { tail -n 40 build/ci/grade.log; echo "ci: the grade's layout failed"; exit 1; }; } && \
 	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_OUT)/3_3_place.def --out build/signoff/early_$(GR) -j 8 && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: release 1.0, the flag mask ECO, releases 1.2 to 1.4 and the 1.6 GHz
+# Sign-off: release 1.0, the flag mask ECO, releases 1.2 to 1.5 and the 1.6 GHz
 # grade (release 2.0) again from the sources to GDS and views, then the own
 # checks, equivalence and simulations of each, and the whole sign-off run of
 # each. The layouts of the 1.47 GHz releases, which build on one another, run
@@ -216,13 +219,13 @@ ci:
 # beside a third lane with the own checks and simulations.
 # Each step after the layouts runs even if one before it failed; the target
 # fails if any did. The configurations name the files they judge, so they must
-# read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT), $(FO_OUT) and $(GR_OUT).
+# read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT), $(FO_OUT), $(TR_OUT) and $(GR_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
 SIGNOFF_JOBS := 6
 # --record to renew runs/signoff.csv, --release for the release bars
 SIGNOFF_FLAGS :=
 SIGNOFF_LOGS := build/signoff_logs
-signoff_lane_a := $(GR_CONFIG) $(SP_CONFIG) $(SIGNOFF_CONFIG)
+signoff_lane_a := $(GR_CONFIG) $(TR_CONFIG) $(SP_CONFIG) $(SIGNOFF_CONFIG)
 signoff_lane_b := $(FO_CONFIG) $(PR_CONFIG) $(ECO_CONFIG)
 signoff_run = for config in $(1); do \
 	    name=$$(basename $$config .toml); echo "== sign-off $$name"; \
@@ -238,9 +241,11 @@ signoff_layouts_147:
 	@$(MAKE) --no-print-directory pr_views || { echo "signoff: the layout of release 1.2 failed"; exit 1; }
 	@$(MAKE) --no-print-directory sp_views || { echo "signoff: the layout of release 1.3 failed"; exit 1; }
 	@$(MAKE) --no-print-directory fo_synth fo_views || { echo "signoff: the layout of release 1.4 failed"; exit 1; }
+	@$(MAKE) --no-print-directory tr_views || { echo "signoff: the layout of release 1.5 failed"; exit 1; }
 
 signoff_lane_a:
 	@$(call signoff_run,$(signoff_lane_a))
+	@$(MAKE) --no-print-directory tr_rail_drop || echo tr_rail_drop >> $(SIGNOFF_LOGS)/failed
 
 signoff_lane_b:
 	@$(call signoff_run,$(signoff_lane_b))
@@ -250,7 +255,7 @@ signoff_lane_b:
 # holds each target's output
 signoff_own_checks:
 	@for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS) \
-	    $(FO_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS); do \
+	    $(FO_SIGNOFF_TARGETS) $(TR_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target >> $(SIGNOFF_LOGS)/own_checks.log 2>&1 || { echo "$$target" >> $(SIGNOFF_LOGS)/failed; echo "FAILED $$target"; }; \
 	done
@@ -261,8 +266,9 @@ signoff:
 	@grep -q '"$(PR_OUT)/' $(PR_CONFIG) || { echo "signoff: $(PR_CONFIG) does not judge $(PR_OUT)"; exit 1; }
 	@grep -q '"$(SP_OUT)/' $(SP_CONFIG) || { echo "signoff: $(SP_CONFIG) does not judge $(SP_OUT)"; exit 1; }
 	@grep -q '"$(FO_OUT)/' $(FO_CONFIG) || { echo "signoff: $(FO_CONFIG) does not judge $(FO_OUT)"; exit 1; }
+	@grep -q '"$(TR_OUT)/' $(TR_CONFIG) || { echo "signoff: $(TR_CONFIG) does not judge $(TR_OUT)"; exit 1; }
 	@grep -q '"$(GR_OUT)/' $(GR_CONFIG) || { echo "signoff: $(GR_CONFIG) does not judge $(GR_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(GR_OUT) $(SIGNOFF_LOGS)
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(TR_OUT) $(GR_OUT) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory signoff_layouts_147 > $(SIGNOFF_LOGS)/layouts_147.log 2>&1 & } ; chain=$$!; \

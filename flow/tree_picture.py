@@ -7,7 +7,8 @@ Usage: tree_picture.py OUT_PNG LABEL,DEF,ARRIVALS,TREE [LABEL,DEF,ARRIVALS,TREE 
 
 Cells of the tree whose master is none of the tree builder's (BUILDER_CELLS
 below: the buffers that the flow gives the builder, and the clock gate of the
-RTL) are marked green: sizes and flavours that the balance gave them.
+RTL, or TREE_BUILDER_CELLS) are marked green: sizes and flavours that the
+balance gave them.
 
 ARRIVALS and TREE are the tables of flow/clock_arrivals.tcl (ARRIVAL_FILE and
 TREE_FILE) for clk; DEF is the layout they were measured on.
@@ -33,7 +34,8 @@ COLOURS = [0x08306b, 0x2171b5, 0x6baed6, 0xc6dbef, 0xf7f7f7, 0xfee391, 0xfdae6b,
 REGISTER_UM = 1.0
 DRIVER_UM = 2.6
 TRUNK_UM = 0.45
-BUILDER_CELLS = {"BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx12f_ASAP7_75t_R", "ICGx1_ASAP7_75t_R"}
+BUILDER_CELLS = set(os.environ.get("TREE_BUILDER_CELLS", "").split()) or {
+    "BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx12f_ASAP7_75t_R", "ICGx1_ASAP7_75t_R"}
 RESIZED_COLOUR = 0x1a9850
 MACRO_FILL = 0xf3efe4
 MACRO_FRAME = 0x303030

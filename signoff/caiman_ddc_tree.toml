@@ -14,13 +14,12 @@ synth = "build/caiman_ddc_flags_off/synth/caiman_ddc.v"
 def = "build/caiman_ddc_tree/6_2_final.def"
 gds = "build/caiman_ddc_tree/6_2_final.gds"
 
-# The logic of release 1.4 stays, but for sizes, flavours and hold buffers; no
-# cell of release 1.4 moves. Fill is taken off only where a hold buffer stands.
+# The logic of release 1.4 stays, but for flavours and hold buffers; no cell of
+# release 1.4 moves. Fill is taken off only where a hold buffer stands.
 [frozen]
 start = "build/caiman_ddc_flags_off/6_2_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-except = ["FILLER_10_2549", "FILLER_182_2855", "FILLER_201_2757", "FILLER_210_2846", "FILLER_210_2850"]
-reason = "release 1.5 changes the flavour of clock tree cells and of logic cells, and puts four hold buffers on fill; the five fill cells under them are taken off (the stage's report names them) and the rest of each run filled again; clock_tree is not kept because its cells change flavour, base_layers because of the Vt implants and the buffers"
+reason = "release 1.5 changes the flavour of clock tree cells and of logic cells, and puts four hold buffers on fill, whose runs are filled again around them; clock_tree is not kept because its cells change flavour, base_layers because of the Vt implants and the buffers"
 
 # Targets of the release, set before its first run (specification, section
 # "Release 1.5"): the tree within the specification's 30 ps at SS

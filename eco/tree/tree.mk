@@ -163,3 +163,11 @@ tr_ci: tr_route
 # Own checks and simulations of release 1.5 in make signoff
 TR_SIGNOFF_TARGETS := tr_checks tr_routed_check tr_equiv tr_tests tr_view_checks tr_compare_views \
     tr_spare_check tr_spare_check_selftest
+
+# Picture of the trees of releases 1.4 and 1.5 side by side, from the tables of
+# make skew on each; green marks the cells whose flavour the balance changed
+.PHONY: tr_tree_picture
+tr_tree_picture:
+	@TREE_BUILDER_CELLS="BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R ICGx1_ASAP7_75t_R" \
+	    $(MAKE) --no-print-directory tree_picture TREE_PANELS="release_1.4=$(FO_OUT) release_1.5=$(TR_OUT)" \
+	    TREE_PICTURE=$(TR_OUT)/skew/tree.png

@@ -178,13 +178,13 @@ foreach pin [dict keys $hold_pins] {
         lappend new_cells [$fill getName]
     }
     set old_net [$iterm getNet]
-    set new_net [odb::dbNet_create $block $name]
+    set new_net [odb::dbNet_create $block ${name}_data]
     $iterm disconnect
     $iterm connect $new_net
     [$buffer findITerm A] connect $old_net
     [$buffer findITerm Y] connect $new_net
     dict set touched_nets [$old_net getName] 1
-    dict set touched_nets $name 1
+    dict set touched_nets ${name}_data 1
     say [format "  hold %s: %s at %.3f %.3f um, net %s" $pin $name [expr {$run_x / double($dbu)}] \
         [expr {$run_y / double($dbu)}] [$old_net getName]]
     incr index
