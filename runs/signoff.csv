@@ -102,3 +102,20 @@ caiman_ddc_spares,setup_slack_ns,0.009404
 caiman_ddc_spares,synth_cells,47211
 caiman_ddc_spares,timed_endpoints,50314
 caiman_ddc_spares,wire_length_um,406231
+caiman_ddc_tree,bench_cycles,69441
+caiman_ddc_tree,bench_cycles_per_pixel,8
+caiman_ddc_tree,bench_latency_cycles,8247
+caiman_ddc_tree,bench_latency_presented_cycles,8254
+caiman_ddc_tree,cell_area_um2,9248.37
+caiman_ddc_tree,core_area_um2,24493.6
+caiman_ddc_tree,die_area_um2,25875.5
+caiman_ddc_tree,excepted_endpoints,5490
+caiman_ddc_tree,exceptions,16
+caiman_ddc_tree,hold_slack_ns,0.006844
+caiman_ddc_tree,max_delays_ns,34.54
+caiman_ddc_tree,period_ns,0.68
+caiman_ddc_tree,power_mw,95.2878
+caiman_ddc_tree,setup_slack_ns,0.005616
+caiman_ddc_tree,synth_cells,47181
+caiman_ddc_tree,timed_endpoints,50318
+caiman_ddc_tree,wire_length_um,406559
