@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work started, by wo
 Each finding below was shown with a failing case and has been fixed in the plan, and so in the specification.
 The last column names the testbench run or flow run that covers it and its latest result, with the commit of
 that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a second review of the plan.
-Findings DR-20 to DR-27 come from the review of the plan of release 1.4, and DR-28 to DR-37 from that of
-release 2.0, the 1.6 GHz grade.
+Findings DR-20 to DR-27 come from the review of the plan of release 1.4, DR-28 to DR-37 from that of
+release 2.0, the 1.6 GHz grade, and DR-38 to DR-43 from that of release 1.5, the 1.47 GHz tree.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +290,47 @@ or the RTL patch.
        680 ps only.
      - The goals stand in ``signoff/caiman_ddc_1600.toml``; the interface gives 625 ps for the grade.
      - Run 41 ``goals``: power, drop, throughput, latency and die pass; clock skew open (36.8 ps, ``signoff/pending``).
+   * - DR-38
+     - high
+     - The plan named the fill cells under the hold buffers in ``[frozen]``'s ``except``; sign-off compares netlist
+       cells only, so the five names matched no change and the frozen check failed.
+     - No entry for fill; the plan says why.
+     - Run 54 ``frozen``: failed on the list; ``signoff run --only frozen`` without it: 6 of 6 pass.
+   * - DR-39
+     - medium
+     - Power recovery keeps 94 of 436 candidates (-2.3 uW), not about 400 (-10 uW), since a cell must keep 100 ps
+       after its own change; the plan's 20 uW margin is 12 uW, and the estimate's error was misquoted as 20% for
+       logic (3.8%; 21% for the whole block).
+     - The plan's power text and result give the 12 uW margin and the right ratios; 60 ps would recover about
+       32 uW on 1,303 cells and is held back for a later change.
+     - Run 54 ``power``: 95.288 mW against 95.3 mW, +3.7 uW on release 1.4 as the estimate gave: pass.
+   * - DR-40
+     - medium
+     - The stage reads the constraints once, before the balance, so it counts port budgets from release 1.4's
+       reference register, 6.5 ps later at SS and 2.5 ps later at FF than sign-off's on release 1.5: port hold at
+       FF can read 2.5 ps worse at sign-off than in the stage, five times the 0.5 ps margin.
+     - None in this release: the stage's worst paths were internal, and sign-off times the ports from its own
+       reference. A later tree change reads the constraints again after the balance.
+     - Run 54 ``slack``: setup +5.6 ps, hold +6.8 ps at FF, in both modes: pass.
+   * - DR-41
+     - low
+     - The plan gave the mean insertion change alone (-2 ps at SS); the views' maximum insertion falls by 7.2 and
+       8.6 ps (rise, fall) at SS while the minimum stays, and the hand-off reference register moves to one that
+       arrives 12.2 ps earlier.
+     - The integration notes give the Liberty minimum and maximum insertion at each corner and the new
+       reference register.
+     - ``make tr_compare_views``: largest clock insertion change 8.6 ps at SS; integration notes, release 1.5.
+   * - DR-42
+     - low
+     - The count goals (30 added, 24 removed, 460 resized) lie far above what sign-off counts (4, 0, 108), so
+       they would not catch an unplanned change.
+     - None: goals stay as set before the first sign-off run. The stage stops on any cell or wire change that
+       its steps did not make, and the record names every cell and net.
+     - Run 54 ``goals`` and ``frozen``: 4, 0, 108, 0 and 8 nets: pass; the stage's report.
+   * - DR-43
+     - low
+     - The plan put the spread down to the latest branches' extra buffer level; 138 of the earliest 231 registers
+       are six levels deep, like the latest.
+     - The plan names the slow edges behind ``clkbuf_3_2__f_clk`` and ``clkbuf_leaf_33_clk`` instead; the
+       chosen cells do not change.
+     - ``make skew`` on release 1.4: trace of the earliest and latest 2%.

@@ -366,6 +366,40 @@ and the finer rail model, which links M1 and M2 at every via cut, reads 1.27% at
 is therefore inside its 1.5% share by both, and the chip can budget it at 1.5% again. Power on the workload is
 95.284 mW at TT (release 1.3: 95.281 mW), 0.016 mW under the target.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with its clock tree balanced to 27.4 ps at SS (release 1.4: 38.6 ps) as an ECO on its
+routed layout (the specification, section "Release 1.5"), and it is the 1.47 GHz release that the chip takes.
+``make tr_views`` builds its views under ``build/caiman_ddc_tree/`` with the same names. Against release 1.4
+(``make tr_compare_views``), die, all 701 pins, the 699 Liberty pins and 1,398 arcs a corner and the hand-off
+constraints are equal, but for the register from which the port budgets count, which is now
+``u_config.g_l1_requant[1].word_q[11]``, 12.2 ps earlier at SS than release 1.4's. The largest Liberty change is
+39.4 ps of clock to output on ``scan_out[2]`` at SS (shift mode). The view checks find every arc within 5 ps of
+flat timing.
+
+.. list-table:: Clock insertion of ``clk`` in the views (release 1.4 in brackets)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers
+     - Change of the Liberty maximum insertion (rise, fall)
+   * - SS
+     - 290.1 ps (292.7 ps)
+     - -7.2 ps, -8.6 ps
+   * - TT
+     - 202.7 ps (204.2 ps)
+     - -2.3 ps, -4.9 ps
+   * - FF
+     - 153.6 ps (154.5 ps)
+     - -2.4 ps, -3.4 ps
+
+The Liberty minimum insertion does not change, so the block's insertion window shrinks from the top. With
+sign-off's BUFx2 on the port the mean arrival is 344.4 ps at SS (346.9 ps). The registers on port paths lie
+within 14.1 ps of their mean (19.8 ps). The chip's tree, balanced against release 1.4, needs no change beyond
+these figures. Power is 95.288 mW at TT and the drop 1.272%, as before. The masks differ from release 1.4 in
+the base layers where four hold buffers replace fill, in the Vt implants of 108 cells and in M1 to M5.
+
 Release 2.0, the 1.6 GHz grade
 ------------------------------
 

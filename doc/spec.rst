@@ -874,9 +874,10 @@ under 340 ps and 477 over 360 ps, so the spread is not one stray branch but two 
   (BUFx4 with 8 loads, 70 ps of cell delay at an input slew of 43 ps); nine behind the weight gates of layer 3
   and layer 1.
 
-The latest branches carry one buffer level more than the earliest, and the builder's model reads the slow
-edges behind ``clkbuf_3_2__f_clk`` and ``clkbuf_leaf_33_clk`` too fast, the cause that run record 43 found in
-the grade.
+The latest and the earliest leaves lie at the same depth (138 of the earliest 231 registers are six levels
+deep, like the latest). The difference is in the slow edges behind ``clkbuf_3_2__f_clk`` (58 ps at its input)
+and ``clkbuf_leaf_33_clk`` (70 ps of cell delay), which the builder's model reads too fast, the cause that run
+record 43 found in the grade.
 
 What changes
 ~~~~~~~~~~~~
@@ -925,8 +926,10 @@ Hold, setup and the top
 Sign-off must read at least 6 ps of hold at FF and SS in both modes, as for release 1.4 (+8.2 ps at FF,
 +25.9 ps at SS), and setup of at least 0 at SS (release 1.4: +9.4 ps in ``func``, +141 ps in ``shift``). The study
 times both with the flow's constraints on release 1.4's extracted parasitics: before the change 9.43 ps setup
-and 8.20 ps hold at FF, the figures that sign-off gave, so the stage's timer is trusted to a few tenths of a ps
-on unchanged wires. The rerouted nets are short, so the stage's own extraction times them; ``make tr_skew`` and
+and 8.20 ps hold at FF, the figures that sign-off gave, on internal paths. Port paths are timed less closely,
+since the stage reads the constraints once, before the balance, and so counts the port budgets from release
+1.4's reference register, 6.5 ps later at SS and 2.5 ps later at FF than the register that sign-off picks on
+release 1.5 (DR-40). Sign-off's own timing of the port paths decides. The rerouted nets are short, so the stage's own extraction times them; ``make tr_skew`` and
 sign-off judge the result.
 
 Power
@@ -943,8 +946,9 @@ the extracted parasitics (``make pr_estimate``) gives, by part, against release 
 
 So the release should read about 95.28 mW, 20 uW under the target rather than 16 uW. Each recovered cell keeps
 at least 100 ps of setup slack at SS, and none is on a hold-critical path (RVT only slows a path, which adds
-hold slack). Estimates of the workload's power run some 20% under sign-off's for logic (run record 26:
-35.8 against 37.2 mW), so the deltas are taken as they stand; the sign-off power run decides.
+hold slack). The estimate reads logic 3.8% under sign-off (run record 26: 35.8 against 37.2 mW) and the whole
+block 21% under, mostly in the SRAMs, which these changes do not touch, so the deltas are taken as they stand;
+the sign-off power run decides.
 
 Spares, drop and the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -969,13 +973,26 @@ the first sign-off run: ``clock_skew_ns`` at most 0.030, ``power_mw`` at most 95
 and the plan's counts: ``cells_resized`` at most 460 (14 tree cells, 6 path cells and the 439 LVT cells with
 100 ps or more that the study finds), ``cells_added`` at most 30 and ``cells_removed`` at most 24 (six hold
 buffers at most, each with the fill of its run), ``cells_moved`` 0 and ``nets_rerouted`` at most 12. Each cell and
-net is named in the stage's report (``reports/tree.rpt``) and in the run record; the fill cells under the
-buffers are named under ``[frozen]``'s ``except`` with their reason once the stage has found them.
+net is named in the stage's report (``reports/tree.rpt``) and in the run record. Sign-off does not count fill,
+so the fill cells under the buffers need no entry under ``[frozen]`` (DR-38).
 
 Release 1.5 must also pass the bench of release 1.4 on its netlist, equivalence with release 1.4's RTL, and
 every own check of release 1.4 run on it (``make tr_*``). Should the tree miss 30 ps, or the power 95.3 mW,
 three further attempts follow, each planned from what the one before showed; if they miss too, the best figures
 stand in ``signoff/pending`` and release 1.4 stays the release for the chip.
+
+Result
+~~~~~~
+
+The first attempt met every goal (runs 53 and 54, run record 53). Sign-off reads 27.4 ps of skew at SS
+(21.6 ps at TT by the project's measure) with the port registers within 14.1 ps, setup +5.6 ps at SS in
+``func`` and +114.2 ps in ``shift``, hold +6.8 ps at FF and +22.1 ps at SS, 95.288 mW at TT and a drop of
+1.272%. The stage did what the study foretold in steps 1, 2 and 4: the same 12 tree cells, two full adders
+instead of about six path cells, and the four hold buffers, each within 0.9 um of its register, with eight
+nets routed again. Step 3 took 94 cells to RVT where the plan expected about 400, because a cell must keep
+100 ps of slack after its own change, which the study had counted before it; the release still reads 12 uW
+under the target, and sign-off's power rose by 3.7 uW, as the estimate gave. Sign-off counts 108 cells
+resized, 4 added, none removed or moved and 8 nets rerouted, since it does not count fill.
 
 Release 2.0
 -----------

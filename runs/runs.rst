@@ -469,6 +469,37 @@ Area is the core's, with the utilization of cells, taps and macros.
      - none reported
      - 0
      - as runs 7 to 51
+   * - 53 (``r53_tree_1_5``)
+     - 11688ea
+     - release 1.5's first sign-off run: the hold buffers' nets had the buffers' names, so every netlist check
+       stopped; SIGNOFF FAIL, rows not kept
+     - +5.6 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.1%
+   * - 54 (``r53_tree_1_5``)
+     - 15c4c39
+     - ``signoff run --record``: every check and goal passed but ``frozen``'s stale fill list; skew 27.4 ps,
+       power 95.288 mW, drop 1.272%; ``--only frozen`` without the list passed
+     - +5.6 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.1%
+   * - 55 (``r53_tree_1_5``)
+     - decaf63, clean checkout
+     - ``make signoff`` with the release bars, all seven releases SIGNOFF PASS (release 1.5's record 19 of 19
+       equal), every own check passed; 106 min 50 s (layouts 13 min 26 s); ``.ci/run`` passed beside it in
+       26 min 1 s
+     - +5.6 (sign-off, 1.5)
+     - 0
+     - +6.8 (FF, 1.5)
+     - none reported
+     - 0
+     - as run 54
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

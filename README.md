@@ -15,13 +15,18 @@ the SS corner.
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
 | 2.0 | 7f68a16 | run 50 (`--record`) and run 51 (`--release`, clean checkout), SIGNOFF PASS with every goal met; run 52 (`make signoff`) judged it again | the 1.6 GHz grade: the function of 1.4 laid out anew at 625 ps in the outline and with the pins of 1.4, SLVT where the period needs it, its clock tree balanced by the timer, its own spare groups |
+| 1.5 | decaf63 | run 54 (`--record`) and run 55 (`make signoff` with the release bars, clean checkout), SIGNOFF PASS | 1.4 with its clock tree balanced to 27.4 ps at SS as an ECO on its routed layout: 12 tree cells and 2 path cells to LVT, 94 logic cells to RVT, 4 hold buffers on fill |
 | 1.4 | 65a9a0a | run 25, SIGNOFF PASS with the release bars | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
 | 1.3 | 543decb | run 22, SIGNOFF PASS with the release bars | 1.2 with 47 groups of spare cells in its base layers, for fixes made in metal and vias alone |
 | 1.2 | f55e690 | run 17, SIGNOFF PASS with the release bars | 1.1 at lower power: clock tree and hold repair built again on its placement, routing laid anew, cells with setup slack in RVT or smaller sizes |
 | 1.1 | bc3b2ee | run 10, SIGNOFF PASS with the release bars | 1.0 with the flag mask of a region class, as an ECO of two cells on the routed 1.0 layout |
 | 1.0 | 6e0a6fc | run 7, SIGNOFF PASS with the release bars | the slice, signed off at full size |
 
-**Status: release 2.0 is signed off** (SIGNOFF PASS with the release bars, run 51, on a clean checkout of
+**Status: release 1.5 is signed off** (SIGNOFF PASS with the release bars in run 55, `make signoff` on a clean
+checkout of decaf63, which judged all seven releases; each passed). It is the newest 1.47 GHz release and the
+one for the chip: its clock tree reads 27.4 ps at SS against the specification's 30 ps (release 1.4: 38.6 ps),
+with power 95.288 mW, setup +5.6 ps and hold +6.8 ps at FF (run 54; record equal in run 55). Later commits change
+documents only. **Release 2.0 is signed off** (SIGNOFF PASS with the release bars, run 51, on a clean checkout of
 7f68a16). Its clock tree, whose first layout missed the specification's 30 ps target (36.8 ps, run 40), is now
 balanced by the timer and reads 17.5 ps at SS; setup (+16.5 ps at SS) and hold (+7.0 ps at FF) are met with
 OCV at every corner, drop (1.42%) and power (105.5 mW) meet their goals, and every own check passes. The
@@ -30,7 +35,7 @@ commit 7f68a16 rebuilds bit for bit; later commits change documents (and `tools/
 `signoff/pending`. Run 52 (`make signoff` with the release bars on a clean checkout of 7f68a16) judged all
 six releases again: SIGNOFF PASS for each, with every recorded figure equal.
 
-Release notes are in `doc/` (`release.rst` for 1.0, `release_1_1.rst` to `release_1_4.rst`, `release_2_0.rst`),
+Release notes are in `doc/` (`release.rst` for 1.0, `release_1_1.rst` to `release_1_5.rst`, `release_2_0.rst`),
 with the targets tables of the earlier releases. The specification, interface, integration notes, design review
 and testbench plan are there too, and the run records in `runs/`.
 
@@ -63,7 +68,28 @@ estimates.
 | Views against release 1.4 | die, pins and arcs equal, port timing within the budgets | equal; view checks pass (1,388 arcs a corner within 5 ps of flat timing) | `make gr_compare_views`, `gr_view_checks` |
 | Own scripts | pass | floorplan, pin, scan, fanout, keep-out, layer, macro, utilization and Vt checks, routed gates in both modes, scan shift through all 16 chains, four-state runs, SRAM enables and their mutants, spare check, view checks: all pass | `make gr_*` targets |
 
-### Release 1.4 (the newest 1.47 GHz release)
+### Release 1.5 (the newest 1.47 GHz release)
+
+Figures from run 54 (`signoff run --record` on commit 15c4c39), equal in run 55 (`make signoff` with the release
+bars on a clean checkout of decaf63). Goals stand in `signoff/caiman_ddc_tree.toml`, set before its first run;
+the plan and result are in the specification, section "Release 1.5", and run record 53. SRAM figures are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Clock skew at SS (goal) | <= 30 ps | 27.4 ps (21.6 ps at TT; release 1.4: 38.6 ps); port registers within 14.1 ps | sign-off clocks, goals; `make tr_skew` |
+| Setup at SS, both modes | >= 0 | +5.6 ps (`func`), +114.2 ps (`shift`) | sign-off slack |
+| Hold at FF and SS, both modes | >= 6 ps for the top | +6.8 ps (FF), +22.1 ps (SS) | sign-off slack |
+| Power on the workload at TT (goal) | <= 95.3 mW | 95.288 mW; clock tree 5.41 mW | sign-off power |
+| Static IR drop (goal) | <= 1.4% | 1.272% (8.9 mV, VSS) | sign-off ir |
+| Cells added, removed, resized, moved; nets rerouted (goals) | <= 30, 24, 460, 0; 12 | 4, 0, 108, 0; 8, each named in run record 53 | sign-off frozen, goals |
+| Ports, pins, pin order, outline, logic, placement of 1.4 | unchanged | unchanged | sign-off frozen |
+| Fanout, SLVT share, clock-pin slew | <= 24; <= 32%; <= 60 ps | 12; 0.1%; 52.6 ps | `make tr_checks`, sign-off |
+| Spares | those of 1.4, reach <= 25 um | none taken; 24.0 um | `make tr_spare_check` |
+| Function, equivalence | bench of 1.4; proved | pass; proved | sign-off bench, gatesim, equiv; `make tr_equiv` |
+| Views against 1.4 | die, pins, arcs equal | equal; view checks pass (1,388 arcs within 5 ps) | `make tr_compare_views`, `tr_view_checks` |
+| Own checks of 1.4 | pass | all pass | `make signoff` targets `tr_*` |
+
+### Release 1.4
 
 Figures from run 23 (commit 35241ac) and run 24 (a clean checkout of e90e0d3, with the bench of 1.4), which gave SIGNOFF PASS with every goal met and recorded the figures; run 24's layout figures equal run 23's, and run 25, with the release bars on 65a9a0a, gave SIGNOFF PASS with all 19 recorded figures equal. The targets stand in its sign-off configuration as goals,
 set before its first run, and in the specification, section "Release 1.4". SRAM timing and power rest on the
@@ -105,23 +131,24 @@ enable test, the pin table against `doc/pins.rst`, the early sign-off run and eq
 with their gates, equivalence and spare checks, beside the lock, design and bench checks of their
 configurations. The 1.6 GHz grade's layout runs from the start beside all of that, through detailed routing
 with its gates, equivalence and spare check, and its lock, design and bench checks and its early sign-off run
-come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on the release
-commit 7f68a16 in 23 min 28 s while run 51 (the grade's release run) shared the 15 cores; earlier it passed on
+come last. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on decaf63 (release
+1.5) in 26 min 1 s beside run 55; earlier on the release commit 7f68a16 in 23 min 28 s while run 51 (the grade's release run) shared the 15 cores; earlier it passed on
 dc6bc2a in 16 min 49 s with the cores to itself, and on 6b5b0cb (the documents of release 2.0) in
 17 min 46 s alone.
 
     make signoff
 
-rebuilds all six releases from a clean build folder and judges them: the 1.47 GHz layouts (1.0, then the ECOs
+rebuilds all seven releases from a clean build folder and judges them: the 1.47 GHz layouts (1.0, then the ECOs
 that build on it) beside the grade's, then the six whole sign-off runs two at a time at six threads each,
 beside a third lane with every own check and simulation of each release. Add `SIGNOFF_FLAGS=--release` for the
-release bars. Run 52 ran it whole with the release bars on a clean checkout of 7f68a16 in 85 min 13 s (layouts
+release bars. Run 55 ran it whole with the release bars on a clean checkout of decaf63 in 106 min 50 s (layouts 13 min 26 s): all seven releases gave SIGNOFF PASS with every recorded figure equal and every own check passed. Run 52 ran it with six releases on 7f68a16 in 85 min 13 s (layouts
 11 min 42 s): all six releases gave SIGNOFF PASS with nothing open and every recorded figure equal, every own
 check and simulation of the six releases passed, and every layout came out bit for bit as before.
 
 | Target | What it does |
 |---|---|
-| `make views`, `eco_views`, `pr_views`, `sp_views`, `fo_views` | releases 1.0 to 1.4 to GDS and views, each in its own folder under `build/` |
+| `make views`, `eco_views`, `pr_views`, `sp_views`, `fo_views`, `tr_views` | releases 1.0 to 1.5 to GDS and views, each in its own folder under `build/` |
+| `make tr_study`, `tr_skew`, `tr_tree_picture` | release 1.5's plan study on release 1.4, its skew measure, and the picture of both trees |
 | `make gr_views` | release 2.0 to GDS and views in `build/caiman_ddc_1600/`: synthesis at 625 ps, the 1.0 stage scripts with `grade/1600/settings.tcl` and `constraints/1600/` |
 | `make gr_timing_1_4` | the routed layout of release 1.4 timed at 625 ps, by unit and path group |
 | `make gr_checks`, `gr_routed_check`, `gr_equiv`, `gr_tests`, `gr_sram_enables_mutants` | the own checks, routed gates in both modes, equivalence, scan shift, four-state runs and SRAM enables (and their mutants) on the grade |
@@ -136,7 +163,7 @@ check and simulation of the six releases passed, and every layout came out bit f
 
 The installed sign-off command `signoff` judges the design. Each release has its configuration in `signoff/`
 (`caiman_ddc.toml` for 1.0, `caiman_ddc_flag_mask.toml`, `caiman_ddc_power_recovery.toml`,
-`caiman_ddc_spares.toml`, `caiman_ddc_flags_off.toml` for 1.1 to 1.4, `caiman_ddc_1600.toml` for 2.0), with the
+`caiman_ddc_spares.toml`, `caiman_ddc_flags_off.toml`, `caiman_ddc_tree.toml` for 1.1 to 1.5, `caiman_ddc_1600.toml` for 2.0), with the
 locked limits of each grade (`caiman_ddc.limits.toml`, `caiman_ddc_1600.limits.toml`), the shared settings,
 the modes of the 1.47 GHz grade, the feed points, and the open items in `signoff/pending` (empty). Synthesis,
 place and route, simulation and equivalence run on the tools that `tools/README.rst` names with their versions;
@@ -159,10 +186,10 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 
 ## Open items
 
-- The clock tree of release 1.2, which releases 1.3 and 1.4 keep as released, misses the specification's 30 ps
-  target (38.6 ps at SS, 27.5 ps at TT), for the cause that run record 43 found in the grade: the tree builder
-  reads branches behind slow edges faster than the timer does. The specification says what a later 1.47 GHz
-  release would take.
+- Releases 1.2 to 1.4 keep as released the tree that misses the 30 ps target (38.6 ps at SS); release 1.5 meets
+  it (27.4 ps) and is the 1.47 GHz release for the chip. Release 1.5 keeps 0.012 mW of power and 5.6 ps of setup
+  margin; its stage times port paths from release 1.4's budget reference (design review, DR-40), and its count
+  goals lie well above the counts (DR-42).
 - Release 2.0 keeps 1.0 ps of hold at FF over the 6 ps that the top needs (+7.0 ps), and its drop 0.08 points
   under the 1.5% goal (1.42%).
 - The through-bus inputs are the 1.6 GHz grade's tightest input paths (+29.4 ps of setup at SS by sign-off);
@@ -176,7 +203,7 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 - The sign-off mutation check counts two survivors in every release, 2.0 included (`u_weights.valid_d[1]` and
   `u_feat_buf.write_now` stuck at 1); the own SRAM enable test kills both, on the grade's RTL too
   (`make gr_sram_enables_mutants`).
-- Release 1.4 meets its power goal by 0.016 mW; about 1,370 registers clocked with nothing to do are left for
+- Release 1.4 meets its power goal by 0.016 mW (1.5 by 0.012 mW); about 1,370 registers clocked with nothing to do are left for
   clock gating in the RTL.
 - The tie nets of release 1.3 run beside clock wires at the kit's normal spacing in 65 places.
 - No locked limit was found to misstate the requirements.
