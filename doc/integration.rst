@@ -131,26 +131,27 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` are active low and may be asserted at any time, in either order. Each is synchronized
-inside the block and released on its own clock, two cycles after the port rises. The block needs no ordering
-between them: each domain goes on with the outcome that the CAIMAN-DDC interface document gives (section
-"Resets"). After ``hresetn`` the bridge reads ``SETS_IN_USE`` before it accepts bank writes, and after ``rst_n``
-an AHB transfer to a ``clk`` register gets an ERROR for at most four ``hclk`` cycles. ``render_ready`` is the one
-output gated directly by ``rst_n``, and falls in the same instant.
+inside the block and released on its own clock, and the domain takes its first transfer at the fourth rising edge
+of that clock after the port rises. The block needs no ordering between them: each domain goes on with the
+outcome that the CAIMAN-DDC interface document gives (section "Resets"). After ``hresetn`` the bridge reads
+``SETS_IN_USE`` before it accepts bank writes, and after ``rst_n`` an AHB transfer to a ``clk`` register gets an
+ERROR for at most four ``hclk`` cycles. ``render_ready`` is the one output gated directly by ``rst_n``, and falls
+in the same instant.
 
 Port budgets
 ------------
 
-Inputs and outputs on ``clk`` have the share of the period below, counted from the mean clock arrival at the
-block's registers; the rest belongs to the top. The block meets them at every corner with a margin of 25 ps in
-its repairs.
+The top takes the share of each port's period given below as its input or output delay, counted from the mean
+clock arrival at the block's registers, and the block's paths have the rest. The block meets its share at every
+corner with a margin of 25 ps in its repairs.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Inside the block
      - Outside
+     - Inside the block
    * - ``render_*`` (north)
      - ``clk``
      - 40% in, 40% out

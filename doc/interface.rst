@@ -149,7 +149,8 @@ hold:
 
 * the core is out of reset (``render_ready`` falls in the same instant as ``rst_n``);
 * a swath is running or requested, and its flush is not in progress;
-* the measured pixel with the same index has arrived (see below);
+* the measured pixel with the same index has arrived (see below) in an earlier cycle, which may be the cycle just
+  before;
 * eight cycles have passed since the last slot started.
 
 The renderer may hold ``render_valid`` high ahead of the transfer, and may drop it again before a transfer.
@@ -176,8 +177,10 @@ Score output
 
 ``score_valid`` is high for one cycle for each pixel of a swath, in raster order, and the scores of one swath all
 leave before the first score of the next. ``score_value`` and ``score_flag`` are valid in that cycle and are 0 in
-every other cycle. A score leaves within 8258 cycles of the transfer of its render pixel (two lines, three pixel
-intervals and 42 cycles), however either input stream stalls.
+every other cycle. In a stream without stalls a score leaves within 8258 cycles of the transfer of its render
+pixel (two lines, three pixel intervals and 42 cycles). Whatever the streams do, a score leaves within 40 cycles
+of the transfer, line-end slot or flush slot that completes it (specification, sections "Data flow and slot
+schedule" and "Latency budget").
 
 Through bus
 ~~~~~~~~~~~
@@ -195,11 +198,13 @@ and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY get a zero-wait OKAY. 
 write-only register, a write to a read-only one, and each refusal given below get an ERROR, which takes two
 cycles (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). A refused write changes nothing.
 
-Registers on ``hclk`` and bank writes answer with no wait state. Registers on ``clk`` are reached through the
-configuration bridge, and their transfers are extended with wait states until the core answers, usually four to
-eight ``hclk`` cycles. The slave answers only from ``hclk`` registers. While the core is in reset, as seen
-through its synchronizer, a transfer to a ``clk`` register gets an ERROR; one that is waiting when the core
-enters reset gets an ERROR too, and a write may or may not have taken effect.
+Registers on ``hclk``, bank writes and the low half of a coefficient entry answer with no wait state. Registers on
+``clk`` are reached through the configuration bridge, and their transfers are extended with wait states until the
+core answers. Such a transfer gets at most 8 wait states, and at most 18 if it waits behind the bridge's read of
+``SETS_IN_USE``. A swath request can also wait for its working copy (section "Model parameters and swath
+requests"). The slave answers only from ``hclk`` registers. While the core is in reset, as seen through its
+synchronizer, a transfer to a ``clk`` register gets an ERROR; one that is waiting when the core enters reset gets
+an ERROR too, and a write may or may not have taken effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -216,7 +221,9 @@ Register map
      - ``HSTATUS``
      - R
      - hclk
-     - [7:0] busy mask of model sets, [8] mask valid, [9] core in reset, [10] core idle, [11] overrun
+     - [7:0] busy mask of model sets, [8] mask valid, [9] core in reset, [10] core idle (as ``CORE_STATUS`` [8]),
+       [11] overrun. Bits [11:9] reach ``hclk`` through synchronizers and lag the core by up to three ``hclk``
+       cycles. They read 0 in the first two ``hclk`` cycles after a fabric reset ends.
    * - 0x0100
      - ``SWATH_LINES``
      - RW
@@ -233,7 +240,10 @@ Register map
      - clk
      - [2:0] active set, [3] a swath is active, [6:4] pending set, [7] a request is pending, [8] idle,
        [9] flush in progress, [10] ``FLAGS_OFF`` (read-write, reset 0, from release 1.4), [31:16] line of the
-       last render pixel; a write with bit 11 clear changes bit 10 alone, one with bit 11 set is refused
+       last render pixel. Bits [2:0] and [6:4] are meaningful only while [3] and [7] are set, and keep the last
+       set otherwise. The core is idle when no swath is pending, running or in its flush and the last slot
+       started at least 40 cycles before, so every score has left. A write with bit 11 clear changes bit 10
+       alone, and one with bit 11 set is refused.
    * - 0x010C
      - ``ERROR_STATUS``
      - R, W1C
@@ -272,8 +282,9 @@ Register map
    * - 0x2000 to 0x27FC
      - ``COEF[0..255]``
      - W
-     - clk
-     - coefficient entry *r* at 0x2000 + 8\ *r*: low half at +0, high half at +4
+     - hclk, clk
+     - coefficient entry *r* at 0x2000 + 8\ *r*, low half at +0 and high half at +4. The low half is held on
+       ``hclk``, and the high half sends the whole entry through the bridge.
    * - 0x4000 to 0x51FC
      - ``BANK[0..8]``
      - W
@@ -298,8 +309,8 @@ is the running one and a new request can be made. No swath starts
 until one is requested, so after a core reset the render port stays closed until the first request.
 
 The slice keeps two working copies, one for the running swath and one for the pending one. A request whose
-copy is still in use by the last jobs of the swath before the running one waits, with wait states, until those
-jobs have left the scorer (at most about 50 cycles after the running swath started).
+copy is still in use by the last jobs of the swath before the running one waits until those jobs have left the
+scorer, with at most 15 wait states in all.
 
 Layer-2 weight banks
 ~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +329,9 @@ is freed only when the slice reads the core's ``SETS_IN_USE`` through the bridge
 core clears a set after the last bank read of the last job of the swath that used it, unless the pending swath
 uses it too, and then asks the ``hclk`` side for that read through a synchronized level. After either reset the
 read follows as soon as the core is out of reset. The result is that a set is writable exactly when no swath
-that holds it is pending or running, and never in between.
+that holds it is pending or running, and never in between. A set reads free in ``HSTATUS`` and takes bank
+writes at most 21 ``hclk`` cycles after the last bank read of the swath that held it, or 9 if no host transfer
+uses the bridge in the meantime.
 
 Coefficient table
 ~~~~~~~~~~~~~~~~~
@@ -373,12 +386,13 @@ A host that writes 0 to bit [63] therefore sees release 1.0 exactly. The mask is
 so a score whose entry is rewritten while scores stream takes its mask, like its other fields, whole from the old
 entry or whole from the new one.
 
-An entry is written low half first. The low half waits on the ``hclk`` side together with its entry number. A
-high-half write to the same entry then sends the whole entry through the bridge in one request, and the core
-writes it to the table in one RAM cycle. A high half with no waiting low half, or with a low half of another
-entry, is refused and leaves the low half waiting. A second low half replaces the first, and a high half that
-was sent uses up its low half, whatever the answer. An entry is therefore never torn, by either reset
-or by a write to another entry. Each score reads its entry once. Scores whose entry is read after the high
+An entry is written low half first. The low half waits on the ``hclk`` side together with its entry number and
+is answered with no wait state. While the core is seen in reset a low half gets an ERROR instead, which leaves a
+waiting low half as it was. A high-half write to the same entry then sends the whole entry through the bridge in
+one request, and the core writes it to the table in one RAM cycle. A high half with no waiting low half, or with a
+low half of another entry, is refused and leaves the low half waiting. A second low half replaces the first, and
+a high half that was sent uses up its low half, whatever the answer. An entry is therefore never torn, by either
+reset or by a write to another entry. Each score reads its entry once. Scores whose entry is read after the high
 half's OKAY use the new entry, those read before its first wait state use the old one, and those in between use
 one or the other whole. The table is not reset.
 
@@ -472,7 +486,9 @@ Resets
 ------
 
 Each reset acts on its own domain, and the other domain keeps running with the outcome below. Both resets are
-asserted asynchronously and released in step with their clock, two cycles after the port rises.
+asserted asynchronously and released in step with their clock. The measured input, the through bus and the AHB
+slave take their first transfer after a reset at the fourth rising edge of the domain's clock after the port
+rises, counting the first edge that samples the port high as the first.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +504,7 @@ asserted asynchronously and released in step with their clock, two cycles after 
        release. The ``hclk`` side sees the core in reset through its synchronizer, answers ERROR to ``clk``
        registers, keeps the busy mask, and frees every set by the bridge read once the core is out of reset.
        Bank writes to free sets go on. The coefficient table and the banks keep their contents. ``FLAGS_OFF``
-       is cleared.
+       and ``ERROR_STATUS`` are cleared, and ``CORE_STATUS`` [31:16] reads 0.
    * - ``hresetn`` alone
      - ``hclk``
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. The busy mask becomes not valid, so bank writes are
@@ -497,12 +513,13 @@ asserted asynchronously and released in step with their clock, two cycles after 
        never half done. The core and the running swath go on unchanged, and ``FLAGS_OFF`` keeps its value.
 
 No port takes a transfer while the logic behind it is in reset: the render port through ``render_ready``, the
-measured port and the through bus by ignoring their valid inputs, and the AHB slave by ignoring transfers while
-``hresetn`` is low. The first cycle after each reset ends takes a transfer normally: a render pixel (once a swath
-is requested), a measured pixel, a through-bus word, and an AHB transfer to an ``hclk`` register. A transfer to a
-``clk`` register in the first ``hclk`` cycles after ``rst_n`` rises gets an ERROR until the synchronized core
-reset has cleared, at most four ``hclk`` cycles. In the first ``hclk`` cycles after ``hresetn`` rises, a transfer
-to a ``clk`` register waits behind the read of ``SETS_IN_USE``.
+measured port and the through bus by ignoring their valid inputs, and the AHB slave by ignoring transfers until
+the fabric reset is released. From the release on they take transfers normally: a measured pixel, a through-bus
+word, and an AHB transfer to an ``hclk`` register. The render port takes its first pixel once a swath is
+requested. A transfer to a ``clk`` register in the first ``hclk`` cycles after ``rst_n`` rises gets an ERROR until
+the synchronized core reset has cleared, at most four ``hclk`` cycles, and then waits behind the read of
+``SETS_IN_USE``. In the first ``hclk`` cycles after ``hresetn`` rises, a transfer to a ``clk`` register waits
+behind that read as well.
 
 Test
 ----

@@ -126,10 +126,11 @@ swath's last pixel. It must be free within 200 ``hclk`` cycles after the swath's
 times either answer is accepted and an OKAY write is taken into the image. After ``hresetn`` every bank
 write is refused until ``HSTATUS`` shows the mask valid, and a mask that is not valid must read all busy.
 
-After ``rst_n`` rises the core must take inputs from the second to the fourth ``clk`` edge. The bench finds that
-edge from the first word on the through bus and counts the measured pixels from it. Those pixels were sent in
-the first cycles after the reset. A synchronizer of two stages whose output is registered once more takes its
-first input at the fourth edge.
+After ``rst_n`` rises the core takes its first measured pixel and through-bus word at the fourth ``clk`` edge, as a
+synchronizer of two stages whose output is registered once more gives it (CAIMAN-DDC interface, section
+"Resets"). The bench finds that edge from the first word on the through bus, prints it and counts the measured
+pixels from it, which were sent in the first cycles after the reset. It fails the run only if the edge is not the
+second, third or fourth.
 
 Runs
 ----
