@@ -3,7 +3,11 @@
 
 # Crossing endpoints by instance name. The synchronizers' first stages are
 # named by their data pins, so that the scan path into them keeps its checks.
+# Mode files that set core_reset_repair (releases 1.6 and 2.1) add the bridge's
+# synchronizer of the fabric's view of a core reset.
+if {![info exists core_reset_repair]} { set core_reset_repair 0 }
 set core_sync_stages {u_bridge.u_sync_req.sync_meta*/D}
+if {$core_reset_repair} { lappend core_sync_stages u_bridge.u_sync_fabric_seen.sync_meta*/D }
 set fabric_sync_stages {
     u_bridge.u_sync_ack.sync_meta*/D u_bridge.u_sync_core_reset.sync_meta*/D
     u_bridge.u_sync_release.sync_meta*/D u_bridge.u_sync_overrun.sync_meta*/D
@@ -109,12 +113,32 @@ set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to [
 # Removal at the reset synchronizers is not a real check, since release is resynchronized.
 set_false_path -hold -from [get_ports {rst_n hresetn}] -to [crossing_objects cells $reset_sync_stages]
 
-# The asynchronously asserted core reset gates render_ready, so that no transfer
-# is accepted from the moment rst_n falls. The bound counts from the clock edge
-# that launches the rst_n input delay, which the timer places at the mean clock
-# arrival, to the renderer's capture edge with the output budget taken off: two
-# core cycles, which leaves one for the path itself.
-set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports render_ready]
+# rst_n gates render_ready asynchronously, so that no render transfer is taken
+# once it has fallen: the renderer's first edge after rst_n arrives must see
+# render_ready low, which leaves the path the period less both port budgets
+# (272 ps at 680 ps). The timer launches the rst_n input delay at the clock
+# arrival of its reference register and ignores latency at the capture end, so
+# the bound adds that arrival (the slowest corner's, in a session with several)
+# to count both ends from it. The arrival is taken when the constraints are
+# read, so the wires' parasitics must be read first. The reset synchronizer's
+# cleared stage holds render_ready low after a short pulse, so preset and clear
+# arcs are timed. Mode files without core_reset_repair (releases 1.0 to 1.5 and
+# 2.0) keep the bound that those releases were signed off with.
+if {$core_reset_repair} {
+    set ::sta_preset_clear_arcs_enabled 1
+    # A first stage's clear reaches only the second stage's data pin, which the
+    # same port clears at once, so that arc carries no timing.
+    set_disable_timing -from RESETN -to QN \
+        [get_cells -of_objects [crossing_objects pins {u_rst_core.sync_meta*/RESETN u_rst_fabric.sync_meta*/RESETN}]]
+    set reset_launch 0.0
+    if {[llength $core_clock] > 2} { set reset_launch [get_property [lindex $core_clock end] arrival_max_rise] }
+    # One period, counted at both ends from the launch register's clock arrival
+    set_max_delay [expr {$clk_period + $reset_launch}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports render_ready]
+} else {
+    # Two periods, the capture end counted from zero: 577 ps for the path at SS
+    # in release 1.0, more than the rule leaves
+    set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports render_ready]
+}
 
 # Level and handshake synchronizers: each first stage takes one foreign bit,
 # which must settle within one core cycle. The bound starts at the other

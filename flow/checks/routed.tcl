@@ -19,9 +19,11 @@ read_timing_libraries $corners
 read_db $out_dir/$stage.odb
 set block [ord::get_db_block]
 
-# Constraints as sign-off reads them. A name that matches nothing is only a
-# warning of the timer, so the warnings are caught and counted.
+# Constraints as sign-off reads them, after the wires' parasitics, so that the
+# clock arrivals that they take include the wires. A name that matches nothing
+# is only a warning of the timer, so the warnings are caught and counted.
 set ::clock_tree_built 1
+read_spef $out_dir/$stage.spef
 set sdc_log ""
 if {[catch { with_output_to_variable sdc_log { read_sdc $sdc_file($mode) } } message]} {
     fail "$sdc_file($mode) stops: $message"

@@ -1,0 +1,4 @@
+# CAIMAN-DDC scan shift mode, release 1.6: that of release 1.5 with the core
+# reset repairs of the shared constraints
+set core_reset_repair 1
+source constraints/shift.sdc
