@@ -157,6 +157,7 @@ include eco/spares/spares.mk
 include eco/flags_off/flags_off.mk
 include eco/tree/tree.mk
 include grade/1600/grade.mk
+include eco/reset_race/reset_race.mk
 include flow/clock_skew.mk
 
 # Continuous integration: sources and bench beside the flow to GDS and views,
@@ -165,12 +166,14 @@ include flow/clock_skew.mk
 # and the equivalence of the routed netlist; then the ECO's sources, model
 # test and layout through routing with its gates and equivalence, and its
 # bench; the layouts of releases 1.2, 1.3 and 1.4 through routing and the tree
-# stage of release 1.5 on 1.4's final layout, with their gates, equivalence and
-# spare checks, run beside the benches of 1.1 to 1.4 (1.5 has the design and
-# bench of 1.4, so its configuration is checked without the bench). The 1.6 GHz grade's layout runs through detailed routing and
-# its spares from the start, beside all of that, with its routed gates and
-# equivalence; its lock, design and bench checks and its early sign-off run
-# come last. Any failure stops it.
+# stage of release 1.5 on 1.4's final layout and the ECO stage of release 1.6
+# on 1.5's, with their gates, equivalence and spare checks, run beside the
+# benches of 1.1 to 1.4 and 1.6 (1.5 has the design and bench of 1.4, so its
+# configuration is checked without the bench). The 1.6 GHz grade's layout runs
+# through detailed routing and its spares from the start, beside all of that,
+# with its routed gates and equivalence; its lock, design and bench checks and
+# its early sign-off run follow, and last the ECO stage of release 2.1 on the
+# grade's final layout, with its gates and bench. Any failure stops it.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SELF_TESTS := check_selftest view_checks_selftest sram_enables_mutants model_test_selftest skew_selftest
 ci:
@@ -192,10 +195,10 @@ ci:
 	$(MAKE) --no-print-directory eco_model_test && \
 	$(MAKE) --no-print-directory eco_model_test_selftest && \
 	$(MAKE) --no-print-directory eco_ci && \
-	echo "== releases 1.2 to 1.5, layouts in the background to $(PR_OUT)/logs/ci.log" && \
+	echo "== releases 1.2 to 1.6, layouts in the background to $(PR_OUT)/logs/ci.log" && \
 	mkdir -p $(PR_OUT)/logs && \
 	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci && $(MAKE) --no-print-directory fo_ci && \
-	    $(MAKE) --no-print-directory tr_ci; } \
+	    $(MAKE) --no-print-directory tr_ci && $(MAKE) --no-print-directory rr_ci; } \
 	    > $(PR_OUT)/logs/ci.log 2>&1 & } && pr_ci=$$! && \
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ECO) -j 8 && \
 	$(SIGNOFF) run $(PR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(PR) -j 8 && \
@@ -203,15 +206,20 @@ ci:
 	$(MAKE) --no-print-directory fo_src && \
 	$(SIGNOFF) run $(FO_CONFIG) --only lock,design,bench --out build/signoff/ci_$(FO) -j 8 && \
 	$(SIGNOFF) run $(TR_CONFIG) --only lock,design --out build/signoff/ci_$(TR) -j 8 && \
-	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 to 1.5 failed"; exit 1; }; } && \
+	$(SIGNOFF) run $(RR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(RR) -j 8 && \
+	{ wait $$pr_ci && cat $(PR_OUT)/logs/ci.log || { tail -n 40 $(PR_OUT)/logs/ci.log; echo "ci: releases 1.2 to 1.6 failed"; exit 1; }; } && \
 	echo "== release 2.0, the 1.6 GHz grade" && \
 	$(SIGNOFF) run $(GR_CONFIG) --only lock,design,bench --out build/signoff/ci_$(GR) -j 8 && \
 	{ wait $$grade && cat build/ci/grade.log || { tail -n 40 build/ci/grade.log; echo "ci: the grade's layout failed"; exit 1; }; } && \
 	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_OUT)/3_3_place.def --out build/signoff/early_$(GR) -j 8 && \
+	echo "== release 2.1 on the grade's layout" && \
+	$(MAKE) --no-print-directory rg_ci && \
+	$(SIGNOFF) run $(RG_CONFIG) --only lock,design,bench --out build/signoff/ci_$(RR)_1600 -j 8 && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
-# Sign-off: release 1.0, the flag mask ECO, releases 1.2 to 1.5 and the 1.6 GHz
-# grade (release 2.0) again from the sources to GDS and views, then the own
+# Sign-off: release 1.0, the flag mask ECO, releases 1.2 to 1.6, the 1.6 GHz
+# grade (release 2.0) and release 2.1 again from the sources to GDS and views,
+# release 2.1 once the grade and the 1.47 GHz chain are done, then the own
 # checks, equivalence and simulations of each, and the whole sign-off run of
 # each. The layouts of the 1.47 GHz releases, which build on one another, run
 # beside the grade's; then the sign-off runs go two at a time, each at
@@ -219,14 +227,14 @@ ci:
 # beside a third lane with the own checks and simulations.
 # Each step after the layouts runs even if one before it failed; the target
 # fails if any did. The configurations name the files they judge, so they must
-# read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT), $(FO_OUT), $(TR_OUT) and $(GR_OUT).
+# read $(OUT), $(ECO_OUT), $(PR_OUT), $(SP_OUT), $(FO_OUT), $(TR_OUT), $(GR_OUT), $(RR_OUT) and $(RG_OUT).
 SIGNOFF_TESTS := scan_sim reset_x reset_x_netlist bench_x sram_enables view_checks model_test
 SIGNOFF_JOBS := 6
 # --record to renew runs/signoff.csv, --release for the release bars
 SIGNOFF_FLAGS :=
 SIGNOFF_LOGS := build/signoff_logs
-signoff_lane_a := $(GR_CONFIG) $(TR_CONFIG) $(SP_CONFIG) $(SIGNOFF_CONFIG)
-signoff_lane_b := $(FO_CONFIG) $(PR_CONFIG) $(ECO_CONFIG)
+signoff_lane_a := $(RG_CONFIG) $(GR_CONFIG) $(TR_CONFIG) $(SP_CONFIG) $(SIGNOFF_CONFIG)
+signoff_lane_b := $(RR_CONFIG) $(FO_CONFIG) $(PR_CONFIG) $(ECO_CONFIG)
 signoff_run = for config in $(1); do \
 	    name=$$(basename $$config .toml); echo "== sign-off $$name"; \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 \
@@ -242,6 +250,7 @@ signoff_layouts_147:
 	@$(MAKE) --no-print-directory sp_views || { echo "signoff: the layout of release 1.3 failed"; exit 1; }
 	@$(MAKE) --no-print-directory fo_synth fo_views || { echo "signoff: the layout of release 1.4 failed"; exit 1; }
 	@$(MAKE) --no-print-directory tr_views || { echo "signoff: the layout of release 1.5 failed"; exit 1; }
+	@$(MAKE) --no-print-directory rr_synth rr_views || { echo "signoff: the layout of release 1.6 failed"; exit 1; }
 
 signoff_lane_a:
 	@$(call signoff_run,$(signoff_lane_a))
@@ -255,7 +264,7 @@ signoff_lane_b:
 # holds each target's output
 signoff_own_checks:
 	@for target in checks routed_check equiv $(SIGNOFF_TESTS) $(ECO_SIGNOFF_TARGETS) $(PR_SIGNOFF_TARGETS) $(SP_SIGNOFF_TARGETS) \
-	    $(FO_SIGNOFF_TARGETS) $(TR_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS); do \
+	    $(FO_SIGNOFF_TARGETS) $(TR_SIGNOFF_TARGETS) $(GR_SIGNOFF_TARGETS) $(RR_SIGNOFF_TARGETS); do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target >> $(SIGNOFF_LOGS)/own_checks.log 2>&1 || { echo "$$target" >> $(SIGNOFF_LOGS)/failed; echo "FAILED $$target"; }; \
 	done
@@ -268,7 +277,9 @@ signoff:
 	@grep -q '"$(FO_OUT)/' $(FO_CONFIG) || { echo "signoff: $(FO_CONFIG) does not judge $(FO_OUT)"; exit 1; }
 	@grep -q '"$(TR_OUT)/' $(TR_CONFIG) || { echo "signoff: $(TR_CONFIG) does not judge $(TR_OUT)"; exit 1; }
 	@grep -q '"$(GR_OUT)/' $(GR_CONFIG) || { echo "signoff: $(GR_CONFIG) does not judge $(GR_OUT)"; exit 1; }
-	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(TR_OUT) $(GR_OUT) $(SIGNOFF_LOGS)
+	@grep -q '"$(RR_OUT)/' $(RR_CONFIG) || { echo "signoff: $(RR_CONFIG) does not judge $(RR_OUT)"; exit 1; }
+	@grep -q '"$(RG_OUT)/' $(RG_CONFIG) || { echo "signoff: $(RG_CONFIG) does not judge $(RG_OUT)"; exit 1; }
+	rm -rf $(OUT) $(ECO_OUT) $(PR_OUT) $(SP_OUT) $(FO_OUT) $(TR_OUT) $(GR_OUT) $(RR_OUT) $(RG_OUT) $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory signoff_layouts_147 > $(SIGNOFF_LOGS)/layouts_147.log 2>&1 & } ; chain=$$!; \
@@ -276,6 +287,8 @@ signoff:
 	wait $$chain; chain=$$?; \
 	tail -n 3 $(SIGNOFF_LOGS)/layouts_147.log $(SIGNOFF_LOGS)/layouts_1600.log; \
 	[ $$chain -eq 0 ] && [ $$grade -eq 0 ] || { echo "signoff: a layout failed"; exit 1; }; \
+	$(MAKE) --no-print-directory rg_synth rg_views >> $(SIGNOFF_LOGS)/layouts_1600.log 2>&1 || \
+	    { tail -n 3 $(SIGNOFF_LOGS)/layouts_1600.log; echo "signoff: the layout of release 2.1 failed"; exit 1; }; \
 	echo "signoff: layouts in $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory -j 3 signoff_lane_a signoff_lane_b signoff_own_checks; \
 	failed="$$(cat $(SIGNOFF_LOGS)/failed 2>/dev/null | tr '\n' ' ')"; \

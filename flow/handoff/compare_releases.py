@@ -532,6 +532,9 @@ def main():
     parser.add_argument("--other-grade", action="store_true",
                         help="the new build is another speed grade, whose constraints differ by its period: "
                              "the lines that differ are listed and do not fail")
+    parser.add_argument("--allow", action="append", default=[], metavar="REGEX",
+                        help="a difference that the release makes on purpose: one whose message matches is "
+                             "listed and does not fail; each must match at least one difference")
     arguments = parser.parse_args()
     top = arguments.top or os.path.basename(os.path.normpath(arguments.old_build))
     old_final = os.path.join(arguments.old_build, "final")
@@ -540,7 +543,15 @@ def main():
     unreadable = []
     grade_lines = []
 
+    allowed = [re.compile(pattern) for pattern in arguments.allow]
+    used = set()
+
     def fail(message):
+        for pattern in allowed:
+            if pattern.search(message):
+                used.add(pattern.pattern)
+                print(f"LISTED: {message}")
+                return
         differences.append(message)
         print(f"FAIL: {message}")
 
@@ -591,6 +602,11 @@ def main():
                 for old, new in changed:
                     print(f"    old: {old}\n    new: {new}")
             else:
+                old_lines, new_lines = map(without_reference_pins, views)
+                for line in sorted(set(old_lines) - set(new_lines)):
+                    print(f"    old only: {line}")
+                for line in sorted(set(new_lines) - set(old_lines)):
+                    print(f"    new only: {line}")
                 fail(f"SDC {mode}: {top}_{mode}.sdc differs")
 
     print("\nView files")
@@ -605,6 +621,9 @@ def main():
     print(f"  only in new: {' '.join(sorted(listings[1] - listings[0])) or 'none'}")
     print(f"  only in old: {' '.join(sorted(listings[0] - listings[1])) or 'none'}")
 
+    for pattern in arguments.allow:
+        if pattern not in used:
+            fail(f"--allow {pattern} matches no difference")
     if unreadable:
         print(f"\ncompare_releases: FAILED, cannot read {' '.join(sorted(set(unreadable)))}")
         return 2
@@ -614,6 +633,9 @@ def main():
     if grade_lines:
         print(f"\ncompare_releases: passed, pins, die and Liberty arcs equal; constraints of {' and '.join(grade_lines)} "
               "differ with the other grade's period and layout")
+        return 0
+    if used:
+        print(f"\ncompare_releases: passed, with the differences listed above that the release makes on purpose")
         return 0
     print("\ncompare_releases: passed, pins, die, Liberty arcs and constraints equal")
     return 0

@@ -1,0 +1,72 @@
+# Release 2.1: the core reset repairs as an ECO on the routed and filled
+# layout of release 2.0, the 1.6 GHz grade
+include = [
+    "signoff/caiman_ddc_1600.limits.toml",
+    "signoff/caiman_ddc.power.toml",
+    "signoff/caiman_ddc.common.toml",
+]
+name = "caiman_ddc_reset_race_1600"
+design = "eco/reset_race/design_1600.json"
+patience = 3
+
+[files]
+synth = "build/caiman_ddc_reset_race_1600/synth/caiman_ddc.v"
+def = "build/caiman_ddc_reset_race_1600/6_2_final.def"
+gds = "build/caiman_ddc_reset_race_1600/6_2_final.gds"
+
+# Modes of release 2.0 with the core reset repairs of the constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/release_2_1/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/release_2_1/shift.sdc"]
+
+# The bridge's new crossing; the others are in the shared sign-off settings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.fabric_seen_reset"]
+reason = "the fabric's view of a core reset, a single-bit level into a two-flop synchronizer (ddc_sync u_bridge.u_sync_fabric_seen) on clk"
+
+# Every cell of release 2.0 keeps its place; the new cells stand on fill
+[frozen]
+start = "build/caiman_ddc_1600/6_2_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 2.1 puts twelve cells of the repaired bridge and render_ready gate on fill, whose runs are filled again around them, and gives the render_ready port buffer its SLVT twin; logic is not kept because the netlist changes, clock_tree because four new registers join clk and hclk leaf nets, base_layers because of the new cells"
+
+# Targets of the release, set before its first run (specification, section
+# "Releases 1.6 and 2.1"): those of release 2.0
+[[goal]]
+figure = "power_mw"
+max = 107.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030
+
+# The plan's counts: twelve new cells, one port buffer to SLVT, no cell of
+# release 2.0 taken off or moved, and the 30 nets of the plan
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
