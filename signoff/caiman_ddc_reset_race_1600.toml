@@ -33,7 +33,7 @@ reason = "the fabric's view of a core reset, a single-bit level into a two-flop 
 [frozen]
 start = "build/caiman_ddc_1600/6_2_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.1 puts twelve cells of the repaired bridge and render_ready gate on fill, whose runs are filled again around them, and gives the render_ready port buffer its SLVT twin; logic is not kept because the netlist changes, clock_tree because four new registers join clk and hclk leaf nets, base_layers because of the new cells"
+reason = "release 2.1 puts fourteen cells of the repaired bridge, its scan wires and the render_ready gate on fill, whose runs are filled again around them, and gives the render_ready port buffer its SLVT twin; logic is not kept because the netlist changes, clock_tree because four new registers join clk and hclk leaf nets, base_layers because of the new cells"
 
 # Targets of the release, set before its first run (specification, section
 # "Releases 1.6 and 2.1"): those of release 2.0
@@ -49,11 +49,11 @@ max = 1.5
 figure = "clock_skew_ns"
 max = 0.030
 
-# The plan's counts: twelve new cells, one port buffer to SLVT, no cell of
-# release 2.0 taken off or moved, and the 30 nets of the plan
+# The plan's counts: fourteen new cells, one port buffer to SLVT, no cell of
+# release 2.0 taken off or moved, and the 32 nets of the plan
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 14
 
 [[goal]]
 figure = "cells_removed"
@@ -69,4 +69,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 32

@@ -2,22 +2,32 @@
 """Chain file with the new flops of an ECO plan in their chains: chains.py IN OUT PLAN
 
 A plan line "pin NEXT SI NET", where NET is the QN net of a new flop F ("cell F ..."
-and "pin F QN NET"), puts F in front of NEXT in NEXT's chain."""
+and "pin F QN NET"), or that net through new buffers, puts F in front of NEXT in
+NEXT's chain."""
 
 import sys
 
 source, target, plan = sys.argv[1], sys.argv[2], sys.argv[3]
 lines = open(source).read().splitlines()
 
-new_cells, outputs, scan_inputs = set(), {}, []
+new_cells, buffers, outputs, scan_inputs = set(), {}, {}, []
 for line in open(plan):
     words = line.split()
     if words[:1] == ["cell"]:
         new_cells.add(words[1])
+        if words[2].startswith("BUF"):
+            buffers[words[1]] = {}
     elif words[:1] == ["pin"] and words[2] == "QN" and words[1] in new_cells:
         outputs[words[3]] = words[1]
+    elif words[:1] == ["pin"] and words[1] in buffers:
+        buffers[words[1]][words[2]] = words[3]
     elif words[:1] == ["pin"] and words[2] == "SI":
         scan_inputs.append((words[1], words[3]))
+
+# A new buffer passes a new flop's output on
+for pins in buffers.values():
+    if pins.get("A") in outputs and "Y" in pins:
+        outputs[pins["Y"]] = outputs[pins["A"]]
 moves = [(outputs[net], following) for following, net in scan_inputs if net in outputs]
 if not moves:
     sys.exit(f"FAIL: {plan} puts no new flop in a chain")

@@ -175,10 +175,17 @@ set cell_anchors [dict create]
 set fill_round 0
 set sized [dict create]
 set touched [dict create]
+# Cells and nets first, so that a pin line may name a net made further down
 set channel [open $::env(RESET_RACE_PLAN)]
+set plan {}
 while {[gets $channel line] >= 0} {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend plan $line
+}
+close $channel
+set plan [concat [lsearch -all -inline -regexp $plan {^(cell|net) }] [lsearch -all -inline -not -regexp $plan {^(cell|net) }]]
+foreach line $plan {
     switch -- [lindex $line 0] {
         cell {
             lassign $line - name master near
@@ -226,7 +233,6 @@ while {[gets $channel line] >= 0} {
         default { error "plan line not understood: $line" }
     }
 }
-close $channel
 global_connect
 say "plan: [llength $new_cells] cells placed, [llength $removed_fill] fill cells taken off, [dict size $touched] nets touched"
 

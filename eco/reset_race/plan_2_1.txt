@@ -85,11 +85,22 @@ pin u_bridge.seen_reset_gate Y u_bridge.seen_reset_next
 pin u_bridge.seen_reset$_DFF_P_ D u_bridge.seen_reset_next
 pin u_bridge.seen_reset$_DFF_P_ CLK clknet_leaf_60_clk
 pin u_bridge.seen_reset$_DFF_P_ SE scan_en_tree_net_397
-pin u_bridge.seen_reset$_DFF_P_ SI net15957
+pin u_bridge.seen_reset$_DFF_P_ SI u_bridge.seen_reset_scan_in
 pin u_bridge.seen_reset$_DFF_P_ QN u_bridge.seen_reset_n
 pin u_config.g_work[1].copy_n[829]$_DFF_P_ SI u_bridge.u_sync_fabric_seen.meta_n
 pin u_bridge.draining$_DFFE_PP_ SI u_bridge.u_sync_fabric_seen.out_n
-pin u_layer3.shift_q[0]$_DFFE_PP_ SI u_bridge.seen_reset_n
+pin u_layer3.shift_q[0]$_DFFE_PP_ SI u_bridge.seen_reset_scan_out
+
+# Buffers at both ends of the flag's scan wires to and from chain 0, whose
+# length would otherwise leave slow edges at the pins they reach
+cell u_bridge.seen_reset_scan_in_buffer BUFx4_ASAP7_75t_R hold17456
+cell u_bridge.seen_reset_scan_out_buffer BUFx4_ASAP7_75t_R u_bridge.draining$_DFFE_PP_
+net u_bridge.seen_reset_scan_in
+net u_bridge.seen_reset_scan_out
+pin u_bridge.seen_reset_scan_in_buffer A net15957
+pin u_bridge.seen_reset_scan_in_buffer Y u_bridge.seen_reset_scan_in
+pin u_bridge.seen_reset_scan_out_buffer A u_bridge.seen_reset_n
+pin u_bridge.seen_reset_scan_out_buffer Y u_bridge.seen_reset_scan_out
 
 # Draining holds until the view was seen high and then low: the request term
 # of its next state becomes ~seen_reset | fabric_seen_sync
