@@ -85,6 +85,23 @@ caiman_ddc_power_recovery,setup_slack_ns,0.009399
 caiman_ddc_power_recovery,synth_cells,47211
 caiman_ddc_power_recovery,timed_endpoints,50314
 caiman_ddc_power_recovery,wire_length_um,405513
+caiman_ddc_reset_race,bench_cycles,69441
+caiman_ddc_reset_race,bench_cycles_per_pixel,8
+caiman_ddc_reset_race,bench_latency_cycles,8247
+caiman_ddc_reset_race,bench_latency_presented_cycles,8254
+caiman_ddc_reset_race,cell_area_um2,9250.86
+caiman_ddc_reset_race,core_area_um2,24493.6
+caiman_ddc_reset_race,die_area_um2,25875.5
+caiman_ddc_reset_race,excepted_endpoints,5494
+caiman_ddc_reset_race,exceptions,17
+caiman_ddc_reset_race,hold_slack_ns,0.006845
+caiman_ddc_reset_race,max_delays_ns,25.9643
+caiman_ddc_reset_race,period_ns,0.68
+caiman_ddc_reset_race,power_mw,95.2969
+caiman_ddc_reset_race,setup_slack_ns,0.005625
+caiman_ddc_reset_race,synth_cells,47543
+caiman_ddc_reset_race,timed_endpoints,50334
+caiman_ddc_reset_race,wire_length_um,406939
 caiman_ddc_spares,bench_cycles,69441
 caiman_ddc_spares,bench_cycles_per_pixel,8
 caiman_ddc_spares,bench_latency_cycles,8247
