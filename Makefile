@@ -196,6 +196,7 @@ ci:
 	$(MAKE) --no-print-directory eco_model_test_selftest && \
 	$(MAKE) --no-print-directory eco_ci && \
 	echo "== releases 1.2 to 1.6, layouts in the background to $(PR_OUT)/logs/ci.log" && \
+	$(MAKE) --no-print-directory rr_src && \
 	mkdir -p $(PR_OUT)/logs && \
 	{ { $(MAKE) --no-print-directory pr_ci && $(MAKE) --no-print-directory sp_ci && $(MAKE) --no-print-directory fo_ci && \
 	    $(MAKE) --no-print-directory tr_ci && $(MAKE) --no-print-directory rr_ci; } \
