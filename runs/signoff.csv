@@ -102,6 +102,23 @@ caiman_ddc_reset_race,setup_slack_ns,0.005625
 caiman_ddc_reset_race,synth_cells,47543
 caiman_ddc_reset_race,timed_endpoints,50334
 caiman_ddc_reset_race,wire_length_um,406939
+caiman_ddc_reset_race_1600,bench_cycles,69755
+caiman_ddc_reset_race_1600,bench_cycles_per_pixel,8
+caiman_ddc_reset_race_1600,bench_latency_cycles,8247
+caiman_ddc_reset_race_1600,bench_latency_presented_cycles,8254
+caiman_ddc_reset_race_1600,cell_area_um2,9317.89
+caiman_ddc_reset_race_1600,core_area_um2,24493.6
+caiman_ddc_reset_race_1600,die_area_um2,25875.5
+caiman_ddc_reset_race_1600,excepted_endpoints,5494
+caiman_ddc_reset_race_1600,exceptions,17
+caiman_ddc_reset_race_1600,hold_slack_ns,0.006989
+caiman_ddc_reset_race_1600,max_delays_ns,25.7282
+caiman_ddc_reset_race_1600,period_ns,0.625
+caiman_ddc_reset_race_1600,power_mw,105.516
+caiman_ddc_reset_race_1600,setup_slack_ns,0.010433
+caiman_ddc_reset_race_1600,synth_cells,48194
+caiman_ddc_reset_race_1600,timed_endpoints,50334
+caiman_ddc_reset_race_1600,wire_length_um,398192
 caiman_ddc_spares,bench_cycles,69441
 caiman_ddc_spares,bench_cycles_per_pixel,8
 caiman_ddc_spares,bench_latency_cycles,8247
