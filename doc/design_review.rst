@@ -6,7 +6,8 @@ Each finding below was shown with a failing case and has been fixed in the plan,
 The last column names the testbench run or flow run that covers it and its latest result, with the commit of
 that result in the run table (``runs/``). Findings DR-14 to DR-19 come from a second review of the plan.
 Findings DR-20 to DR-27 come from the review of the plan of release 1.4, DR-28 to DR-37 from that of
-release 2.0, the 1.6 GHz grade, and DR-38 to DR-43 from that of release 1.5, the 1.47 GHz tree.
+release 2.0, the 1.6 GHz grade, DR-38 to DR-43 from that of release 1.5, the 1.47 GHz tree, and DR-44 to DR-47
+from that of releases 1.6 and 2.1, the core reset repairs. DR-44 is the one finding that has no fix yet.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +335,40 @@ or the RTL patch.
      - The plan names the slow edges behind ``clkbuf_3_2__f_clk`` and ``clkbuf_leaf_33_clk`` instead; the
        chosen cells do not change.
      - ``make skew`` on release 1.4: trace of the earliest and latest 2%.
+   * - DR-44
+     - low
+     - Two core resets close together: after a long reset the core still sees the ``hclk`` side's view of it
+       high when a second pulse of 40 ps to one cycle comes 3.8 to 7.3 ns after ``rst_n`` rose. The core takes
+       that stale view as its own, and a ``SETS_IN_USE`` read that the ``hclk`` side started in the gap between
+       the resets is performed after the second reset and then answered ERROR; its acknowledge can end the next
+       read early, with an answer that the core gave after the reset. Seen 12 or 13 times in about 4,500 random
+       resets by a probe bench at both periods; writes, reads and coefficient entries never.
+     - None in these releases. The read is repeated, since ``need_read`` stays set, and its answer is one
+       taken after the reset, so the busy mask stays right. A later change counts the view's samples only once
+       it can belong to the latest reset, or sends a count of resets instead of a level.
+     - Listed in the README's open items; no bench case yet.
+   * - DR-45
+     - medium
+     - The plan named three bench cases that the bench did not yet hold, and the check that they fail on the
+       releases below would have passed on "unknown test".
+     - The cases are in the bench patch, chained behind the core reset run, since the sign-off bench takes
+       twelve runs at most. ``make rr_bench_on_1_5`` wants each to fail on a check, never on an unknown test.
+     - ``make rr_bench_on_1_5``: the chained run fails on the RTL of releases 1.5 and 2.0 at both periods, the
+       others pass; sign-off ``bench`` of runs 58 and 59.
+   * - DR-46
+     - medium
+     - The plans had changed since their last layout run: the stitching that keeps the chains balanced routes
+       more nets than the 27 of the goals, and a long scan wire on a register's output cost 0.4 ps of setup on
+       ``u_rq3.value[5]`` in release 2.1.
+     - The flag that joins chain 0 takes its scan input behind one of that chain's hold buffers, with a BUFx4 at
+       each end of its two long scan wires (run 57 found their edges too slow); the goals are 14 cells and 32
+       nets, raised before the recorded runs, and both stages were run again.
+     - ``make rr_route rg_route``; runs 58 and 59 ``frozen`` and ``goals``.
+   * - DR-47
+     - low
+     - The flow's own sessions with several corners take one arrival for the ``rst_n`` to ``render_ready``
+       bound, the slowest corner's, so their figures for that path at TT and FF are looser than the rule
+       (+327 ps at FF in the stage's report against +135 ps by sign-off).
+     - Stated in the constraints and the integration notes: sign-off times each corner in a session of its own,
+       and the hand-off constraints carry the SS figure.
+     - Runs 58 and 59 ``slack`` at each corner.

@@ -136,7 +136,15 @@ of that clock after the port rises. The block needs no ordering between them: ea
 outcome that the CAIMAN-DDC interface document gives (section "Resets"). After ``hresetn`` the bridge reads
 ``SETS_IN_USE`` before it accepts bank writes, and after ``rst_n`` an AHB transfer to a ``clk`` register gets an
 ERROR for at most four ``hclk`` cycles. ``render_ready`` is the one output gated directly by ``rst_n``, and falls
-in the same instant.
+in the same instant. From releases 1.6 and 2.1 it stays low until the core is out of reset, however short the
+pulse, and the path from ``rst_n`` to ``render_ready`` is held to the period less both port budgets (272 ps at
+680 ps, 250 ps at 625 ps), counted from the clock arrival of the register that the budgets count from. That path
+runs through the clear of the reset synchronizer's second stage, so the top's timing must time preset and clear
+arcs, as the hand-off constraints ask (``sta_preset_clear_arcs_enabled``). Their bound is a number, the period
+plus that register's clock arrival at SS with the block's parasitics; at a faster corner it is looser than the
+rule by the difference of the arrivals. Releases 1.0 to 1.5 and 2.0 bound the path at two periods counted from
+zero at the capture end, about 577 ps at 680 ps, and a pulse of ``rst_n`` between two edges leaves their
+``render_ready`` high at the next edge.
 
 Port budgets
 ------------
@@ -400,6 +408,32 @@ sign-off's BUFx2 on the port the mean arrival is 344.4 ps at SS (346.9 ps). The 
 within 14.1 ps of their mean (19.8 ps). The chip's tree, balanced against release 1.4, needs no change beyond
 these figures. Power is 95.288 mW at TT and the drop 1.272%, as before. The masks differ from release 1.4 in
 the base layers where four hold buffers replace fill, in the Vt implants of 108 cells and in M1 to M5.
+
+Releases 1.6 and 2.1
+--------------------
+
+Releases 1.6 and 2.1 are releases 1.5 and 2.0 with the core reset repairs (the specification, section
+"Releases 1.6 and 2.1"), and they are the releases that the chip takes. ``make rr_views`` and ``make rg_views``
+build their views under ``build/caiman_ddc_reset_race/`` and ``build/caiman_ddc_reset_race_1600/`` with the same
+names. Against the release below (``make rr_compare_views``, ``rg_compare_views``), die and all 701 pins are equal,
+the 1,398 arcs a corner are the same arcs, and these differences are made on purpose:
+
+- The constraints carry the ``rst_n`` to ``render_ready`` bound as the period plus the launch register's clock
+  arrival at SS: 1,054.6 ps in release 1.6 and 985.9 ps in release 2.1 (sign-off, from its own extraction,
+  1,052.1 and 989.1 ps). They also carry the new synchronizer's crossing bounds, the
+  disabled clear arc of each synchronizer's first stage, and ``set sta_preset_clear_arcs_enabled 1``, which the
+  top's timing must keep: without it the path through the synchronizer's clear is not timed. The register
+  from which the port budgets count is the one that sign-off picks with the wires.
+- ``render_ready``'s arcs from ``clk`` and from ``rst_n`` are about 30 ps faster at the smallest load at SS in
+  release 1.6 (an AND2x6 and an SLVT port buffer drive it), and ``hresetn`` gains falling setup and hold
+  arcs, since its fall now reaches the fabric reset register's data pin through the synchronizer's clear.
+
+The mean clock arrival at the registers does not move by more than 0.1 ps: 290.1, 202.7 and 153.7 ps at SS, TT
+and FF in release 1.6 (release 1.5: 290.1, 202.7, 153.6 ps) and 312.7, 220.5 and 169.6 ps in release 2.1, as in
+release 2.0. Four registers join the chains (15 on ``clk`` of 770 or 771 flip-flops, 247 on ``hclk``), in the
+order that the build's ``scan/chains_cts.txt`` gives. The masks differ from the release below in the base
+layers where fourteen cells replace fill, in the port buffer's implant, and in the metal and via layers of the
+32 rerouted nets.
 
 Release 2.0, the 1.6 GHz grade
 ------------------------------

@@ -147,7 +147,8 @@ one continuous stream. ``render_ready`` depends only on the slice's own state, n
 same cycle, and two transfers are at least eight cycles apart. ``render_ready`` is high only when all of these
 hold:
 
-* the core is out of reset (``render_ready`` falls in the same instant as ``rst_n``);
+* the core is out of reset (``render_ready`` falls in the same instant as ``rst_n`` and stays low until the core
+  is out of reset, however short the pulse of ``rst_n``, from releases 1.6 and 2.1);
 * a swath is running or requested, and its flush is not in progress;
 * the measured pixel with the same index has arrived (see below) in an earlier cycle, which may be the cycle just
   before;
@@ -204,7 +205,8 @@ core answers. Such a transfer gets at most 8 wait states, and at most 18 if it w
 ``SETS_IN_USE``. A swath request can also wait for its working copy (section "Model parameters and swath
 requests"). The slave answers only from ``hclk`` registers. While the core is in reset, as seen through its
 synchronizer, a transfer to a ``clk`` register gets an ERROR; one that is waiting when the core enters reset gets
-an ERROR too, and a write may or may not have taken effect.
+an ERROR too. From releases 1.6 and 2.1, an operation answered ERROR because of a core reset acts before the
+reset or not at all, so a write may have acted before the reset, never after it.
 
 Register map
 ~~~~~~~~~~~~
@@ -503,6 +505,8 @@ rises, counting the first edge that samples the port high as the first.
        reset values (``SWATH_LINES`` 3, all else 0). Measured pixels and through-bus words are ignored until
        release. The ``hclk`` side sees the core in reset through its synchronizer, answers ERROR to ``clk``
        registers, keeps the busy mask, and frees every set by the bridge read once the core is out of reset.
+       From releases 1.6 and 2.1 the core takes no bridge operation that the ``hclk`` side started before it saw
+       the reset, so an operation answered ERROR acts before the reset or not at all.
        Bank writes to free sets go on. The coefficient table and the banks keep their contents. ``FLAGS_OFF``
        and ``ERROR_STATUS`` are cleared, and ``CORE_STATUS`` [31:16] reads 0.
    * - ``hresetn`` alone

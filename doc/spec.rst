@@ -390,7 +390,9 @@ edge. All other flip-flops reset synchronously, because ASAP7 has no scan flip-f
 The synchronized reset is ORed into every clock-gate enable, so gated registers reset too.
 
 ``render_ready`` is the one output gated directly by the asynchronously asserted core reset, so no render
-transfer is taken from the instant ``rst_n`` falls. The AHB answers come only from ``hclk`` registers, so they
+transfer is taken from the instant ``rst_n`` falls. From releases 1.6 and 2.1 the gate also takes the core reset
+synchronizer's second stage, which ``rst_n`` clears at once and which rises only at the release, so that a
+pulse of ``rst_n`` between two ``clk`` edges closes the port until the core is out of reset too. The AHB answers come only from ``hclk`` registers, so they
 never change between ``hclk`` edges. A gated answer had been planned there too, but a core reset changing the
 answer just before an ``hclk`` edge could leave master and slave disagreeing on whether a transfer ended, so
 the slave uses the synchronized core-reset level instead.
@@ -402,9 +404,13 @@ The crossings are these and no others:
   rises, so the held fields are qualified data. They have no reset. The core's answer (read data and a refusal
   bit) is held the same way while the acknowledge is high. Operations are a register write, a register read, a
   whole coefficient entry, and the ``SETS_IN_USE`` read. Every one is idempotent, so a reset of either side in
-  mid-handshake repeats or drops an operation but never tears one.
+  mid-handshake repeats or drops an operation but never tears one. From releases 1.6 and 2.1 the core, after its
+  own reset, takes no operation until it has seen the ``hclk`` side's view of the reset (its synchronized
+  core-in-reset level, or its own reset) rise and fall through a third synchronizer, so that an operation that
+  the ``hclk`` side started before it saw the reset, and then ended with an ERROR, never acts after it.
 * Status from ``clk`` to ``hclk`` (core in reset, idle, overrun, release): two-flop synchronizers on single-bit
   levels. The core-in-reset level is stretched so that the ``hclk`` side sees even the shortest core reset.
+  From releases 1.6 and 2.1 the ``hclk`` side's view of the core reset returns to ``clk`` the same way.
 * The bank write ports, inside the macros, guarded by the busy mask.
 
 Modes, scan and clock gating
@@ -1138,7 +1144,9 @@ uncertainty.
 The crossings are bounded by the grade's core cycle in both modes: 625 ps for a synchronizer's first stage and
 1,250 ps for held data (``core_cycle`` in the grade's mode files, as 680 ps in the 1.47 GHz grade's). The bound
 from ``rst_n`` to ``render_ready`` is two periods of ``clk`` in the mode, 1,250 ps in ``func`` and 20,000 ps in
-``shift``. The budgets of ``bus_in_*``, ``meas_*`` and ``bus_out_*`` are the tightest, 292.5 ps inside the block:
+``shift``, counted from zero at the capture end while the launch counts from the reference register's clock
+arrival, which leaves the path about 500 ps in ``func`` where the rule leaves 250 ps. Release 2.1 counts both
+ends from that arrival (section "Releases 1.6 and 2.1"). The budgets of ``bus_in_*``, ``meas_*`` and ``bus_out_*`` are the tightest, 292.5 ps inside the block:
 the through bus's stage-1 registers stand at the west edge next to their pins, the stage-2 registers at the east
 edge next to theirs, and each path is a port buffer and one gate.
 
@@ -1291,3 +1299,102 @@ a pixel and 8,247 cycles, as at 680 ps. Only the windows that it allows a crossi
 its own ``clk_period`` (625 ps), so they end 0.16% early against the simulated clock, which makes those checks
 slightly stricter. Every sign-off run of the bench, in RTL and on the netlist, runs at ``+period_ns=0.625``, as
 the grade's design description requires; the bench is locked, so this is recorded rather than changed.
+
+Releases 1.6 and 2.1
+--------------------
+
+Releases 1.5 and 2.0, the releases that the chip takes, share the RTL of release 1.4 and the shared
+constraints, and three faults show there when ``rst_n`` meets traffic. Releases 1.6 and 2.1 mend them as one
+change, laid out as an ECO on the routed and filled layouts of releases 1.5 and 2.0. The pins, the outline, the
+placement of every cell of the release below, the locked limits and every target of the release below stay.
+This section is the plan, set down before the first sign-off run from the RTL patch, the bench's new cases and
+a study of the change on both layouts (``make rr_route rg_route``, whose timing report is described below).
+
+The faults
+~~~~~~~~~~
+
+``render_ready`` after a short pulse. The port was gated by ``rst_n`` alone, so a pulse of ``rst_n`` that lies
+between ``clk`` edges N and N+1 (5 to 200 ps) closed it only during the pulse. At edge N+1 a due pixel was
+transferred while the reset synchronizer, cleared at the fall, already had the core's reset asserted from that
+edge, and the pixel was lost. The gate now also takes the synchronizer's second stage, which ``rst_n`` clears
+at once and which rises only at the release, so the port stays closed from the fall of ``rst_n`` until the core
+is out of reset, however short the pulse. In test mode that stage is bypassed, as the domain reset is.
+
+Bridge operations after a short core reset. The core side left its wait after reset two cycles after the
+release, once its synchronized request read low, without knowing whether the ``hclk`` side had seen the reset
+yet. The ``hclk`` side learns of a core reset only through the stretched level and its two-flop synchronizer,
+so for two or three ``hclk`` cycles after the level rises it still starts operations. After a short reset the
+core took such an operation and performed it, and the slave then answered ERROR once the level arrived: a
+``FLAGS_OFF`` write left the bit set, and a swath request started a swath on the staging registers as the reset
+left them. The ``hclk`` side now returns its view of the core reset, its synchronized level or its own reset,
+held in a register, through a third two-flop synchronizer to ``clk``. After its reset the core takes no
+operation until it has seen that view high and then low. The ``hclk`` side ends every operation as soon as it
+sees the reset and starts none while it sees it, so every request raised before it saw the reset has fallen by
+then, and an operation answered ERROR because of a core reset acts before the reset or not at all. The ERROR
+window after ``rst_n`` rises is unchanged (at most four ``hclk`` cycles), since the level and its synchronizer
+are. The first operation after it, the ``SETS_IN_USE`` read, waits one ``hclk`` cycle and three ``clk`` cycles
+more for the view to fall and cross, within the bound of 18 wait states that the interface gives.
+
+The ``rst_n`` to ``render_ready`` bound. The constraints bounded the path at two periods of ``clk`` with
+``-ignore_clock_latency``. The timer launches the ``rst_n`` input delay at the clock arrival of the register
+that the port budgets count from, while the capture end of the bound counts from zero, so the path could take
+two periods less that arrival and both port budgets: 1,360 - 375 - 136 - 272 = 577 ps at SS in release 1.0.
+The rule leaves it one period less both budgets, since the renderer's first edge after ``rst_n`` arrives must
+see ``render_ready`` low: 680 - 136 - 272 = 272 ps at 680 ps and 625 - 125 - 250 = 250 ps at 625 ps. With
+``core_reset_repair`` set, as the mode files of releases 1.6 and 2.1 set it, the constraints add that register's
+clock arrival to a bound of one period, so both ends count from the same point. The arrival is taken when the
+constraints are read, so every session that reads them reads the wires' parasitics first, as sign-off does;
+the routed gate and the hand-off constraints now do so too. The path as the repair changes it runs through the
+synchronizer's clear, so preset and clear arcs are timed. The first stage's clear reaches only the second
+stage's data pin, which the same port clears at once, so that arc is disabled. The mode files of releases 1.0
+to 1.5 and 2.0 keep their bound.
+
+The change on the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plans (``eco/reset_race/plan_1_6.txt`` and ``plan_2_1.txt``) name each new cell, net and pin, and
+``eco/reset_race/eco.tcl`` carries them out on the final database of the release below:
+
+- ``render_ready``: a NAND2 of the second stage's inverted output and the inverted ``test_mode`` gives
+  the release, and a new AND2x6 beside the old gate takes the old gate's output and the release and drives the
+  wire to the port buffer north. Both are SLVT, and the port buffer takes its SLVT twin, because the bound
+  leaves the path 272 ps (250 ps) and the second stage's clear alone takes about 130 ps at SS. The second stage
+  takes ``rst_n`` from the port buffer, ahead of the rebuffer.
+- The bridge: the ``hclk`` register of the view with its NAND2, the synchronizer's two registers with their
+  NOR2 reset gates, the flag that the view was seen high with its AOI21, and an inverter and a NAND2 that give
+  the draining flag's next state the new term in place of the synchronized request.
+- Scan: the ``hclk`` register joins chain 15 in front of the core-reset synchronizer, and the three ``clk``
+  registers join three ``clk`` chains, so that the chains stay within one flop of each other: two chains that
+  pass the bridge, and chain 0, which does not. The flag that joins chain 0 takes its scan input from the
+  output of one of that chain's hold buffers, a net that only the scan path uses, because a long wire on a
+  register's output (release 2.1: -0.4 ps on ``u_rq3.value[5]``) or on the chain's scan input port (-36 ps in
+  ``func``) costs setup. A BUFx4 at each end drives the two scan wires of about 115 um, whose edges were too
+  slow at the pins they reach (0.43 ns against 0.32 ns).
+
+Each new cell takes the run of fill within 12 um of the instance that its plan line names with the fewest M1 and
+M2 wires over it, and the rest of the run is filled again. The touched nets are routed with every other wire
+held as a fixed shape, and the stage fails if any other cell moves or changes, any other wire changes, or the
+router's checker finds a fault. ``eco/reset_race/timing.tcl`` then times the result with the constraints read
+after the wires and fails if it costs setup or hold.
+
+Targets
+~~~~~~~
+
+The targets of the release below stand, and sign-off holds them as goals: clock skew at most 30 ps, power
+at most 95.3 mW (107.0 mW) and the drop at most 1.4% (1.5%). The counts are the plan's: fourteen cells added,
+none removed or moved, one resized (the port buffer), 32 nets routed again. The first plan counted twelve cells
+and 27 nets; the stitching that keeps the chains balanced adds two buffers and five nets, and the goals were
+raised to them before the runs whose figures are recorded. The bench of release 1.4 with three new
+cases (``reset_pulse_ready``, ``reset_flags_off`` and ``reset_request``) must pass on the RTL and both netlists,
+and the new cases must fail on the RTL of releases 1.5 and 2.0 (``make rr_bench_on_1_5``).
+
+Result
+~~~~~~
+
+Both releases met every target and goal at the first recorded sign-off run (runs 58 and 59; run record 56 gives
+the earlier attempts). Release 1.6: the path from ``rst_n`` to ``render_ready`` +25.3 ps at SS against a bound of
+1,052.1 ps (the launch register's arrival 372.1 ps), +98.6 ps at TT and +138.6 ps at FF; setup +5.6 ps, hold
++6.8 ps at FF, skew 27.4 ps, power 95.297 mW, drop 1.273%, as release 1.5 but for 9 uW of power. Release 2.1:
+the path from ``rst_n`` to ``render_ready`` +10.4 ps at SS against 989.1 ps (arrival 364.1 ps), +79.4 ps at TT and +118.1 ps at FF, now the tightest setup path of the grade (``clk`` paths +16.5 ps as in release 2.0); hold +7.0 ps at FF, skew 17.5 ps, power 105.516 mW, drop 1.42%. The bench's chained run fails on the RTL of releases 1.5 and 2.0 at both periods and passes on the
+repaired RTL and both netlists; equivalence is proved on both routed netlists, and every own check of the release
+below passes on both layouts.

@@ -264,6 +264,34 @@ cases, which fail on the release 1.0 model.
 
 Together the twelve runs simulate for about 21 seconds in Verilator, one second more than in release 1.0.
 
+Core reset races (releases 1.6 and 2.1)
+---------------------------------------
+
+Three runs check that ``rst_n`` meets traffic as the interface document gives it (sections "Render input",
+"AHB-Lite slave" and "Resets"). They follow the core reset run in its simulation (``+test=core_reset
++then=reset_race``), each from a fresh reset of both domains, because the sign-off bench takes twelve runs at
+most. The core monitor of every run also counts a render transfer while ``rst_n`` is low or before the core is
+out of reset, and ``render_ready`` high at the first or second ``clk`` edge after ``rst_n`` rises, as errors.
+
+- ``reset_pulse_ready`` keeps a swath streaming and, at a ``clk`` edge where a transfer is due at the next edge,
+  pulses ``rst_n`` wholly between the two edges: 5, 33, 100 and 200 ps starting 100 ps after the edge, 33 ps at
+  300 ps and 200 ps at 400 ps. No pixel may be taken until the core is out of reset. A swath with every score
+  checked ends the run.
+- ``reset_flags_off`` writes 0x400 to ``CORE_STATUS`` from an idle core so that the slave samples the address
+  phase 0.31 to 4.69 ns after ``rst_n`` falls, with resets of one to five ``clk`` cycles, 20 tries. After the
+  ERROR window the first read must be OKAY with bit 10 at 0 and no swath, and a swath with threshold 0 must
+  give flagged scores. Ten more tries write ``SWATH_LINES`` and ``L2_REQUANT`` the same way, which must read
+  their reset values after an ERROR.
+- ``reset_request`` writes ``SWATH_REQUEST`` the same way over five reset widths and six address phases, 30
+  tries, while the renderer holds ``render_valid`` high and the sensor has pixels waiting. After an ERROR no
+  pixel may be taken for 300 cycles, and ``CORE_STATUS`` and ``SWATH_REQUEST`` must show no swath.
+
+On the RTL of releases 1.5 and 2.0 the chained run fails at both periods (``make rr_bench_on_1_5``), first with
+``render pixel taken 0.580 ns after rst_n fell, before the core is out of reset``, then in 6 of the 20
+``FLAGS_OFF`` tries, 5 of the 10 staging tries and 12 of the 30 requests, and every other run passes. A write
+answered OKAY would count as having acted; none was. A coefficient entry cannot be told apart after a reset,
+since the table is not reset, and an ``ERROR_STATUS`` clear neither, since the reset clears it too.
+
 Figures
 -------
 

@@ -500,6 +500,47 @@ Area is the core's, with the utilization of cells, taps and macros.
      - none reported
      - 0
      - as run 54
+   * - 56 (``r56_reset_race``)
+     - working tree on e05f9d8
+     - release 1.6's first sign-off run, with all three new ``clk`` registers in one chain: every check and goal
+       passed but ``crossings`` (the new synchronizer unlisted), ``exceptions`` (the new bound's comment not right
+       above it) and the missing record; power 95.297 mW
+     - +5.6 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.2%
+   * - 57 (``r56_reset_race``)
+     - working tree on a22cc9b
+     - release 1.6 with the chains balanced: ``electrical`` failed on the seen flag's scan wires to chain 0
+       (0.43 ns edges against 0.32 ns); stopped, no rows
+     - not reached
+     - not reached
+     - not reached
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.2%
+   * - 58 (``r56_reset_race``)
+     - 7dfaa62
+     - ``signoff run --record`` of release 1.6: SIGNOFF PASS, every goal met; ``rst_n`` to ``render_ready``
+       +25.3 ps at SS, skew 27.4 ps, power 95.297 mW, drop 1.273%, 14 cells added, 32 nets rerouted
+     - +5.6 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.2%
+   * - 59 (``r56_reset_race``)
+     - 7dfaa62
+     - ``signoff run --record`` of release 2.1: SIGNOFF PASS, every goal met; ``rst_n`` to ``render_ready``
+       +10.4 ps at SS, skew 17.5 ps, power 105.516 mW, drop 1.42%, 14 cells added, 32 nets rerouted
+     - +10.4 (sign-off, 2.1)
+     - 0
+     - +7.0 (FF)
+     - none reported
+     - 0
+     - 24,494 um\ :sup:`2`, 68.4%
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.
