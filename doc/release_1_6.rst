@@ -8,7 +8,7 @@ below and every target of it stay. Releases 1.0 to 1.5 and 2.0 stay as they are,
 ``make signoff``, and keep the faults.
 
 Release 1.6's figures come from run 58 (``signoff run signoff/caiman_ddc_reset_race.toml --record``) and
-release 2.1's from run 59 (``signoff run signoff/caiman_ddc_reset_race_1600.toml --record``). Both ran on the layouts of commit 7dfaa62; the release commit is 30889e2, which adds their recorded rows. The
+release 2.1's from run 59 (``signoff run signoff/caiman_ddc_reset_race_1600.toml --record``). Both ran on the layouts of commit 7dfaa62; the release commit is 30889e2, which adds their recorded rows, and its release run is run 60, ``make signoff`` with the release bars on a clean checkout: SIGNOFF PASS for all nine releases with every recorded figure equal. The
 specification, section "Releases 1.6 and 2.1", gives the plan and the result, and run record 56 the runs.
 
 The repairs

@@ -144,3 +144,20 @@ after rst_n fell, before the core is out of reset``) while every other run passe
 routed gates of releases 1.0 to 1.5 and 2.0, which now read the parasitics before the constraints, still pass.
 
 Not checked: the two-reset case of design review DR-44, which a probe bench found and no bench case covers.
+
+Run 60
+------
+
+Run 60 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 30889e2 with an empty ``HOME`` and an
+empty build folder. All nine releases gave SIGNOFF PASS with the release bars, every recorded figure equal
+(releases 1.6 and 2.1: record 19 of 19), and every own check and simulation passed, the routed gates of the
+earlier releases among them, which now read the parasitics before the constraints. The run took 158 min 53 s, of
+which the layouts took 18 min 45 s. ``.ci/run`` on a clean clone of the same commit passed beside it in
+29 min 11 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS caiman_ddc_reset_race: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS caiman_ddc_reset_race_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: finished in 9533 s
+   signoff: passed

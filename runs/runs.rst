@@ -541,6 +541,17 @@ Area is the core's, with the utilization of cells, taps and macros.
      - none reported
      - 0
      - 24,494 um\ :sup:`2`, 68.4%
+   * - 60 (``r56_reset_race``)
+     - 30889e2, clean checkout
+     - ``make signoff`` with the release bars, all nine releases SIGNOFF PASS (records of 1.6 and 2.1 19 of 19
+       equal, every other release's equal too), every own check passed; 158 min 53 s (layouts 18 min 45 s);
+       ``.ci/run`` passed beside it in 29 min 11 s
+     - +5.6 (sign-off, 1.6)
+     - 0
+     - +6.8 (FF, 1.6)
+     - none reported
+     - 0
+     - as runs 58 and 59
 
 The latency on the sustained workload is recorded apart, in the latency record, from the bench run of run 6; run 7 gave the same
 figures.

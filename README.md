@@ -14,8 +14,8 @@ fifteen SRAM macros, for sixteen abutted copies on the chip, in two speed grades
 
 | Release | Commit | Sign-off run | What it is |
 |---|---|---|---|
-| 2.1 | 30889e2 | run 59 (`--record`), SIGNOFF PASS | 2.0 with the core reset repairs as an ECO on its final layout: 14 cells on fill and the `render_ready` port buffer in SLVT |
-| 1.6 | 30889e2 | run 58 (`--record`), SIGNOFF PASS | 1.5 with the core reset repairs as an ECO on its final layout, as 2.1 on 2.0 |
+| 2.1 | 30889e2 | run 59 (`--record`) and run 60 (`make signoff` with the release bars, clean checkout), SIGNOFF PASS | 2.0 with the core reset repairs as an ECO on its final layout: 14 cells on fill and the `render_ready` port buffer in SLVT |
+| 1.6 | 30889e2 | run 58 (`--record`) and run 60, SIGNOFF PASS | 1.5 with the core reset repairs as an ECO on its final layout, as 2.1 on 2.0 |
 | 2.0 | 7f68a16 | run 50 (`--record`) and run 51 (`--release`, clean checkout), SIGNOFF PASS with every goal met; run 52 (`make signoff`) judged it again | the 1.6 GHz grade: the function of 1.4 laid out anew at 625 ps in the outline and with the pins of 1.4, SLVT where the period needs it, its clock tree balanced by the timer, its own spare groups |
 | 1.5 | decaf63 | run 54 (`--record`) and run 55 (`make signoff` with the release bars, clean checkout), SIGNOFF PASS | 1.4 with its clock tree balanced to 27.4 ps at SS as an ECO on its routed layout: 12 tree cells and 2 path cells to LVT, 94 logic cells to RVT, 4 hold buffers on fill |
 | 1.4 | 65a9a0a | run 25, SIGNOFF PASS with the release bars | 1.3 with `FLAGS_OFF`, a control bit that turns every score flag off, and a VSS feed that brings the static drop to 1.27%, in metal and vias alone |
@@ -32,7 +32,7 @@ after the reset; and the bound from `rst_n` to `render_ready` counts both ends f
 the path gets the 272 ps (250 ps) that the rule leaves, instead of 577 ps. Release 1.6 gave SIGNOFF PASS in
 run 58 (`--record`) with every goal met: setup +5.6 ps and hold +6.8 ps at FF, as release 1.5, the path from
 `rst_n` to `render_ready` +25.3 ps at SS, power 95.297 mW against 95.3 mW, skew 27.4 ps. Release 2.1 gave SIGNOFF PASS in run 59 with every goal met: the path from `rst_n` to `render_ready` +10.4 ps at SS, now its tightest path (`clk` paths +16.5 ps, as release 2.0), hold +7.0 ps at FF, skew 17.5 ps, power 105.516 mW, drop 1.42%.
-`make signoff` with the release bars has not yet judged all nine releases. Releases 1.0 to 1.5 and 2.0 stay as they were released, and `make signoff` rebuilds and judges
+Run 60 (`make signoff` with the release bars on a clean checkout of 30889e2) judged all nine releases: SIGNOFF PASS for each, every recorded figure equal, every own check passed. Later commits change documents only. Releases 1.0 to 1.5 and 2.0 stay as they were released, and `make signoff` rebuilds and judges
 them with their own constraints; they keep the three faults, which the integration notes describe. One case of
 the bridge repair stays open (two core resets within a few nanoseconds, design review DR-44, below). Nothing is
 open in `signoff/pending`.
@@ -47,7 +47,7 @@ and testbench plan are there too, and the run records in `runs/`.
 ### Releases 1.6 and 2.1
 
 Figures from run 58 (release 1.6, `signoff run --record` on commit d9fe031's layout) and run 59 (release 2.1),
-both with every goal met. Goals stand in `signoff/caiman_ddc_reset_race.toml` and `_1600.toml`, set before their recorded
+both with every goal met. Run 60 judged both again with the release bars, records equal. Goals stand in `signoff/caiman_ddc_reset_race.toml` and `_1600.toml`, set before their recorded
 runs; the plan and its result are in the specification, section "Releases 1.6 and 2.1", and run record 56.
 SRAM figures are estimates.
 
@@ -133,7 +133,7 @@ enable test, the pin table against `doc/pins.rst`, the early sign-off run and eq
 the ECO stages of 1.5 and 1.6, with their gates, equivalence and spare checks, beside the lock, design and bench
 checks of their configurations. The 1.6 GHz grade's layout runs from the start beside all of that, through
 detailed routing with its gates, equivalence and spare check; its lock, design and bench checks and its early
-sign-off run follow, and last release 2.1's ECO stage on the grade's final layout with its gates and bench. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on decaf63 (release
+sign-off run follow, and last release 2.1's ECO stage on the grade's final layout with its gates and bench. From a clean clone with an empty `HOME`, `.ci/run` passed on 30889e2 (releases 1.6 and 2.1) in 29 min 11 s beside run 60. From a clean clone with an empty `HOME` and an empty build folder, `.ci/run` passed on decaf63 (release
 1.5) in 26 min 1 s beside run 55; earlier on the release commit 7f68a16 in 23 min 28 s while run 51 (the grade's release run) shared the 15 cores; earlier it passed on
 dc6bc2a in 16 min 49 s with the cores to itself, and on 6b5b0cb (the documents of release 2.0) in
 17 min 46 s alone.
@@ -143,7 +143,7 @@ dc6bc2a in 16 min 49 s with the cores to itself, and on 6b5b0cb (the documents o
 rebuilds all nine releases from a clean build folder and judges them: the 1.47 GHz layouts (1.0, then the ECOs
 that build on it, up to 1.6) beside the grade's, then release 2.1 on the grade, then the nine whole sign-off runs
 two at a time at six threads each, beside a third lane with every own check and simulation of each release. Add
-`SIGNOFF_FLAGS=--release` for the release bars. Run 55 ran it whole with the release bars on a clean checkout of decaf63 in 106 min 50 s (layouts 13 min 26 s): all seven releases gave SIGNOFF PASS with every recorded figure equal and every own check passed. Run 52 ran it with six releases on 7f68a16 in 85 min 13 s (layouts
+`SIGNOFF_FLAGS=--release` for the release bars. Run 60 ran it whole with the release bars on a clean checkout of 30889e2 in 158 min 53 s (layouts 18 min 45 s): all nine releases gave SIGNOFF PASS with every recorded figure equal, and every own check passed. Run 55 ran it whole with the release bars on a clean checkout of decaf63 in 106 min 50 s (layouts 13 min 26 s): all seven releases gave SIGNOFF PASS with every recorded figure equal and every own check passed. Run 52 ran it with six releases on 7f68a16 in 85 min 13 s (layouts
 11 min 42 s): all six releases gave SIGNOFF PASS with nothing open and every recorded figure equal, every own
 check and simulation of the six releases passed, and every layout came out bit for bit as before.
 
