@@ -161,3 +161,41 @@ which the layouts took 18 min 45 s. ``.ci/run`` on a clean clone of the same com
    SIGNOFF PASS caiman_ddc_reset_race_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff: finished in 9533 s
    signoff: passed
+
+New cells
+---------
+
+Places that the ECO stage chose (its report, ``reports/reset_race.rpt``), release 1.6 first, then release 2.1:
+
+.. code-block:: text
+
+   cell render_ready_gate AND2x6_ASAP7_75t_SL at 100.440 12.690 um, by _06918_
+   cell u_rst_core.released_gate NAND2x2_ASAP7_75t_SL at 103.086 11.880 um, by render_ready_gate
+   cell u_bridge.fabric_seen_reset$_DFF_P_ SDFHx1_ASAP7_75t_R at 147.852 4.860 um, by u_bridge.u_sync_core_reset.sync_out$_DFF_P_
+   cell u_bridge.fabric_seen_gate NAND2x1_ASAP7_75t_R at 146.880 2.970 um, by u_bridge.u_sync_core_reset.sync_out$_DFF_P_
+   cell u_bridge.u_sync_fabric_seen.sync_meta$_DFF_P_ SDFHx1_ASAP7_75t_R at 132.786 1.620 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.u_sync_fabric_seen.sync_out$_DFF_P_ SDFHx1_ASAP7_75t_R at 129.924 1.620 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.seen_reset$_DFF_P_ SDFHx1_ASAP7_75t_R at 134.136 1.620 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.u_sync_fabric_seen.meta_gate NOR2x1_ASAP7_75t_R at 134.406 2.970 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.u_sync_fabric_seen.out_gate NOR2x1_ASAP7_75t_R at 133.380 1.890 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.seen_reset_gate AOI21x1_ASAP7_75t_R at 129.924 2.160 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.seen_reset_inverter INVx1_ASAP7_75t_R at 132.948 3.510 um, by _08789_
+   cell u_bridge.drain_hold_gate NAND2x1_ASAP7_75t_R at 134.730 2.970 um, by _08789_
+   cell u_bridge.seen_reset_scan_in_buffer BUFx4_ASAP7_75t_R at 17.766 5.130 um, by hold30420
+   cell u_bridge.seen_reset_scan_out_buffer BUFx4_ASAP7_75t_R at 133.704 1.890 um, by u_bridge.draining$_DFFE_PP_
+
+   cell render_ready_gate AND2x6_ASAP7_75t_SL at 95.904 12.420 um, by _06919_
+   cell u_rst_core.released_gate NAND2x2_ASAP7_75t_SL at 95.742 8.910 um, by render_ready_gate
+   cell u_bridge.fabric_seen_reset$_DFF_P_ SDFHx1_ASAP7_75t_R at 128.898 4.320 um, by u_bridge.u_sync_core_reset.sync_meta$_DFF_P_
+   cell u_bridge.fabric_seen_gate NAND2x1_ASAP7_75t_R at 128.358 1.890 um, by u_bridge.u_sync_core_reset.sync_meta$_DFF_P_
+   cell u_bridge.u_sync_fabric_seen.sync_meta$_DFF_P_ SDFHx1_ASAP7_75t_R at 134.730 7.560 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.u_sync_fabric_seen.sync_out$_DFF_P_ SDFHx1_ASAP7_75t_R at 134.190 10.530 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.seen_reset$_DFF_P_ SDFHx1_ASAP7_75t_R at 120.312 2.700 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.u_sync_fabric_seen.meta_gate NOR2x1_ASAP7_75t_R at 131.004 2.430 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.u_sync_fabric_seen.out_gate NOR2x1_ASAP7_75t_R at 131.328 2.430 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.seen_reset_gate AOI21x1_ASAP7_75t_R at 133.434 2.700 um, by u_bridge.draining$_DFFE_PP_
+   cell u_bridge.seen_reset_inverter INVx1_ASAP7_75t_R at 131.814 4.320 um, by _08792_
+   cell u_bridge.drain_hold_gate NAND2x1_ASAP7_75t_R at 133.812 2.970 um, by _08792_
+   cell u_bridge.seen_reset_scan_in_buffer BUFx4_ASAP7_75t_R at 32.076 13.770 um, by hold17456
+   cell u_bridge.seen_reset_scan_out_buffer BUFx4_ASAP7_75t_R at 134.136 2.970 um, by u_bridge.draining$_DFFE_PP_
+

@@ -219,4 +219,6 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 - Release 1.4 meets its power goal by 0.016 mW (1.5 by 0.012 mW); about 1,370 registers clocked with nothing to do are left for
   clock gating in the RTL.
 - The tie nets of release 1.3 run beside clock wires at the kit's normal spacing in 65 places.
+- Releases 1.6 and 2.1 have no layout picture of their own: their layouts are those of 1.5 and 2.0 with fourteen
+  cells more, which run record 56 lists with their places.
 - No locked limit was found to misstate the requirements.
