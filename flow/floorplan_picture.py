@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Floorplan picture for the README: macros, cells coloured by unit and the through-bus band.
 
-Usage: floorplan_picture.py PLACED_DEF OUT_PNG
+Usage: floorplan_picture.py PLACED_DEF OUT_PNG [MARKED_CELLS]
+
+MARKED_CELLS, a file of instance names one a line, draws those cells large and in red, as the cells
+that a release adds.
 """
 import glob
 import os
@@ -152,9 +155,11 @@ def save_picture(layout, styles, frame, png_path, width_px):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     def_path, png_path = sys.argv[1], sys.argv[2]
+    marked_names = set(open(sys.argv[3]).read().split()) if len(sys.argv) == 4 else set()
+    marked = []
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set; the kit's LEFs give the cell sizes")
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -178,6 +183,8 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
+        if name in marked_names:
+            marked.append(box)
         unit = name.split(".")[0] if "." in name else None
         spare = SPARE_GROUP.match(name)
         if spare:
@@ -271,6 +278,13 @@ def main():
     if bus:
         band_layers.append(layer(BAND_COLOR, BAND_COLOR, HOLLOW, boxes=[band]))
         keys.insert(0, ("through-bus band", [band_layers]))
+
+    # Marked cells over everything but the labels
+    if marked_names:
+        if len(marked) != len(marked_names):
+            fail(f"{len(marked_names) - len(marked)} marked cells are not placed in {def_path}")
+        boxes = [box.enlarged(db.DVector(1.5, 1.5)) for box in marked]
+        keys.insert(0, (f"cells added ({len(marked)})", [[layer(0xff0000, 0x000000, boxes=boxes)]]))
 
     # Legend under the die
     entries = legend + keys

@@ -165,6 +165,16 @@ which the layouts took 18 min 45 s. ``.ci/run`` on a clean clone of the same com
 New cells
 ---------
 
+.. figure:: r56_added_cells_1_6.png
+
+   Release 1.6: the fourteen added cells in red, over the floorplan of release 1.5 (``make rr_picture``). The
+   render_ready gate stands at the south next to the reset synchronizer, the bridge's cells at x 129 to 148 um,
+   and the buffer of the seen flag's scan wire at chain 0, x 18 um.
+
+.. figure:: r56_added_cells_2_1.png
+
+   Release 2.1: the same cells over the floorplan of release 2.0.
+
 Places that the ECO stage chose (its report, ``reports/reset_race.rpt``), release 1.6 first, then release 2.1:
 
 .. code-block:: text

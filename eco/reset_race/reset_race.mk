@@ -266,3 +266,12 @@ rg_ci: rg_route
 # Own checks and simulations of both releases in make signoff
 RR_SIGNOFF_TARGETS := rr_checks rr_routed_check rr_equiv rr_tests rr_view_checks rr_compare_views rr_spare_check \
     rr_bench_on_1_5 rg_checks rg_routed_check rg_equiv rg_tests rg_view_checks rg_compare_views rg_spare_check
+
+# Floorplan pictures of both releases with the added cells marked, for run record 56
+.PHONY: rr_picture
+rr_picture: rr_final rg_final
+	@for build in $(RR_OUT) $(RG_OUT); do \
+	    sed -n 's/^  added \([^ ]*\) .*/\1/p' $$build/reports/reset_race.rpt | grep -v -e '_fill[0-9]' -e '^hole_fill' \
+	        > $$build/reports/added_cells.txt; \
+	    python3 flow/floorplan_picture.py $$build/6_2_final.def $$build/final/added_cells.png $$build/reports/added_cells.txt || exit 1; \
+	done

@@ -152,6 +152,7 @@ check and simulation of the six releases passed, and every layout came out bit f
 | `make views`, `eco_views`, `pr_views`, `sp_views`, `fo_views`, `tr_views`, `rr_views` | releases 1.0 to 1.6 to GDS and views, each in its own folder under `build/` |
 | `make rg_views` | release 2.1 on the grade's final layout, in `build/caiman_ddc_reset_race_1600/` |
 | `make rr_checks`, `rr_routed_check`, `rr_equiv`, `rr_tests`, `rr_view_checks`, `rr_compare_views`, `rr_spare_check` (and `rg_*` alike) | the own checks, routed gates, equivalence, simulations, views and spares of releases 1.6 and 2.1 |
+| `make rr_picture` | floorplans of releases 1.6 and 2.1 with the added cells marked |
 | `make rr_bench_on_1_5` | the bench of releases 1.6 and 2.1 on the RTL of 1.5 and 2.0, at both periods: the new cases must fail on a check |
 | `make tr_study`, `tr_skew`, `tr_tree_picture` | release 1.5's plan study on release 1.4, its skew measure, and the picture of both trees |
 | `make gr_views` | release 2.0 to GDS and views in `build/caiman_ddc_1600/`: synthesis at 625 ps, the 1.0 stage scripts with `grade/1600/settings.tcl` and `constraints/1600/` |
@@ -219,6 +220,6 @@ everything that names them lives in `tools/`. KLayout merges the GDS and draws t
 - Release 1.4 meets its power goal by 0.016 mW (1.5 by 0.012 mW); about 1,370 registers clocked with nothing to do are left for
   clock gating in the RTL.
 - The tie nets of release 1.3 run beside clock wires at the kit's normal spacing in 65 places.
-- Releases 1.6 and 2.1 have no layout picture of their own: their layouts are those of 1.5 and 2.0 with fourteen
-  cells more, which run record 56 lists with their places.
+- Releases 1.6 and 2.1 have no full layout picture of their own: their layouts are those of 1.5 and 2.0 with
+  fourteen cells more, which run record 56 lists and marks on the floorplan (`make rr_picture`).
 - No locked limit was found to misstate the requirements.
