@@ -205,7 +205,7 @@ core answers. Such a transfer gets at most 8 wait states, and at most 18 if it w
 ``SETS_IN_USE``. A swath request can also wait for its working copy (section "Model parameters and swath
 requests"). The slave answers only from ``hclk`` registers. While the core is in reset, as seen through its
 synchronizer, a transfer to a ``clk`` register gets an ERROR; one that is waiting when the core enters reset gets
-an ERROR too. From releases 1.6 and 2.1, an operation answered ERROR because of a core reset acts before the
+an ERROR too. From releases 1.6 and 2.1, a transfer answered ERROR because of a core reset acts before the
 reset or not at all, so a write may have acted before the reset, never after it.
 
 Register map
@@ -505,8 +505,6 @@ rises, counting the first edge that samples the port high as the first.
        reset values (``SWATH_LINES`` 3, all else 0). Measured pixels and through-bus words are ignored until
        release. The ``hclk`` side sees the core in reset through its synchronizer, answers ERROR to ``clk``
        registers, keeps the busy mask, and frees every set by the bridge read once the core is out of reset.
-       From releases 1.6 and 2.1 the core takes no bridge operation that the ``hclk`` side started before it saw
-       the reset, so an operation answered ERROR acts before the reset or not at all.
        Bank writes to free sets go on. The coefficient table and the banks keep their contents. ``FLAGS_OFF``
        and ``ERROR_STATUS`` are cleared, and ``CORE_STATUS`` [31:16] reads 0.
    * - ``hresetn`` alone

@@ -407,7 +407,9 @@ The crossings are these and no others:
   mid-handshake repeats or drops an operation but never tears one. From releases 1.6 and 2.1 the core, after its
   own reset, takes no operation until it has seen the ``hclk`` side's view of the reset (its synchronized
   core-in-reset level, or its own reset) rise and fall through a third synchronizer, so that an operation that
-  the ``hclk`` side started before it saw the reset, and then ended with an ERROR, never acts after it.
+  the ``hclk`` side started before it saw the reset, and then ended with an ERROR, never acts after it (but for
+  the bridge's own ``SETS_IN_USE`` read after a second core reset within a few nanoseconds, which is repeated,
+  DR-44).
 * Status from ``clk`` to ``hclk`` (core in reset, idle, overrun, release): two-flop synchronizers on single-bit
   levels. The core-in-reset level is stretched so that the ``hclk`` side sees even the shortest core reset.
   From releases 1.6 and 2.1 the ``hclk`` side's view of the core reset returns to ``clk`` the same way.
@@ -1330,7 +1332,7 @@ left them. The ``hclk`` side now returns its view of the core reset, its synchro
 held in a register, through a third two-flop synchronizer to ``clk``. After its reset the core takes no
 operation until it has seen that view high and then low. The ``hclk`` side ends every operation as soon as it
 sees the reset and starts none while it sees it, so every request raised before it saw the reset has fallen by
-then, and an operation answered ERROR because of a core reset acts before the reset or not at all. The ERROR
+then, and a transfer answered ERROR because of a core reset acts before the reset or not at all. The ERROR
 window after ``rst_n`` rises is unchanged (at most four ``hclk`` cycles), since the level and its synchronizer
 are. The first operation after it, the ``SETS_IN_USE`` read, waits one ``hclk`` cycle and three ``clk`` cycles
 more for the view to fall and cross, within the bound of 18 wait states that the interface gives.

@@ -27,8 +27,8 @@ fifteen SRAM macros, for sixteen abutted copies on the chip, in two speed grades
 **Status: releases 1.6 and 2.1 are the releases for the chip.** They carry the core reset repairs of the
 specification, section "Releases 1.6 and 2.1", as ECOs on the final layouts of releases 1.5 and 2.0:
 `render_ready` stays low from the fall of `rst_n` until the core is out of reset, however short the pulse; a
-bridge operation that the AHB side started before it saw a core reset, and then answered ERROR, no longer acts
-after the reset; and the bound from `rst_n` to `render_ready` counts both ends from the same clock arrival, so
+transfer that the AHB side started before it saw a core reset, and then answered ERROR, no longer acts after
+the reset; and the bound from `rst_n` to `render_ready` counts both ends from the same clock arrival, so
 the path gets the 272 ps (250 ps) that the rule leaves, instead of 577 ps. Release 1.6 gave SIGNOFF PASS in
 run 58 (`--record`) with every goal met: setup +5.6 ps and hold +6.8 ps at FF, as release 1.5, the path from
 `rst_n` to `render_ready` +25.3 ps at SS, power 95.297 mW against 95.3 mW, skew 27.4 ps. Release 2.1 gave SIGNOFF PASS in run 59 with every goal met: the path from `rst_n` to `render_ready` +10.4 ps at SS, now its tightest path (`clk` paths +16.5 ps, as release 2.0), hold +7.0 ps at FF, skew 17.5 ps, power 105.516 mW, drop 1.42%.
